@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Test vector generator for the equalizer testbench
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pnc_model as model
+
+# ----------------------------------------------------------------------------
+# OFDM numerology
+# ----------------------------------------------------------------------------
+FFT_SIZE        = 4096
+CYCLIC_PREFIX   = 288
+SPACING_HZ      = 120e3
+SAMPLE_RATE_HZ  = FFT_SIZE * SPACING_HZ
+FIRST_BIN       = -model.SUBCARRIERS // 2
+GRID_SCALE      = 512
+GRID_LIMIT      = 2047
+
+# ----------------------------------------------------------------------------
+# Impairments
+# ----------------------------------------------------------------------------
+LINEWIDTH_HZ    = 1000.0
+SNR_DB          = 35.0
+
+MOD_NAMES = ("QPSK", "16-QAM", "64-QAM", "256-QAM")
+
+
+# ============================================================================
+# Tables
+# ============================================================================
+def smooth_channel(rng):
+    blocks = np.arange(model.RB_COUNT)
+    log_magnitude = np.zeros(model.RB_COUNT)
+    for _ in range(3):
+        period = rng.uniform(40, 300)
+        log_magnitude += rng.uniform(0.1, 0.25) * np.cos(2 * np.pi * blocks / period
+                                                         + rng.uniform(0, 2 * np.pi))
+    magnitude = np.clip(np.exp(log_magnitude), 0.5, 1.8)
+    delay_slope = rng.uniform(-0.05, 0.05)
+    phase = rng.uniform(0, 2 * np.pi) + delay_slope * blocks
+    phase += 0.4 * np.sin(2 * np.pi * blocks / rng.uniform(60, 200))
+    return magnitude * np.exp(1j * phase)
+
+
+def random_channel(rng):
+    magnitude = rng.uniform(0.5, 1.8, model.RB_COUNT)
+    phase = rng.uniform(0, 2 * np.pi, model.RB_COUNT)
+    return magnitude * np.exp(1j * phase)
+
+
+def quantize_table(channel, weight_gain=1.0):
+    h = np.round(channel * GRID_SCALE)
+    h_real = h / GRID_SCALE
+    w = np.round(weight_gain * GRID_SCALE / h_real)
+    h = np.clip(h.real, -2048, 2047) + 1j * np.clip(h.imag, -2048, 2047)
+    w = np.clip(w.real, -2048, 2047) + 1j * np.clip(w.imag, -2048, 2047)
+    return [((int(h[r].real), int(h[r].imag)), (int(w[r].real), int(w[r].imag)))
+            for r in range(model.RB_COUNT)]
+
+
+def make_table(rng, kind):
+    if kind == "zero":
+        return [((0, 0), (0, 0))] * model.RB_COUNT
+    if kind == "smooth":
+        return quantize_table(smooth_channel(rng))
+    if kind == "random":
+        return quantize_table(random_channel(rng))
+    if kind == "hot_weight":
+        # W four times too large, so the soft outputs saturate
+        return quantize_table(0.8 * smooth_channel(rng), weight_gain=4.0)
+    raise ValueError(kind)
+
+
+def table_channel(table):
+    return np.array([complex(*h) / GRID_SCALE for h, _ in table])
+
+
+# ============================================================================
+# Symbols
+# ============================================================================
+def transmitted_symbol(rng, mod, spacing, offset):
+    levels = len(model.LEVEL[mod])
+    scale = np.sqrt(3 / (2 * (levels * levels - 1)))
+    index_i = rng.integers(0, levels, model.SUBCARRIERS)
+    index_q = rng.integers(0, levels, model.SUBCARRIERS)
+    codes = index_i | (index_q << 4)
+    points = ((2 * index_i - levels + 1) + 1j * (2 * index_q - levels + 1)) * scale
+
+    # pilots, and junk user bits elsewhere that the design must ignore
+    tuser = rng.integers(0, 4, model.SUBCARRIERS)
+    for block in model.ptrs_blocks(spacing):
+        k = block * model.RB_SIZE + offset
+        sign_i, sign_q = model.pilot_point(int(tuser[k]))
+        points[k] = (sign_i + 1j * sign_q) / np.sqrt(2)
+        codes[k] = tuser[k]
+    return codes, points, tuser
+
+
+def phase_noise(rng, state, linewidth_hz):
+    # Wiener process carried across symbols, cyclic prefix included
+    step = np.sqrt(2 * np.pi * linewidth_hz / SAMPLE_RATE_HZ)
+    increments = rng.standard_normal(CYCLIC_PREFIX + FFT_SIZE) * step
+    phase = state + np.cumsum(increments)
+    return phase[CYCLIC_PREFIX:], phase[-1]
+
+
+def receive(rng, points, channel, phase, snr_db):
+    per_subcarrier = np.repeat(channel, model.RB_SIZE) * points
+    spectrum = np.zeros(FFT_SIZE, dtype=complex)
+    bins = (np.arange(model.SUBCARRIERS) + FIRST_BIN) % FFT_SIZE
+    spectrum[bins] = per_subcarrier
+
+    samples = np.fft.ifft(spectrum) * np.exp(1j * phase)
+    received = np.fft.fft(samples)[bins]
+
+    power = np.mean(np.abs(channel) ** 2)
+    sigma = np.sqrt(power / 10 ** (snr_db / 10) / 2)
+    received += sigma * (rng.standard_normal(model.SUBCARRIERS)
+                         + 1j * rng.standard_normal(model.SUBCARRIERS))
+    return received
+
+
+def quantize_grid(received):
+    values = np.round(received * GRID_SCALE)
+    real = np.clip(values.real, -GRID_LIMIT - 1, GRID_LIMIT).astype(int)
+    imag = np.clip(values.imag, -GRID_LIMIT - 1, GRID_LIMIT).astype(int)
+    return [(int(real[k]), int(imag[k])) for k in range(model.SUBCARRIERS)]
+
+
+def flat_grid(grid, spacing, offset):
+    # every RE of an RB repeats the RB's PTRS RE
+    flat = []
+    for block in range(model.RB_COUNT):
+        base = block * model.RB_SIZE
+        flat.extend([grid[base + offset]] * model.RB_SIZE)
+    return flat
+
+
+def hot_grid(table, tuser, spacing, offset, side):
+    """Full-scale REs phased so that one sweep builds up past its 16-bit range.
+    The PTRS RE and one neighbor set the pass-one taps to |J0| = 0.76 and one
+    side tap near the clearing limit, on the side that drives the chosen sweep."""
+    j0 = 0.76 * np.exp(0.25j * np.pi)
+    ratio = -0.16
+    tap = (round((j0 * ratio).real * 16384), round((j0 * ratio).imag * 16384))
+    taps = ((round(j0.real * 16384), round(j0.imag * 16384)),
+            tap if side == "plus" else (0, 0),
+            tap if side == "minus" else (0, 0))
+    m, g, l = (complex(*factor[5]) for factor in model.factors(taps))
+
+    # reverse sweep grows with -g, forward sweep with -l
+    index = np.arange(model.RB_SIZE)
+    if side == "minus":
+        angle = -np.angle(m) - index * np.angle(-g)
+    else:
+        angle = -np.angle(m) + index * np.angle(-l)
+    corners = np.where(np.cos(angle) >= 0, GRID_LIMIT, -GRID_LIMIT - 1) \
+        + 1j * np.where(np.sin(angle) >= 0, GRID_LIMIT, -GRID_LIMIT - 1)
+
+    blocks = set(model.ptrs_blocks(spacing))
+    values = []
+    for block in range(model.RB_COUNT):
+        rb = corners.copy()
+        if block in blocks:
+            sign_i, sign_q = model.pilot_point(int(tuser[block * model.RB_SIZE + offset]))
+            pilot = j0 * complex(*table[block][0]) * (sign_i + 1j * sign_q) / np.sqrt(2)
+            neighbor = pilot / ratio
+            if max(abs(neighbor.real), abs(neighbor.imag)) > GRID_LIMIT:
+                neighbor = 0
+            rb[offset] = pilot
+            rb[offset - 1 if side == "plus" else offset + 1] = neighbor
+        values.extend(rb)
+    return quantize_grid(np.array(values) / GRID_SCALE)
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+def symbol(mod, spacing, offset, table=0, channel=None, grid="normal"):
+    return {"mod": mod, "spacing": spacing, "offset": offset, "table": table,
+            "channel": table if channel is None else channel, "grid": grid}
+
+
+CASES = [
+    {"name": "smoke", "seed": 1001, "tables": ["smooth"],
+     "symbols": [symbol(0, 2, 5), symbol(0, 2, 5)],
+     "note": "Two QPSK symbols."},
+
+    {"name": "workload", "seed": 1002, "tables": ["smooth"],
+     "symbols": [symbol(2, 2, 5) for _ in range(14)],
+     "note": "One slot of 14 64-QAM symbols with one table."},
+
+    {"name": "orders", "seed": 1003, "tables": ["smooth"],
+     "symbols": [symbol(mod, 2, 5) for mod in range(4)],
+     "note": "One symbol of each modulation order."},
+
+    {"name": "ptrs", "seed": 1004, "tables": ["smooth"],
+     "symbols": [symbol(1, spacing, offset)
+                 for spacing in (2, 4) for offset in (0, 3, 7, 11)],
+     "note": "PTRS every 2 and every 4 RBs at offsets 0, 3, 7 and 11."},
+
+    {"name": "config_change", "seed": 1005, "tables": ["smooth"],
+     "symbols": [symbol(1, 2, 3), symbol(2, 2, 7), symbol(1, 2, 3),
+                 symbol(3, 4, 0), symbol(0, 2, 11), symbol(2, 4, 7)],
+     "note": "Modulation order and PTRS position change on every symbol."},
+
+    {"name": "random_pilots", "seed": 1006, "tables": ["smooth"],
+     "symbols": [symbol(2, 2, 4), symbol(2, 4, 9), symbol(1, 2, 1), symbol(3, 4, 6)],
+     "note": "Random PTRS values on several symbols."},
+
+    {"name": "fallback", "seed": 1007, "tables": ["zero", "smooth"],
+     "symbols": [symbol(2, 2, 5, table=0, channel=1),
+                 symbol(2, 2, 5, table=1, grid="zero"),
+                 symbol(1, 4, 6, table=1, grid="flat")],
+     "note": ("A zero table (H = W = 0), an all-zero grid (|J0| below 0.75) "
+              "and a grid whose REs repeat the PTRS RE of their RB (side taps cleared).")},
+
+    {"name": "two_tables", "seed": 1008, "tables": ["smooth", "random"],
+     "symbols": [symbol(2, 2, 5, table=index % 2) for index in range(4)],
+     "note": "Two tables, symbols alternate between them."},
+
+    {"name": "back_to_back", "seed": 1009, "tables": ["smooth"],
+     "symbols": [symbol(2, 4, 2) for _ in range(6)],
+     "note": "Six symbols for back-to-back input."},
+
+    {"name": "saturation", "seed": 1010, "tables": ["hot_weight"],
+     "symbols": [symbol(3, 2, 5), symbol(2, 2, 8),
+                 symbol(2, 2, 5, grid="hot_plus"), symbol(2, 2, 6, grid="hot_minus")],
+     "note": ("Weights four times too large, so soft outputs saturate and the slicer clamps. "
+              "The last two grids are full scale and drive the forward (J+1) and "
+              "reverse (J-1) sweeps into saturation.")},
+]
+
+
+def symbol_flags(result):
+    cleared = result["side_taps_cleared"] > 0
+    return (int(result["fallback_pass_one"] or cleared)
+            | (int(result["fallback_refit"]) << 1) | (int(cleared) << 2))
+
+
+def hex_line(value, digits):
+    return format(value, f"0{digits}x")
+
+
+def build_case(case, linewidth_hz=LINEWIDTH_HZ, snr_db=SNR_DB):
+    rng = np.random.default_rng(case["seed"])
+    tables = [make_table(rng, kind) for kind in case["tables"]]
+    phase_state = rng.uniform(0, 2 * np.pi)
+    symbols = []
+
+    for spec in case["symbols"]:
+        codes, points, tuser = transmitted_symbol(rng, spec["mod"], spec["spacing"], spec["offset"])
+        phase, phase_state = phase_noise(rng, phase_state, linewidth_hz)
+        received = receive(rng, points, table_channel(tables[spec["channel"]]), phase, snr_db)
+        grid = quantize_grid(received)
+        if spec["grid"] == "zero":
+            grid = [(0, 0)] * model.SUBCARRIERS
+        elif spec["grid"] == "flat":
+            grid = flat_grid(grid, spec["spacing"], spec["offset"])
+        elif spec["grid"].startswith("hot_"):
+            grid = hot_grid(tables[spec["table"]], tuser, spec["spacing"], spec["offset"],
+                            spec["grid"][4:])
+
+        beats = [model.pack_grid_beat((grid[2 * n], int(tuser[2 * n])),
+                                      (grid[2 * n + 1], int(tuser[2 * n + 1])))
+                 for n in range(model.GRID_BEATS)]
+        result = model.process_symbol(beats, tables[spec["table"]], spec["mod"],
+                                      spec["spacing"], spec["offset"])
+        symbols.append({"spec": spec, "codes": codes, "beats": beats, "result": result})
+
+    return tables, symbols
+
+
+# Case folder, lowercase hex, one value a line
+#   tables.hex     132 x 96-bit table beats per table, tables back to back
+#   symbols.hex    {table index[31:0], CONFIG[31:0]} per symbol
+#   grid.hex       1584 x {tuser[3:0], tdata[47:0]} per symbol
+#   expect.hex     1584 x 56-bit output beats per symbol
+#   taps.hex       pass-one J0, J+1, J-1, refit J0, J+1, J-1 as {Q, I}, first tap leftmost
+#   flags.hex      bit 0 pass-one fallback or side tap cleared, bit 1 refit fallback,
+#                  bit 2 side tap cleared
+#   decisions.hex  3168 pass-one decision codes per symbol
+#   tx.hex         3168 transmitted codes per symbol, the pilot value at PTRS REs
+def write_case(folder, case, tables, symbols, linewidth_hz, snr_db):
+    os.makedirs(folder, exist_ok=True)
+
+    with open(os.path.join(folder, "tables.hex"), "w") as handle:
+        for table in tables:
+            for n in range(model.TABLE_BEATS):
+                beat = model.pack_table_beat(table[2 * n], table[2 * n + 1])
+                handle.write(hex_line(beat, 24) + "\n")
+
+    files = {name: open(os.path.join(folder, name), "w")
+             for name in ("symbols.hex", "grid.hex", "expect.hex", "taps.hex",
+                          "flags.hex", "decisions.hex", "tx.hex")}
+    for item in symbols:
+        spec = item["spec"]
+        result = item["result"]
+        config = model.encode_config(spec["mod"], spec["spacing"], spec["offset"])
+        files["symbols.hex"].write(hex_line((spec["table"] << 32) | config, 16) + "\n")
+
+        for tdata, tuser in item["beats"]:
+            files["grid.hex"].write(hex_line((tuser << 48) | tdata, 13) + "\n")
+        for beat in result["beats"]:
+            files["expect.hex"].write(hex_line(beat, 14) + "\n")
+
+        taps = list(result["taps_pass_one"]) + list(result["taps_refit"])
+        files["taps.hex"].write("".join(hex_line(model.pack_tap(tap), 8) for tap in taps) + "\n")
+        files["flags.hex"].write(hex_line(symbol_flags(result), 1) + "\n")
+
+        for code in result["decisions"]:
+            files["decisions.hex"].write(hex_line(code, 2) + "\n")
+        for code in item["codes"]:
+            files["tx.hex"].write(hex_line(int(code), 2) + "\n")
+    for handle in files.values():
+        handle.close()
+
+    lines = [
+        f"Case {case['name']}: {case['note']}",
+        "Generated by: python3 model/gen_cases.py --out tests/cases",
+        f"Seed {case['seed']}, Wiener phase noise with a 3 dB linewidth of {linewidth_hz:.0f} Hz "
+        f"over {FFT_SIZE}-sample symbols at {SAMPLE_RATE_HZ / 1e6:.2f} MHz "
+        f"(cyclic prefix {CYCLIC_PREFIX}), AWGN at {snr_db:.0f} dB SNR per RE.",
+        "The phase starts at a random value, so J0 also carries a common rotation.",
+        "tuser is random at REs that are not PTRS REs and must be ignored there.",
+        f"Tables: {', '.join(case['tables'])}.",
+        "",
+        "Symbol  Table  Order    Spacing  Offset  Grid       Pass-one J0       Flags",
+    ]
+    for index, item in enumerate(symbols):
+        spec = item["spec"]
+        j0 = item["result"]["taps_pass_one"][0]
+        flags = symbol_flags(item["result"])
+        lines.append(f"{index:<7d} {spec['table']:<6d} {MOD_NAMES[spec['mod']]:<8s} "
+                     f"{spec['spacing']:<8d} {spec['offset']:<7d} {spec['grid']:<10s} "
+                     f"({j0[0]:6d}, {j0[1]:6d})  {flags}")
+    with open(os.path.join(folder, "case.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--case", action="append")
+    args = parser.parse_args()
+
+    for case in CASES:
+        if args.case and case["name"] not in args.case:
+            continue
+        tables, symbols = build_case(case)
+        write_case(os.path.join(args.out, case["name"]), case, tables, symbols,
+                   LINEWIDTH_HZ, SNR_DB)
+        print(f"{case['name']}: {len(symbols)} symbols")
+
+
+if __name__ == "__main__":
+    main()
