@@ -1,0 +1,772 @@
+// ============================================================================
+// pnc_tap_solver.sv
+// Pass-one and refit tap solves with fallback
+// ============================================================================
+
+module pnc_tap_solver (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start_pass_one,
+  input  logic [32:0] fit_a0,
+  input  logic [65:0] fit_n0,
+  input  logic [30:0] fit_ap,
+  input  logic [63:0] fit_np,
+  input  logic [30:0] fit_am,
+  input  logic [63:0] fit_nm,
+
+  input  logic        start_refit,
+  input  logic [35:0] refit_a00,
+  input  logic [35:0] refit_a11,
+  input  logic [35:0] refit_a22,
+  input  logic [73:0] refit_a01,
+  input  logic [73:0] refit_a02,
+  input  logic [73:0] refit_a12,
+  input  logic [69:0] refit_b0,
+  input  logic [69:0] refit_b1,
+  input  logic [69:0] refit_b2,
+
+  output logic        done_pass_one,
+  output logic        done_refit,
+  output logic        fallback,
+  output logic [31:0] tap_j0,
+  output logic [31:0] tap_jp,
+  output logic [31:0] tap_jm,
+  output logic [31:0] refined_j0,
+  output logic [31:0] refined_jp,
+  output logic [31:0] refined_jm
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [35:0] DMIN          = 36'd262144;
+  localparam logic [55:0] J0_NORM_MIN   = 56'd150994944;
+  localparam logic [16:0] SQRT2_SCALED  = 17'd46341;
+  localparam logic [15:0] UNITY         = 16'd16384;
+  localparam logic signed [15:0] SIDE_TAP_MAX = 16'sd2048;
+
+  localparam logic [1:0]  INIT_ADD      = 2'd0;
+  localparam logic [1:0]  INIT_ZERO     = 2'd1;
+  localparam logic [1:0]  INIT_B        = 2'd2;
+
+  // Pass-one steps, counted from the start cycle
+  localparam logic [5:0]  ONE_PREP_P    = 6'd1;
+  localparam logic [5:0]  ONE_DIV_P     = 6'd2;
+  localparam logic [5:0]  ONE_N0S       = 6'd7;
+  localparam logic [5:0]  ONE_PREP_0    = 6'd10;
+  localparam logic [5:0]  ONE_QP        = 6'd11;
+  localparam logic [5:0]  ONE_PREP_M    = 6'd19;
+  localparam logic [5:0]  ONE_J0        = 6'd20;
+  localparam logic [5:0]  ONE_J0_NORM   = 6'd25;
+  localparam logic [5:0]  ONE_QM        = 6'd29;
+  localparam logic [5:0]  ONE_JP        = 6'd29;
+  localparam logic [5:0]  ONE_JM        = 6'd36;
+  localparam logic [5:0]  ONE_LAST      = 6'd37;
+
+  // Refit phases inside each 21-cycle tap period
+  localparam logic [4:0]  FIT_WRITE     = 5'd9;
+  localparam logic [4:0]  FIT_LATE      = 5'd10;
+  localparam logic [4:0]  FIT_PREP      = 5'd20;
+  localparam logic [4:0]  FIT_J0_NORM   = 5'd5;
+  localparam logic [4:0]  FIT_LAST      = 5'd10;
+  localparam logic [2:0]  FIT_TAPS      = 3'd6;
+
+  // ==========================================================================
+  // Arithmetic helpers
+  // ==========================================================================
+
+  // Round half away from zero: (x + h - [x < 0]) >>> s
+  function automatic logic signed [55:0] round_shift(input logic signed [55:0] value, input int shift);
+    logic signed [55:0] half;
+    half = 56'sd1 <<< (shift - 1);
+    return (value + half - $signed({55'd0, value[55]})) >>> shift;
+  endfunction
+
+  function automatic logic signed [15:0] saturate_16(input logic signed [55:0] value);
+    if (value > 56'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -56'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic side_tap_large(input logic [31:0] tap);
+    logic signed [15:0] re;
+    logic signed [15:0] im;
+    re = tap[15:0];
+    im = tap[31:16];
+    return (re > SIDE_TAP_MAX) || (re < -SIDE_TAP_MAX) || (im > SIDE_TAP_MAX) || (im < -SIDE_TAP_MAX);
+  endfunction
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  logic       one_busy;
+  logic [5:0] one_step;
+  logic       fit_busy;
+  logic [4:0] fit_phase;
+  logic [2:0] fit_period;
+  logic [1:0] fit_row;
+  logic [1:0] fit_previous_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      one_busy <= 1'b0;
+      one_step <= '0;
+    end else if (start_pass_one) begin
+      one_busy <= 1'b1;
+      one_step <= 6'd1;
+    end else if (one_busy) begin
+      one_step <= one_step + 6'd1;
+      if (one_step == ONE_LAST) begin
+        one_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Period n holds the early and late products of tap n and the division of tap n - 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fit_busy   <= 1'b0;
+      fit_phase  <= '0;
+      fit_period <= '0;
+      fit_row    <= '0;
+    end else if (start_refit) begin
+      fit_busy   <= 1'b1;
+      fit_phase  <= '0;
+      fit_period <= '0;
+      fit_row    <= '0;
+    end else if (fit_busy) begin
+      if (fit_phase == FIT_PREP) begin
+        fit_phase  <= '0;
+        fit_period <= fit_period + 3'd1;
+        fit_row    <= (fit_row == 2'd2) ? 2'd0 : fit_row + 2'd1;
+      end else begin
+        fit_phase <= fit_phase + 5'd1;
+      end
+      if ((fit_period == FIT_TAPS) && (fit_phase == FIT_LAST)) begin
+        fit_busy <= 1'b0;
+      end
+    end
+  end
+
+  assign fit_previous_row = (fit_row == 2'd0) ? 2'd2 : fit_row - 2'd1;
+
+  // Copies of the step count and of the phase parity for the operand
+  // multiplexers; they are kept apart to hold register fanout within 24
+  logic [5:0] issue_step;
+  logic [9:0] issue_half;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_step <= '0;
+    end else if (start_pass_one) begin
+      issue_step <= 6'd1;
+    end else if (one_busy) begin
+      issue_step <= issue_step + 6'd1;
+    end
+  end
+
+  // One parity copy for each two bits of the left operand
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_half <= '0;
+    end else if (start_refit || (fit_busy && (fit_phase == FIT_PREP))) begin
+      issue_half <= '0;
+    end else if (fit_busy) begin
+      issue_half <= ~issue_half;
+    end
+  end
+
+  // ==========================================================================
+  // Inputs
+  // ==========================================================================
+
+  logic        [32:0] a0;
+  logic signed [32:0] n0_re;
+  logic signed [32:0] n0_im;
+  logic        [30:0] ap;
+  logic signed [31:0] np_re;
+  logic signed [31:0] np_im;
+  logic        [30:0] am;
+  logic signed [31:0] nm_re;
+  logic signed [31:0] nm_im;
+
+  // Fit sums, read in place while the grid writer holds its snapshot
+  assign a0    = fit_a0;
+  assign n0_re = fit_n0[32:0];
+  assign n0_im = fit_n0[65:33];
+  assign ap    = fit_ap;
+  assign np_re = fit_np[31:0];
+  assign np_im = fit_np[63:32];
+  assign am    = fit_am;
+  assign nm_re = fit_nm[31:0];
+  assign nm_im = fit_nm[63:32];
+
+  // Refit system, read in place while the refit holds it
+  logic        [35:0] diagonal [3];
+  logic signed [36:0] upper_re [3];
+  logic signed [36:0] upper_im [3];
+  logic signed [34:0] rhs_re   [3];
+  logic signed [34:0] rhs_im   [3];
+
+  assign diagonal[0] = refit_a00;
+  assign diagonal[1] = refit_a11;
+  assign diagonal[2] = refit_a22;
+  assign upper_re[0] = refit_a01[36:0];
+  assign upper_im[0] = refit_a01[73:37];
+  assign upper_re[1] = refit_a02[36:0];
+  assign upper_im[1] = refit_a02[73:37];
+  assign upper_re[2] = refit_a12[36:0];
+  assign upper_im[2] = refit_a12[73:37];
+  assign rhs_re[0]   = refit_b0[34:0];
+  assign rhs_im[0]   = refit_b0[69:35];
+  assign rhs_re[1]   = refit_b1[34:0];
+  assign rhs_im[1]   = refit_b1[69:35];
+  assign rhs_re[2]   = refit_b2[34:0];
+  assign rhs_im[2]   = refit_b2[69:35];
+
+  // ==========================================================================
+  // Working taps
+  // ==========================================================================
+
+  logic signed [15:0] work_re [3];
+  logic signed [15:0] work_im [3];
+  logic signed [15:0] qp_re;
+  logic signed [15:0] qp_im;
+  logic signed [15:0] qm_re;
+  logic signed [15:0] qm_im;
+  logic signed [33:0] n0s_re;
+  logic signed [33:0] n0s_im;
+  logic signed [15:0] jp_re;
+  logic signed [15:0] jp_im;
+  logic signed [15:0] jm_re;
+  logic signed [15:0] jm_im;
+  logic               j0_small;
+  logic               diagonal_small;
+
+  // ==========================================================================
+  // Multiply-accumulate issue
+  // ==========================================================================
+
+  logic               issue;
+  logic signed [18:0] issue_a;
+  logic signed [16:0] issue_b;
+  logic               issue_im;
+  logic               issue_negate;
+  logic               issue_high;
+  logic [1:0]         issue_init;
+
+  logic [2:0]         product_index;
+  logic [1:0]         column;
+  logic               column_conj;
+  logic [1:0]         pair;
+  logic signed [36:0] entry_re;
+  logic signed [36:0] entry_im;
+  logic signed [36:0] entry_part;
+  logic signed [15:0] column_part;
+  logic               fit_early;
+  logic               fit_late;
+
+  // Entry A[row][column] of the refit system, conjugated below the diagonal
+  always_comb begin
+    fit_early     = fit_busy && (fit_phase < 5'd8) && (fit_period < FIT_TAPS);
+    fit_late      = fit_busy && (fit_phase >= FIT_LATE) && (fit_phase < 5'd18) && (fit_period < FIT_TAPS);
+    product_index = fit_early ? fit_phase[2:0] : 3'(fit_phase - FIT_LATE);
+    if (fit_early) begin
+      column = (fit_row == 2'd2) ? 2'd0 : fit_row + 2'd1;
+    end else begin
+      column = fit_previous_row;
+    end
+    column_conj = (column < fit_row);
+    if ((fit_row == 2'd0 && column == 2'd1) || (fit_row == 2'd1 && column == 2'd0)) begin
+      pair = 2'd0;
+    end else if ((fit_row == 2'd0 && column == 2'd2) || (fit_row == 2'd2 && column == 2'd0)) begin
+      pair = 2'd1;
+    end else begin
+      pair = 2'd2;
+    end
+    entry_re = upper_re[pair];
+    entry_im = upper_im[pair];
+    // Products: re*re -> re, im*im -> re, re*im -> im, im*re -> im
+    entry_part  = product_index[1] ? entry_im : entry_re;
+    column_part = (product_index[2] ^ product_index[1]) ? work_im[column] : work_re[column];
+  end
+
+  logic [1:0]         cmul_index;
+  logic signed [15:0] cmul_q_re;
+  logic signed [15:0] cmul_q_im;
+
+  assign cmul_index = (issue_step < 6'd30) ? 2'(issue_step - 6'd23) : 2'(issue_step - 6'd30);
+  assign cmul_q_re  = (issue_step < 6'd30) ? qp_re : qm_re;
+  assign cmul_q_im  = (issue_step < 6'd30) ? qp_im : qm_im;
+
+  // Operand selects are kept as nets between the step registers and the
+  // operand multiplexers, which holds the fanout of those registers
+  (* keep *) logic select_n0;
+  (* keep *) logic select_n0_high;
+  (* keep *) logic select_square;
+  (* keep *) logic select_square_im;
+  (* keep *) logic select_cmul;
+  (* keep *) logic select_fit;
+  (* keep *) logic [9:0] select_fit_high;
+
+  assign select_n0        = one_busy && (one_step >= 6'd1) && (one_step <= 6'd4);
+  assign select_n0_high   = select_n0 && !one_step[0];
+  assign select_square    = (one_busy && (one_step == 6'd21 || one_step == 6'd22)) ||
+                            (fit_busy && (fit_period == FIT_TAPS) && (fit_phase == 5'd1 || fit_phase == 5'd2));
+  assign select_square_im = select_square && (one_busy ? (one_step == 6'd22) : (fit_phase == 5'd2));
+  assign select_cmul      = one_busy && (((issue_step >= 6'd23) && (issue_step <= 6'd26)) || ((issue_step >= 6'd30) && (issue_step <= 6'd33)));
+  assign select_fit       = fit_early || fit_late;
+  assign select_fit_high  = {10{select_fit}} & issue_half;
+
+  always_comb begin
+    logic signed [32:0] n0_part;
+    logic signed [15:0] j0_part;
+    n0_part = (one_step >= 6'd3) ? n0_im : n0_re;
+    j0_part = select_square_im ? work_im[0] : work_re[0];
+
+    issue        = select_n0 || select_square || select_cmul || select_fit;
+    issue_a      = '0;
+    issue_b      = '0;
+    issue_im     = 1'b0;
+    issue_negate = 1'b0;
+    issue_high   = 1'b0;
+    issue_init   = INIT_ADD;
+
+    if (select_n0) begin
+      issue_a    = select_n0_high ? 19'($signed(n0_part[32:18])) : $signed({1'b0, n0_part[17:0]});
+      issue_b    = $signed(SQRT2_SCALED);
+      issue_im   = (one_step >= 6'd3);
+      issue_high = select_n0_high;
+      issue_init = select_n0_high ? INIT_ADD : INIT_ZERO;
+    end
+
+    if (select_square) begin
+      issue_a    = 19'(j0_part);
+      issue_b    = 17'(j0_part);
+      issue_init = select_square_im ? INIT_ADD : INIT_ZERO;
+    end
+
+    // cmul(J0, q): re = J0r qr - J0i qi, im = J0r qi + J0i qr
+    if (select_cmul) begin
+      issue_a      = cmul_index[0] ? 19'(work_im[0]) : 19'(work_re[0]);
+      issue_b      = (cmul_index[0] ^ cmul_index[1]) ? 17'(cmul_q_im) : 17'(cmul_q_re);
+      issue_im     = cmul_index[1];
+      issue_negate = (cmul_index == 2'd1);
+      issue_init   = cmul_index[0] ? INIT_ADD : INIT_ZERO;
+    end
+
+    if (select_fit) begin
+      for (int k = 0; k < 19; k++) begin
+        issue_a[k] = select_fit_high[k / 2] ? entry_part[18 + k] : ((k < 18) ? entry_part[k] : 1'b0);
+      end
+      issue_b    = 17'(column_part);
+      issue_high = select_fit_high[0];
+      issue_im   = product_index[2];
+      // r -= A J: im*im enters re with +, im*re enters im with -; conjugation flips the im(A) terms
+      case (product_index[2:1])
+        2'd1:    issue_negate = column_conj;
+        2'd3:    issue_negate = !column_conj;
+        default: issue_negate = 1'b1;
+      endcase
+      issue_init = (fit_early && (product_index == 3'd0 || product_index == 3'd4)) ? INIT_B : INIT_ADD;
+    end
+  end
+
+  // ==========================================================================
+  // Multiply-accumulate pipeline
+  // ==========================================================================
+
+  logic               stage1_valid;
+  logic [29:0]        stage1_digits;
+  logic signed [16:0] stage1_b;
+  logic               stage1_im;
+  logic               stage1_negate;
+  logic               stage1_high;
+  logic [1:0]         stage1_init;
+  logic [1:0]         stage1_row;
+
+  logic               stage2_valid;
+  logic signed [35:0] stage2_product;
+  logic               stage2_im;
+  logic               stage2_negate;
+  logic               stage2_high;
+  logic [1:0]         stage2_init;
+  logic [1:0]         stage2_row;
+
+  logic signed [55:0] accumulator_re;
+  logic signed [55:0] accumulator_im;
+  logic signed [55:0] addend;
+  logic signed [55:0] base;
+
+  // Radix-4 Booth digits {neg, two, one} of the left operand. They are
+  // registered, so each digit bit drives one row and each bit of the right
+  // operand two cells per row, within the fanout limit.
+  function automatic logic [29:0] booth_digits(input logic signed [18:0] value);
+    logic [20:0] extended;
+    logic [29:0] digits;
+    extended = {value[18], value, 1'b0};
+    for (int digit = 0; digit < 10; digit++) begin
+      digits[3*digit]   = extended[2*digit+1] ^ extended[2*digit];
+      digits[3*digit+1] = (extended[2*digit+2] & ~extended[2*digit+1] & ~extended[2*digit]) |
+                          (~extended[2*digit+2] & extended[2*digit+1] & extended[2*digit]);
+      digits[3*digit+2] = extended[2*digit+2];
+    end
+    return digits;
+  endfunction
+
+  function automatic logic signed [35:0] booth_product(input logic [29:0] digits, input logic signed [16:0] multiplicand);
+    logic signed [35:0] total;
+    logic        [17:0] row;
+    total = '0;
+    for (int digit = 0; digit < 10; digit++) begin
+      for (int k = 0; k < 18; k++) begin
+        if (k == 0) begin
+          row[k] = digits[3*digit] & multiplicand[0];
+        end else if (k == 17) begin
+          row[k] = (digits[3*digit] | digits[3*digit+1]) & multiplicand[16];
+        end else begin
+          row[k] = (digits[3*digit] & multiplicand[k]) | (digits[3*digit+1] & multiplicand[k-1]);
+        end
+      end
+      row   = row ^ {18{digits[3*digit+2]}};
+      total = total + (36'($signed(row)) <<< (2 * digit)) + (36'(digits[3*digit+2]) <<< (2 * digit));
+    end
+    return total;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= issue;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_digits  <= booth_digits(issue_a);
+    stage1_b       <= issue_b;
+    stage1_im      <= issue_im;
+    stage1_negate  <= issue_negate;
+    stage1_high    <= issue_high;
+    stage1_init    <= issue_init;
+    stage1_row     <= fit_row;
+    stage2_product <= booth_product(stage1_digits, stage1_b);
+    stage2_im      <= stage1_im;
+    stage2_negate  <= stage1_negate;
+    stage2_high    <= stage1_high;
+    stage2_init    <= stage1_init;
+    stage2_row     <= stage1_row;
+  end
+
+  // Accumulate selects, kept as nets for the same reason
+  (* keep *) logic       write_re;
+  (* keep *) logic       write_im;
+  (* keep *) logic       shift_product;
+  (* keep *) logic       negate_product;
+  (* keep *) logic [2:0] init_row;
+  (* keep *) logic       init_zero;
+  (* keep *) logic       init_rhs;
+
+  assign write_re       = stage2_valid && !stage2_im;
+  assign write_im       = stage2_valid && stage2_im;
+  assign shift_product  = stage2_valid && stage2_high;
+  assign negate_product = stage2_valid && stage2_negate;
+  assign init_zero      = stage2_valid && (stage2_init == INIT_ZERO);
+  assign init_rhs       = stage2_valid && (stage2_init == INIT_B);
+  assign init_row[0]    = init_rhs && (stage2_row == 2'd0);
+  assign init_row[1]    = init_rhs && (stage2_row == 2'd1);
+  assign init_row[2]    = init_rhs && (stage2_row == 2'd2);
+
+  always_comb begin
+    logic signed [34:0] rhs_part;
+    addend = shift_product ? (56'(stage2_product) <<< 18) : 56'(stage2_product);
+    if (negate_product) begin
+      addend = -addend;
+    end
+    rhs_part = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (init_row[k]) begin
+        rhs_part = write_im ? rhs_im[k] : rhs_re[k];
+      end
+    end
+    if (init_zero) begin
+      base = '0;
+    end else if (init_rhs) begin
+      base = 56'(rhs_part) <<< 14;
+    end else begin
+      base = write_im ? accumulator_im : accumulator_re;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_im) begin
+      accumulator_im <= base + addend;
+    end
+    if (write_re) begin
+      accumulator_re <= base + addend;
+    end
+  end
+
+  // ==========================================================================
+  // Division
+  // ==========================================================================
+
+  logic               prep;
+  logic signed [55:0] prep_numerator_re;
+  logic signed [55:0] prep_numerator_im;
+  logic        [35:0] prep_denominator;
+  logic               prep_wide_shift;
+
+  logic        [55:0] dividend_re;
+  logic        [55:0] dividend_im;
+  logic        [36:0] divisor;
+  logic               negative_re;
+  logic               negative_im;
+  logic               divide_start;
+  logic               quotient_negative_re;
+  logic               quotient_negative_im;
+  logic [14:0]        quotient_re;
+  logic [14:0]        quotient_im;
+  logic               divide_done_re;
+  logic               divide_done_im;
+  logic signed [15:0] signed_quotient_re;
+  logic signed [15:0] signed_quotient_im;
+
+  (* keep *) logic prep_p;
+  (* keep *) logic prep_0;
+  (* keep *) logic prep_m;
+  (* keep *) logic prep_fit;
+
+  assign prep_p   = one_busy && (one_step == ONE_PREP_P);
+  assign prep_0   = one_busy && (one_step == ONE_PREP_0);
+  assign prep_m   = one_busy && (one_step == ONE_PREP_M);
+  assign prep_fit = fit_busy && (fit_phase == FIT_PREP) && (fit_period < FIT_TAPS);
+
+  always_comb begin
+    prep            = prep_p || prep_0 || prep_m || prep_fit;
+    prep_wide_shift = !prep_fit;
+    if (prep_p) begin
+      prep_numerator_re = 56'(np_re);
+      prep_numerator_im = 56'(np_im);
+      prep_denominator  = 36'(ap);
+    end else if (prep_0) begin
+      prep_numerator_re = 56'(n0s_re);
+      prep_numerator_im = 56'(n0s_im);
+      prep_denominator  = 36'(a0);
+    end else if (prep_m) begin
+      prep_numerator_re = 56'(nm_re);
+      prep_numerator_im = 56'(nm_im);
+      prep_denominator  = 36'(am);
+    end else begin
+      prep_numerator_re = accumulator_re;
+      prep_numerator_im = accumulator_im;
+      prep_denominator  = diagonal[fit_row];
+    end
+  end
+
+  // Dividend |n| * 2^(sh+1) + d, sh = 14 in pass one and 0 in the refit
+  function automatic logic [55:0] dividend_of(input logic signed [55:0] numerator, input logic [35:0] denominator, input logic wide_shift);
+    logic [55:0] magnitude;
+    magnitude = numerator[55] ? 56'(-numerator) : 56'(numerator);
+    return (wide_shift ? (magnitude << 15) : (magnitude << 1)) + 56'(denominator);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (prep) begin
+      dividend_re <= dividend_of(prep_numerator_re, prep_denominator, prep_wide_shift);
+      dividend_im <= dividend_of(prep_numerator_im, prep_denominator, prep_wide_shift);
+      divisor     <= {prep_denominator, 1'b0};
+      negative_re <= prep_numerator_re[55];
+      negative_im <= prep_numerator_im[55];
+    end
+  end
+
+  assign divide_start = (one_busy && (one_step == ONE_DIV_P || one_step == ONE_QP || one_step == ONE_J0)) ||
+                        (fit_busy && (fit_phase == 5'd0) && (fit_period != 3'd0));
+
+  pnc_divider #(
+    .DIVIDEND_WIDTH (56),
+    .DIVISOR_WIDTH  (37),
+    .QUOTIENT_WIDTH (15)
+  ) u_divider_re (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (divide_start),
+    .dividend (dividend_re),
+    .divisor  (divisor),
+    .done     (divide_done_re),
+    .quotient (quotient_re)
+  );
+
+  pnc_divider #(
+    .DIVIDEND_WIDTH (56),
+    .DIVISOR_WIDTH  (37),
+    .QUOTIENT_WIDTH (15)
+  ) u_divider_im (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .start    (divide_start),
+    .dividend (dividend_im),
+    .divisor  (divisor),
+    .done     (divide_done_im),
+    .quotient (quotient_im)
+  );
+
+  // The next prep may come before the quotient is taken, so the signs move on at start
+  always_ff @(posedge clk) begin
+    if (divide_start) begin
+      quotient_negative_re <= negative_re;
+      quotient_negative_im <= negative_im;
+    end
+  end
+
+  assign signed_quotient_re = quotient_negative_re ? -$signed({1'b0, quotient_re}) : $signed({1'b0, quotient_re});
+  assign signed_quotient_im = quotient_negative_im ? -$signed({1'b0, quotient_im}) : $signed({1'b0, quotient_im});
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start_pass_one && (one_busy || fit_busy)));
+      assert (!(start_refit && (one_busy || fit_busy)));
+      if ((one_busy && (one_step == ONE_QP || one_step == ONE_J0 || one_step == ONE_QM)) ||
+          (fit_busy && (fit_phase == FIT_WRITE) && (fit_period != 3'd0))) begin
+        assert (divide_done_re && divide_done_im);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Results
+  // ==========================================================================
+
+  logic        fit_write;
+  logic        one_finish;
+  logic        fit_finish;
+  logic        pass_one_identity;
+  logic        pass_one_fallback;
+  logic        jp_zero;
+  logic        jm_zero;
+  logic        refit_fallback;
+  logic [31:0] jp_tap;
+  logic [31:0] jm_tap;
+
+  assign fit_write  = fit_busy && (fit_phase == FIT_WRITE) && (fit_period != 3'd0);
+  assign one_finish = one_busy && (one_step == ONE_LAST);
+  assign fit_finish = fit_busy && (fit_period == FIT_TAPS) && (fit_phase == FIT_LAST);
+
+  always_ff @(posedge clk) begin
+    if (start_refit) begin
+      diagonal_small <= (refit_a00 < DMIN) || (refit_a11 < DMIN) || (refit_a22 < DMIN);
+    end
+    if (one_busy && (one_step == ONE_N0S)) begin
+      n0s_re <= 34'(round_shift(accumulator_re, 15));
+      n0s_im <= 34'(round_shift(accumulator_im, 15));
+    end
+    if (one_busy && (one_step == ONE_QP)) begin
+      qp_re <= signed_quotient_re;
+      qp_im <= signed_quotient_im;
+    end
+    if (one_busy && (one_step == ONE_QM)) begin
+      qm_re <= signed_quotient_re;
+      qm_im <= signed_quotient_im;
+    end
+    if (one_busy && (one_step == ONE_JP)) begin
+      jp_re <= saturate_16(round_shift(accumulator_re, 14));
+      jp_im <= saturate_16(round_shift(accumulator_im, 14));
+    end
+    if (one_busy && (one_step == ONE_JM)) begin
+      jm_re <= saturate_16(round_shift(accumulator_re, 14));
+      jm_im <= saturate_16(round_shift(accumulator_im, 14));
+    end
+    if ((one_busy && (one_step == ONE_J0_NORM)) || (fit_busy && (fit_period == FIT_TAPS) && (fit_phase == FIT_J0_NORM))) begin
+      j0_small <= (accumulator_re < $signed(J0_NORM_MIN));
+    end
+  end
+
+  // Working taps: J0 of pass one, or the Gauss-Seidel state of the refit
+  always_ff @(posedge clk) begin
+    if (start_refit) begin
+      work_re[0] <= tap_j0[15:0];
+      work_im[0] <= tap_j0[31:16];
+      work_re[1] <= tap_jp[15:0];
+      work_im[1] <= tap_jp[31:16];
+      work_re[2] <= tap_jm[15:0];
+      work_im[2] <= tap_jm[31:16];
+    end else if (one_busy && (one_step == ONE_J0)) begin
+      work_re[0] <= signed_quotient_re;
+      work_im[0] <= signed_quotient_im;
+    end else if (fit_write) begin
+      work_re[fit_previous_row] <= signed_quotient_re;
+      work_im[fit_previous_row] <= signed_quotient_im;
+    end
+  end
+
+  // Fallback decisions
+  assign pass_one_identity = (a0 < 33'(DMIN)) || j0_small;
+  assign jp_zero           = (ap < 31'(DMIN)) || side_tap_large({jp_im, jp_re});
+  assign jm_zero           = (am < 31'(DMIN)) || side_tap_large({jm_im, jm_re});
+  assign pass_one_fallback = pass_one_identity ||
+                             ((ap >= 31'(DMIN)) && side_tap_large({jp_im, jp_re})) ||
+                             ((am >= 31'(DMIN)) && side_tap_large({jm_im, jm_re}));
+  assign jp_tap            = jp_zero ? 32'd0 : {jp_im, jp_re};
+  assign jm_tap            = jm_zero ? 32'd0 : {jm_im, jm_re};
+  assign refit_fallback    = diagonal_small || j0_small ||
+                             side_tap_large({work_im[1], work_re[1]}) ||
+                             side_tap_large({work_im[2], work_re[2]});
+
+  always_ff @(posedge clk) begin
+    if (one_finish) begin
+      if (pass_one_identity) begin
+        tap_j0 <= {16'd0, UNITY};
+        tap_jp <= 32'd0;
+        tap_jm <= 32'd0;
+      end else begin
+        tap_j0 <= {work_im[0], work_re[0]};
+        tap_jp <= jp_tap;
+        tap_jm <= jm_tap;
+      end
+    end else if (fit_finish && !refit_fallback) begin
+      tap_j0 <= {work_im[0], work_re[0]};
+      tap_jp <= {work_im[1], work_re[1]};
+      tap_jm <= {work_im[2], work_re[2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refined_j0    <= {16'd0, UNITY};
+      refined_jp    <= 32'd0;
+      refined_jm    <= 32'd0;
+      done_pass_one <= 1'b0;
+      done_refit    <= 1'b0;
+      fallback      <= 1'b0;
+    end else begin
+      done_pass_one <= one_finish;
+      done_refit    <= fit_finish;
+      fallback      <= (one_finish && pass_one_fallback) || (fit_finish && refit_fallback);
+      if (fit_finish) begin
+        if (refit_fallback) begin
+          refined_j0 <= tap_j0;
+          refined_jp <= tap_jp;
+          refined_jm <= tap_jm;
+        end else begin
+          refined_j0 <= {work_im[0], work_re[0]};
+          refined_jp <= {work_im[1], work_re[1]};
+          refined_jm <= {work_im[2], work_re[2]};
+        end
+      end
+    end
+  end
+
+endmodule
