@@ -224,7 +224,7 @@ module pnc_grid_writer (
   assign trigger      = beat_valid & rb_has_ptrs & (beat_pair == trigger_pair);
   assign ptrs_index   = fill_spacing ? 8'(beat_rb >> 2) : 8'(beat_rb >> 1);
 
-  // Window of three REs around the PTRS: the beat that completes it and the one before
+  // Three REs around the PTRS, from the beat that completes them and the one before
   logic [23:0] window_minus;
   logic [23:0] window_centre;
   logic [23:0] window_plus;
@@ -393,8 +393,8 @@ module pnc_grid_writer (
   // Multiply-accumulate
   // ==========================================================================
 
-  // Nine accumulations per PTRS, one a cycle: for v = y(o-1), y(o+1), u0 in
-  // turn, |v|^2, re(conj(v) y(o)) and im(conj(v) y(o))
+  // Nine accumulations per PTRS, one a cycle. For v = y(o-1), y(o+1) and u0
+  // in turn they are |v|^2, re(conj(v) y(o)) and im(conj(v) y(o)).
   logic              mac_busy;
   logic              mac_last_op;
   logic [1:0]        mac_group;
@@ -553,7 +553,7 @@ module pnc_grid_writer (
   end
 
   // Accumulators rotate once per operation, so the adder always takes the
-  // head; after nine operations they are back in order
+  // head. After nine operations they are back in order.
   logic signed [33:0] accumulator [9];
 
   always_ff @(posedge clk) begin

@@ -37,7 +37,7 @@ module pnc_group_stage #(
   output logic [2*LANES-1:0]  lane_job_mod,
   output logic [10*LANES-1:0] lane_job_tag,
   output logic [24*LANES-1:0] lane_feed_y,
-  output logic [35:0]         lane_feed_m,
+  output logic [36*LANES-1:0] lane_feed_m,
   output logic [31:0]         lane_feed_g,
   output logic [31:0]         lane_feed_l,
   output logic [48*LANES-1:0] lane_feed_weight
@@ -135,7 +135,7 @@ module pnc_group_stage #(
 
   always_ff @(posedge clk) begin
     if (read_active && (read_cycle >= 6'd3) && (read_cycle <= 6'd5)) begin
-      grid_buffer[read_group[0]][read_cycle - 6'd3] <= grid_rdata;
+      grid_buffer[read_group[0]][2'(read_cycle - 6'd3)] <= grid_rdata;
     end
     if (read_active && (read_cycle == 6'd3)) begin
       table_low <= table_rdata;
@@ -156,6 +156,9 @@ module pnc_group_stage #(
 
   // A group is fed in one period from cycle JOB_FIRST: both lanes at once
   // with two lanes, or its two RB pairs one after the other with one lane.
+  // The feed counter runs one cycle ahead, because y and m leave through
+  // registers: the buffer and factor selects take a third of the period, and
+  // the lane's first stage needs the rest for the pre-scale tree.
   logic       feed_active;
   logic [5:0] feed_count;
   logic [6:0] feed_group;
@@ -168,7 +171,7 @@ module pnc_group_stage #(
     if (!rst_n) begin
       feed_active <= 1'b0;
       feed_count  <= '0;
-    end else if (read_active && (read_cycle == 6'(JOB_FIRST - 1))) begin
+    end else if (read_active && (read_cycle == 6'(JOB_FIRST - 2))) begin
       feed_active <= 1'b1;
       feed_count  <= '0;
     end else if (feed_active) begin
@@ -178,7 +181,7 @@ module pnc_group_stage #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_active && (read_cycle == 6'(JOB_FIRST - 1))) begin
+    if (read_active && (read_cycle == 6'(JOB_FIRST - 2))) begin
       feed_group         <= read_group;
       feed_ring          <= read_ring;
       feed_pass_two      <= read_pass_two;
@@ -205,36 +208,62 @@ module pnc_group_stage #(
     assign block      = {1'b0, pair, feed_index[0]};
     assign subcarrier = 6'(12 * block) + 6'(feed_position);
 
-    assign lane_job_start[lane]          = feed_active && (feed_index == 5'd0);
-    assign lane_job_pass_two[lane]       = feed_pass_two;
-    assign lane_job_mod[2*lane +: 2]     = feed_mod;
-    assign lane_job_tag[10*lane +: 10]   = {feed_group, feed_ring, pair};
-    assign lane_feed_y[24*lane +: 24]    = grid_buffer[feed_group[0]][subcarrier >> 4]
-                                           [24*subcarrier[3:0] +: 24];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_job_start[lane] <= 1'b0;
+      end else begin
+        lane_job_start[lane] <= feed_active && (feed_index == 5'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lane_job_pass_two[lane]     <= feed_pass_two;
+      lane_job_mod[2*lane +: 2]   <= feed_mod;
+      lane_job_tag[10*lane +: 10] <= {feed_group, feed_ring, pair};
+      lane_feed_y[24*lane +: 24]  <= grid_buffer[feed_group[0]][2'(subcarrier >> 4)]
+                                     [24*subcarrier[3:0] +: 24];
+    end
+
+    // m has one kept copy per lane, so each register drives one lane's trees
+    (* keep *) always_ff @(posedge clk) begin
+      lane_feed_m[36*lane +: 36] <= factor_m[36*(12*feed_factor_buffer + feed_position) +: 36];
+    end
   end
 
-  assign lane_feed_m = factor_m[36*(12*feed_factor_buffer + feed_position) +: 36];
-
   // g of the RE fed one cycle earlier, zero at position 11 (w_12 = 0)
+  logic       fed_active;
+  logic [3:0] fed_position;
+  logic       fed_factor_buffer;
   logic       reverse_active;
   logic [3:0] reverse_position;
   logic       reverse_factor_buffer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fed_active     <= 1'b0;
       reverse_active <= 1'b0;
     end else begin
-      reverse_active <= feed_active;
+      fed_active     <= feed_active;
+      reverse_active <= fed_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    reverse_position      <= feed_position;
-    reverse_factor_buffer <= feed_factor_buffer;
+    fed_position          <= feed_position;
+    fed_factor_buffer     <= feed_factor_buffer;
+    reverse_position      <= fed_position;
+    reverse_factor_buffer <= fed_factor_buffer;
   end
 
   assign lane_feed_g = (!reverse_active || (reverse_position == 4'd11)) ? 32'd0
                        : factor_g[32*(12*reverse_factor_buffer + reverse_position) +: 32];
+
+  // Attributes of the job that the lanes start in this cycle
+  logic [2:0] job_attributes;
+
+  always_ff @(posedge clk) begin
+    job_attributes <= {feed_factor_buffer, feed_group[0], feed_pair};
+  end
 
   // ==========================================================================
   // Feed: forward sweep order
@@ -280,7 +309,7 @@ module pnc_group_stage #(
     end
     if (lane_job_start[0]) begin
       waiting_age[waiting_select] <= '0;
-      waiting_job[waiting_select] <= {feed_factor_buffer, feed_group[0], feed_pair};
+      waiting_job[waiting_select] <= job_attributes;
     end
   end
 

@@ -311,7 +311,9 @@ module pnc_lane (
     .result (prescaled_imag)
   );
 
-  // Reverse factor digits, one copy per real product
+  // Reverse factor digits, one copy per real product. Every copy has its
+  // own kept block, because Yosys merges identical registers and a keep on
+  // the declaration alone does not stop it.
   logic [23:0] g_digits_real;
   logic [23:0] g_digits_real_negated;
   logic [23:0] g_digits_imag;
@@ -341,9 +343,21 @@ module pnc_lane (
   always_ff @(posedge clk) begin
     l2_prescaled_real        <= prescaled_real;
     l2_prescaled_imag        <= prescaled_imag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l2_reverse_digits_real_a <= g_digits_real_negated;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l2_reverse_digits_real_b <= g_digits_imag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l2_reverse_digits_imag_a <= g_digits_real_negated;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l2_reverse_digits_imag_b <= g_digits_imag_negated;
   end
 
@@ -439,13 +453,28 @@ module pnc_lane (
   (* keep *) logic [31:0] l4_sweep_slot0;
   (* keep *) logic [31:0] l4_sweep_slot1;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     l4_reverse_real_a <= reverse_real;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l4_reverse_real_b <= reverse_imag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l4_reverse_imag_a <= reverse_imag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l4_reverse_imag_b <= reverse_real;
-    l4_sweep_slot0    <= {reverse_imag, reverse_real};
-    l4_sweep_slot1    <= {reverse_imag, reverse_real};
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l4_sweep_slot0 <= {reverse_imag, reverse_real};
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l4_sweep_slot1 <= {reverse_imag, reverse_real};
   end
 
   // ==========================================================================
@@ -523,10 +552,19 @@ module pnc_lane (
   (* keep *) logic [23:0] l4_forward_digits_imag_a;
   (* keep *) logic [23:0] l4_forward_digits_imag_b;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     l4_forward_digits_real_a <= l_digits_real_negated;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l4_forward_digits_real_b <= l_digits_imag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l4_forward_digits_imag_a <= l_digits_real_negated;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l4_forward_digits_imag_b <= l_digits_imag_negated;
   end
 
@@ -647,18 +685,51 @@ module pnc_lane (
   (* keep *) logic [17:0] l6_weight_digits_imag_a;
   (* keep *) logic [17:0] l6_weight_digits_imag_b;
 
-  always_ff @(posedge clk) begin
-    l6_forward_real_a       <= forward_real;
-    l6_forward_real_b       <= forward_imag;
-    l6_forward_imag_a       <= forward_imag;
-    l6_forward_imag_b       <= forward_real;
-    l6_weighted_real_a      <= forward_real;
-    l6_weighted_real_b      <= forward_imag;
-    l6_weighted_imag_a      <= forward_imag;
-    l6_weighted_imag_b      <= forward_real;
+  (* keep *) always_ff @(posedge clk) begin
+    l6_forward_real_a <= forward_real;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l6_forward_real_b <= forward_imag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l6_forward_imag_a <= forward_imag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l6_forward_imag_b <= forward_real;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l6_weighted_real_a <= forward_real;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l6_weighted_real_b <= forward_imag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l6_weighted_imag_a <= forward_imag;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l6_weighted_imag_b <= forward_real;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l6_weight_digits_real_a <= weight_digits_real;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l6_weight_digits_real_b <= weight_digits_imag_negated;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l6_weight_digits_imag_a <= weight_digits_real;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     l6_weight_digits_imag_b <= weight_digits_imag;
   end
 

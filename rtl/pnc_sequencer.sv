@@ -37,7 +37,7 @@ module pnc_sequencer #(
   // Tap solver
   output logic        solver_start_pass_one,
   output logic        solver_start_refit,
-  input  logic        solver_done,
+  input  logic        solver_done_refit,
   input  logic        solver_fallback,
 
   // Factor unit
@@ -99,8 +99,8 @@ module pnc_sequencer #(
   localparam int PASS_WINDOW    = 72 * GROUP_CYCLES;
 
   // The timeline runs on past the release until the last output beat has
-  // left; the bank can't be scheduled again before that, because it must
-  // first be filled with a whole symbol
+  // left. The bank can't be scheduled again before that, because it must
+  // first be filled with a whole symbol.
   localparam int TIMELINE_END   = PASS_TWO + PASS_WINDOW;
 
   localparam int TIMER_WIDTH    = 13;
@@ -210,7 +210,7 @@ module pnc_sequencer #(
   assign fill_table   = bank_table[filling_bank];
 
   // Claims as they stand in the next cycle, because the table writer's ready
-  // is a register: a claim made now counts, a release made now does not
+  // is a register. A claim made now counts and a release made now does not.
   always_comb begin
     table_claimed = 2'b00;
     for (int b = 0; b < 2; b++) begin
@@ -223,7 +223,7 @@ module pnc_sequencer #(
     end
   end
 
-  // Last-beat hold: consecutive symbols at least one lane occupancy apart
+  // Last beats at least one lane occupancy apart
   timer_t occupancy_timer;
 
   always_ff @(posedge clk) begin
@@ -380,6 +380,19 @@ module pnc_sequencer #(
     return (value == 8'hFF) ? value : value + 8'd1;
   endfunction
 
+  // STATUS.LAST_FALLBACK covers both solves of the last solved symbol
+  logic symbol_fallback;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_fallback <= 1'b0;
+    end else if (solver_start_pass_one) begin
+      symbol_fallback <= 1'b0;
+    end else if (solver_fallback) begin
+      symbol_fallback <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_grid_errors   <= 8'd0;
@@ -401,8 +414,8 @@ module pnc_sequencer #(
       if (solver_fallback) begin
         status_fallbacks <= saturating_increment(status_fallbacks);
       end
-      if (solver_done) begin
-        status_last_fallback <= solver_fallback;
+      if (solver_done_refit) begin
+        status_last_fallback <= symbol_fallback | solver_fallback;
       end
       if (symbol_done) begin
         status_symbols <= status_symbols + 16'd1;

@@ -32,7 +32,7 @@ module pnc_table_writer (
   localparam int FRAME_BEATS = 132;
   localparam int LAST_BEAT   = FRAME_BEATS - 1;
 
-  // Fill is counted in 32-bit units: a beat adds 3, a word write removes 4
+  // Fill in 32-bit units, 3 per beat and 4 per word
   localparam int FILL_BEAT   = 3;
   localparam int FILL_WORD   = 4;
   localparam int FILL_LIMIT  = 12 - FILL_BEAT;
@@ -96,8 +96,8 @@ module pnc_table_writer (
     end
   end
 
-  // A valid frame becomes the latest table at its last beat; its last words
-  // drain within a few cycles, long before any symbol reads them
+  // A valid frame becomes the latest table at its last beat. Its last words
+  // drain within a few cycles, long before any symbol reads them.
   assign valid_next   = table_valid | (accept & frame_good);
   assign latest_next  = (accept & frame_good) ? target : table_latest;
   assign target_next  = valid_next ? ~latest_next : 1'b0;

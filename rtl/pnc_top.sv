@@ -187,7 +187,6 @@ module pnc_top #(
   logic [1:0]  table_claimed;
   logic        solver_start_pass_one;
   logic        solver_start_refit;
-  logic        solver_done_pass_one;
   logic        solver_done_refit;
   logic        solver_fallback;
   logic        factor_start;
@@ -233,7 +232,7 @@ module pnc_top #(
     .table_claimed         (table_claimed),
     .solver_start_pass_one (solver_start_pass_one),
     .solver_start_refit    (solver_start_refit),
-    .solver_done           (solver_done_pass_one | solver_done_refit),
+    .solver_done_refit     (solver_done_refit),
     .solver_fallback       (solver_fallback),
     .factor_start          (factor_start),
     .factor_buffer         (factor_buffer),
@@ -368,6 +367,7 @@ module pnc_top #(
   logic [383:0] factor_buffer1_g;
   logic [383:0] factor_buffer1_l;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   pnc_tap_solver u_tap_solver (
     .clk            (clk_solver),
     .rst_n          (core_rst_n),
@@ -388,7 +388,7 @@ module pnc_top #(
     .refit_b0       (refit_b0),
     .refit_b1       (refit_b1),
     .refit_b2       (refit_b2),
-    .done_pass_one  (solver_done_pass_one),
+    .done_pass_one  (),
     .done_refit     (solver_done_refit),
     .fallback       (solver_fallback),
     .tap_j0         (tap_j0),
@@ -398,6 +398,7 @@ module pnc_top #(
     .refined_jp     (refined_jp),
     .refined_jm     (refined_jm)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   /* verilator lint_off PINCONNECTEMPTY */
   pnc_factor u_factor (
@@ -482,7 +483,7 @@ module pnc_top #(
   logic [2*LANES-1:0]    job_mod;
   logic [10*LANES-1:0]   job_tag;
   logic [24*LANES-1:0]   feed_y;
-  logic [35:0]           feed_m;
+  logic [36*LANES-1:0]   feed_m;
   logic [31:0]           feed_g;
   logic [31:0]           feed_l;
   logic [48*LANES-1:0]   feed_weight;
@@ -536,7 +537,7 @@ module pnc_top #(
     .job_mod         (job_mod[1:0]),
     .job_tag         (job_tag[9:0]),
     .feed_y          (feed_y[23:0]),
-    .feed_m          (feed_m),
+    .feed_m          (feed_m[35:0]),
     .feed_g          (feed_g),
     .feed_l          (feed_l),
     .feed_weight     (feed_weight[47:0]),
@@ -556,7 +557,7 @@ module pnc_top #(
       .job_mod         (job_mod[3:2]),
       .job_tag         (job_tag[19:10]),
       .feed_y          (feed_y[47:24]),
-      .feed_m          (feed_m),
+      .feed_m          (feed_m[71:36]),
       .feed_g          (feed_g),
       .feed_l          (feed_l),
       .feed_weight     (feed_weight[95:48]),

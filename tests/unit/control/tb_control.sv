@@ -84,7 +84,7 @@ module tb_control;
 
   logic         solver_start_pass_one;
   logic         solver_start_refit;
-  logic         solver_done = 1'b0;
+  logic         solver_done_refit = 1'b0;
   logic         solver_fallback = 1'b0;
   logic         factor_start;
   logic         factor_buffer;
@@ -203,7 +203,7 @@ module tb_control;
     .table_claimed         (table_claimed),
     .solver_start_pass_one (solver_start_pass_one),
     .solver_start_refit    (solver_start_refit),
-    .solver_done           (solver_done),
+    .solver_done_refit     (solver_done_refit),
     .solver_fallback       (solver_fallback),
     .factor_start          (factor_start),
     .factor_buffer         (factor_buffer),
@@ -494,7 +494,7 @@ module tb_control;
   endtask
 
   // One schedule checker, one fit checker and one gate checker for each
-  // bank, started at its T0; a bank's timelines never overlap each other
+  // bank, started at its T0. The timelines of one bank never overlap.
   for (genvar b = 0; b < 2; b++) begin : g_checker
     int schedule_seen = 0;
     int fit_seen = 0;
@@ -624,7 +624,7 @@ module tb_control;
   // Stimulus
   // ==========================================================================
 
-  // Beats of one grid frame; last_at = -1 sends no tlast. Drivers change
+  // Beats of one grid frame, with no tlast for last_at = -1. Drivers change
   // inputs just after a rising edge, monitors sample at the falling edge.
   task automatic send_grid(input int count, input int last_at, input int percent);
     @(posedge clk);
@@ -701,6 +701,18 @@ module tb_control;
         end
       end
     end
+  endtask
+
+  task automatic pulse_solver(input logic done_refit, input logic fallback);
+    @(posedge clk);
+    #0.1;
+    solver_done_refit = done_refit;
+    solver_fallback   = fallback;
+    @(posedge clk);
+    #0.1;
+    solver_done_refit = 1'b0;
+    solver_fallback   = 1'b0;
+    @(negedge clk);
   endtask
 
   task automatic wait_idle();
@@ -898,28 +910,27 @@ module tb_control;
     symbol(100);
     wait_idle();
 
-    // Status counters
+    // Status counters: a pass-one fallback alone still marks the symbol
+    errors_before = status_fallbacks;
+    pulse_solver(1'b0, 1'b1);
+    pulse_solver(1'b1, 1'b0);
+    expect_value("fallbacks", status_fallbacks, errors_before + 1);
+    expect_value("last fallback from pass one", status_last_fallback, 1);
+    symbol(100);
+    wait_idle();
+    pulse_solver(1'b1, 1'b0);
+    expect_value("last fallback of a clean symbol", status_last_fallback, 0);
+    pulse_solver(1'b1, 1'b1);
+    expect_value("last fallback from the refit", status_last_fallback, 1);
     repeat (3) begin
       @(posedge clk);
       #0.1;
-      solver_done     = 1'b1;
-      solver_fallback = 1'b1;
-      symbol_done     = 1'b1;
+      symbol_done = 1'b1;
       @(posedge clk);
       #0.1;
-      solver_done     = 1'b0;
-      solver_fallback = 1'b0;
-      symbol_done     = 1'b0;
+      symbol_done = 1'b0;
     end
-    @(posedge clk);
-    #0.1;
-    solver_done = 1'b1;
-    @(posedge clk);
-    #0.1;
-    solver_done = 1'b0;
     @(negedge clk);
-    expect_value("fallbacks", status_fallbacks, 3);
-    expect_value("last fallback", status_last_fallback, 0);
     expect_value("symbols", status_symbols, 3);
 
     // Totals

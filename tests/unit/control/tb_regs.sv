@@ -198,7 +198,7 @@ module tb_regs;
     presetn = 1'b1;
     repeat (4) @(posedge pclk);
 
-    // Reset values; the core loads the reset configuration through the handshake
+    // Reset values, loaded into the core through the handshake
     apb_read(12'h000, 32'h504E_4301, 1'b0);
     apb_read(12'h004, 32'h0000_0000, 1'b0);
     wait_core_config(32'h0000_0000);

@@ -43,7 +43,7 @@ module pass_tb;
   logic [2*LANES-1:0]  lane_job_mod;
   logic [10*LANES-1:0] lane_job_tag;
   logic [24*LANES-1:0] lane_feed_y;
-  logic [35:0]         lane_feed_m;
+  logic [36*LANES-1:0] lane_feed_m;
   logic [31:0]         lane_feed_g;
   logic [31:0]         lane_feed_l;
   logic [48*LANES-1:0] lane_feed_weight;
@@ -70,7 +70,7 @@ module pass_tb;
       .job_mod         (lane_job_mod[2*lane +: 2]),
       .job_tag         (lane_job_tag[10*lane +: 10]),
       .feed_y          (lane_feed_y[24*lane +: 24]),
-      .feed_m          (lane_feed_m),
+      .feed_m          (lane_feed_m[36*lane +: 36]),
       .feed_g          (lane_feed_g),
       .feed_l          (lane_feed_l),
       .feed_weight     (lane_feed_weight[48*lane +: 48]),
