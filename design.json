@@ -59,7 +59,18 @@
     ],
     "seconds": null,
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=orders",
+      "+test=ptrs",
+      "+test=random_pilots",
+      "+test=config_change",
+      "+test=tables",
+      "+test=fallback",
+      "+test=framing",
+      "+test=apb",
+      "+test=resets",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -107,27 +107,24 @@ module pnc_cmul_round #(
   assign tie      = low_ones & ~high_negative;
   assign round_up = low_total[SHIFT] | tie;
 
-  // The round bit enters late, as the carry into bit 0
-  logic [KEEP-1:0] carry_in;
-  logic [KEEP-1:0] total;
+  // Both sums are saturated in parallel; the late round bit only selects
+  logic [KEEP-1:0] total_plain;
+  logic [KEEP-1:0] total_up;
+  logic [OUT-1:0]  result_plain;
+  logic [OUT-1:0]  result_up;
 
-  assign carry_in = carry_in_plain
-                  | ({group_propagate[LEVELS][KEEP-2:0], 1'b1} & {KEEP{round_up}});
-  assign total    = propagate ^ carry_in;
+  assign total_plain = propagate ^ carry_in_plain;
+  assign total_up    = propagate ^ (carry_in_plain | {group_propagate[LEVELS][KEEP-2:0], 1'b1});
 
-  // Saturation
-  logic overflow;
-
-  assign overflow = (total[KEEP-1:OUT-1] != '0) && (total[KEEP-1:OUT-1] != '1);
-
-  always_comb begin
-    if (!overflow) begin
-      result = total[OUT-1:0];
-    end else if (total[KEEP-1]) begin
-      result = {1'b1, {(OUT-1){1'b0}}};
-    end else begin
-      result = {1'b0, {(OUT-1){1'b1}}};
+  function automatic logic [OUT-1:0] saturate(logic [KEEP-1:0] value);
+    if ((value[KEEP-1:OUT-1] == '0) || (value[KEEP-1:OUT-1] == '1)) begin
+      return value[OUT-1:0];
     end
-  end
+    return value[KEEP-1] ? {1'b1, {(OUT-1){1'b0}}} : {1'b0, {(OUT-1){1'b1}}};
+  endfunction
+
+  assign result_plain = saturate(total_plain);
+  assign result_up    = saturate(total_up);
+  assign result       = round_up ? result_up : result_plain;
 
 endmodule

@@ -119,7 +119,7 @@ module pnc_group_stage #(
     grid_bank  <= pass_start ? bank : read_bank;
     grid_addr  <= 8'(3 * next_group) + 8'(next_cycle);
     table_addr <= {pass_start ? table_buffer : read_table_buffer, 7'd0}
-                  + 8'(3 * (next_group >> 1)) + 8'(next_group[0]) + 8'(next_cycle);
+                  + 8'(3 * next_group[6:1]) + 8'(next_group[0]) + 8'(next_cycle);
   end
 
   // ==========================================================================
@@ -198,6 +198,50 @@ module pnc_group_stage #(
   assign feed_index    = feed_pair ? 5'(feed_count - 6'(JOB)) : 5'(feed_count);
   assign feed_position = 4'd11 - 4'(feed_index[4:1]);
 
+  // Factor selects, one-hot over buffer and position
+  function automatic logic [35:0] select_m(logic side, logic [3:0] position);
+    logic [35:0] value;
+    value = '0;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int index = 0; index < 12; index++) begin
+        if ((side == 1'(buffer)) && (position == 4'(index))) begin
+          value = value | factor_m[36 * (12 * buffer + index) +: 36];
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] select_g(logic side, logic [3:0] position);
+    logic [31:0] value;
+    value = '0;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int index = 0; index < 11; index++) begin
+        if ((side == 1'(buffer)) && (position == 4'(index))) begin
+          value = value | factor_g[32 * (12 * buffer + index) +: 32];
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] select_l(logic side, logic [3:0] position);
+    logic [31:0] value;
+    value = '0;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int index = 1; index < 12; index++) begin
+        if ((side == 1'(buffer)) && (position == 4'(index))) begin
+          value = value | factor_l[32 * (12 * buffer + index) +: 32];
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  logic [35:0] m_selected;
+
+  assign m_selected = select_m(feed_factor_buffer, feed_position);
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic       pair;
     logic [2:0] block;
@@ -207,6 +251,23 @@ module pnc_group_stage #(
     assign pair       = (LANES == 2) ? 1'(lane) : feed_pair;
     assign block      = {1'b0, pair, feed_index[0]};
     assign subcarrier = 6'(12 * block) + 6'(feed_position);
+
+    // One-hot read over the subcarriers this lane can reach
+    localparam int FIRST_SUBCARRIER = (LANES == 2) ? 24 * lane : 0;
+    localparam int REACH            = (LANES == 2) ? 24 : 48;
+
+    logic [23:0] buffer_read;
+
+    always_comb begin
+      buffer_read = '0;
+      for (int side = 0; side < 2; side++) begin
+        for (int index = FIRST_SUBCARRIER; index < FIRST_SUBCARRIER + REACH; index++) begin
+          if ((feed_group[0] == 1'(side)) && (subcarrier == 6'(index))) begin
+            buffer_read = buffer_read | grid_buffer[side][index / 16][24 * (index % 16) +: 24];
+          end
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -220,17 +281,16 @@ module pnc_group_stage #(
       lane_job_pass_two[lane]     <= feed_pass_two;
       lane_job_mod[2*lane +: 2]   <= feed_mod;
       lane_job_tag[10*lane +: 10] <= {feed_group, feed_ring, pair};
-      lane_feed_y[24*lane +: 24]  <= grid_buffer[feed_group[0]][2'(subcarrier >> 4)]
-                                     [24*subcarrier[3:0] +: 24];
+      lane_feed_y[24*lane +: 24]  <= buffer_read;
     end
 
     // m has one kept copy per lane, so each register drives one lane's trees
     (* keep *) always_ff @(posedge clk) begin
-      lane_feed_m[36*lane +: 36] <= factor_m[36*(12*feed_factor_buffer + feed_position) +: 36];
+      lane_feed_m[36*lane +: 36] <= m_selected;
     end
   end
 
-  // g of the RE fed one cycle earlier, zero at position 11 (w_12 = 0)
+  // g of the RE fed one cycle earlier
   logic       fed_active;
   logic [3:0] fed_position;
   logic       fed_factor_buffer;
@@ -255,8 +315,8 @@ module pnc_group_stage #(
     reverse_factor_buffer <= fed_factor_buffer;
   end
 
-  assign lane_feed_g = (!reverse_active || (reverse_position == 4'd11)) ? 32'd0
-                       : factor_g[32*(12*reverse_factor_buffer + reverse_position) +: 32];
+  // Position 11 selects nothing, which gives w_12 = 0
+  assign lane_feed_g = reverse_active ? select_g(reverse_factor_buffer, reverse_position) : '0;
 
   // Attributes of the job that the lanes start in this cycle
   logic [2:0] job_attributes;
@@ -339,10 +399,9 @@ module pnc_group_stage #(
     end
   end
 
-  // l of forward position j, zero at position 0 (x_-1 = 0)
+  // l of forward position j; position 0 selects nothing (x_-1 = 0)
   assign forward_position = 4'(forward_count[4:1]);
-  assign lane_feed_l = (!forward_active || (forward_position == 4'd0)) ? 32'd0
-                       : factor_l[32*(12*forward_factor_buffer + forward_position) +: 32];
+  assign lane_feed_l = forward_active ? select_l(forward_factor_buffer, forward_position) : '0;
 
   // Weights of the lane's two RBs, sampled by the lane one cycle into the sweep
   for (genvar lane = 0; lane < LANES; lane++) begin : g_weight

@@ -488,8 +488,6 @@ module pnc_lane (
   logic        sweep_read_mirror;
   logic [3:0]  sweep_write_position;
   logic [3:0]  sweep_write_entry;
-  logic [3:0]  sweep_read_position;
-  logic [3:0]  sweep_read_entry;
   logic [31:0] sweep_buf_slot0 [12];
   logic [31:0] sweep_buf_slot1 [12];
 
@@ -510,9 +508,6 @@ module pnc_lane (
   assign sweep_write_position = 4'd11 - 4'(l4_index[4:1]);
   assign sweep_write_entry    = sweep_write_mirror ? 4'd11 - sweep_write_position
                                                    : sweep_write_position;
-  assign sweep_read_position  = 4'(forward_count[4:1]);
-  assign sweep_read_entry     = sweep_read_mirror ? 4'd11 - sweep_read_position
-                                                  : sweep_read_position;
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 12; entry++) begin
@@ -522,6 +517,51 @@ module pnc_lane (
       if (l4_valid && l4_index[0] && (sweep_write_entry == 4'(entry))) begin
         sweep_buf_slot1[entry] <= l4_sweep_slot1;
       end
+    end
+  end
+
+  // Read select of the next forward RE, one-hot over slot and entry. Each
+  // half of the word has its own copy, so no select drives more than 16.
+  logic       read_next_active;
+  logic [4:0] read_next_count;
+  logic       read_next_mirror;
+  logic [3:0] read_next_position;
+  logic [3:0] read_next_entry;
+  logic [23:0] read_next_select;
+
+  always_comb begin
+    read_next_active = forward_begin || (forward_active && (forward_count != 5'(LAST)));
+    read_next_count  = forward_begin ? 5'd0 : forward_count + 5'd1;
+    read_next_mirror = (forward_active && (forward_count == 5'(LAST))) ? ~sweep_read_mirror
+                                                                       : sweep_read_mirror;
+    read_next_position = 4'(read_next_count[4:1]);
+    read_next_entry    = read_next_mirror ? 4'd11 - read_next_position : read_next_position;
+    read_next_select   = '0;
+    read_next_select[12 * read_next_count[0] + read_next_entry] = read_next_active;
+  end
+
+  logic [23:0] l4_sweep_select_real;
+  logic [23:0] l4_sweep_select_imag;
+
+  (* keep *) always_ff @(posedge clk) begin
+    l4_sweep_select_real <= read_next_select;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l4_sweep_select_imag <= read_next_select;
+  end
+
+  logic [31:0] sweep_read;
+
+  always_comb begin
+    sweep_read = '0;
+    for (int entry = 0; entry < 12; entry++) begin
+      sweep_read[15:0]  = sweep_read[15:0]
+                        | (sweep_buf_slot0[entry][15:0] & {16{l4_sweep_select_real[entry]}})
+                        | (sweep_buf_slot1[entry][15:0] & {16{l4_sweep_select_real[12+entry]}});
+      sweep_read[31:16] = sweep_read[31:16]
+                        | (sweep_buf_slot0[entry][31:16] & {16{l4_sweep_select_imag[entry]}})
+                        | (sweep_buf_slot1[entry][31:16] & {16{l4_sweep_select_imag[12+entry]}});
     end
   end
 
@@ -618,8 +658,7 @@ module pnc_lane (
     l5_forward_carry_real <= forward_rows_real[2*LOOP_WIDTH-1:LOOP_WIDTH];
     l5_forward_sum_imag   <= forward_rows_imag[LOOP_WIDTH-1:0];
     l5_forward_carry_imag <= forward_rows_imag[2*LOOP_WIDTH-1:LOOP_WIDTH];
-    l5_sweep              <= forward_count[0] ? sweep_buf_slot1[sweep_read_entry]
-                                              : sweep_buf_slot0[sweep_read_entry];
+    l5_sweep              <= sweep_read;
     if (l4_valid && (l4_index == 5'(LAST))) begin
       l5_weight <= feed_weight;
     end
@@ -655,13 +694,25 @@ module pnc_lane (
     .result (forward_imag)
   );
 
-  // Weight digits of the RB slot in L6
+  // Weight digits of the RB slot in L6, slot select copied per half
+  logic        l5_weight_slot_real;
+  logic        l5_weight_slot_imag;
   logic [23:0] weight_selected;
+
+  (* keep *) always_ff @(posedge clk) begin
+    l5_weight_slot_real <= forward_count[0];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    l5_weight_slot_imag <= forward_count[0];
+  end
+
   logic [17:0] weight_digits_real;
   logic [17:0] weight_digits_imag;
   logic [17:0] weight_digits_imag_negated;
 
-  assign weight_selected = l5_index[0] ? l5_weight[47:24] : l5_weight[23:0];
+  assign weight_selected = {l5_weight_slot_imag ? l5_weight[47:36] : l5_weight[23:12],
+                            l5_weight_slot_real ? l5_weight[35:24] : l5_weight[11:0]};
 
   pnc_cmul_encode #(.BITS(12)) u_encode_weight_real (
     .value  (weight_selected[11:0]),
@@ -814,7 +865,7 @@ module pnc_lane (
 
   // Slicer
   // Index n is reached when e >= ceil((n - L/2) 2^24 / K), which is the
-  // contract's floor(e K / 2^24) + L/2 with its clamp, without a multiplier.
+  // specification's floor(e K / 2^24) + L/2 with its clamp, without a multiplier.
   function automatic logic signed [14:0] slice_threshold(int mod, int index);
     longint levels;
     longint scale;
@@ -874,14 +925,27 @@ module pnc_lane (
     end
   end
 
+  // The pass flag selects 28 result bits, so each half has its own copy
+  logic l7_pass_two_real;
+  logic l7_pass_two_imag;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (l6_valid && (l6_index == 5'd0)) begin
+      l7_pass_two_real <= forward_job[0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (l6_valid && (l6_index == 5'd0)) begin
+      l7_pass_two_imag <= forward_job[0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     result_pass_two <= weight_job[0];
     result_tag      <= weight_job[12:3];
-    if (weight_job[0]) begin
-      result <= {equalized_imag, equalized_real};
-    end else begin
-      result <= {20'd0, decision};
-    end
+    result[13:0]    <= l7_pass_two_real ? equalized_real : {6'd0, decision};
+    result[27:14]   <= l7_pass_two_imag ? equalized_imag : 14'd0;
   end
 
 endmodule

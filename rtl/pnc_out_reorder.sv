@@ -45,7 +45,6 @@ module pnc_out_reorder #(
   logic [27:0] store [3][4][12];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic       active;
     logic [4:0] count;
     logic [4:0] index;
     logic [1:0] ring;
@@ -57,11 +56,9 @@ module pnc_out_reorder #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        active <= 1'b0;
-        count  <= '0;
+        count <= '0;
       end else if (lane_result_valid[lane]) begin
-        active <= (index != 5'd23);
-        count  <= index + 5'd1;
+        count <= index + 5'd1;
       end
     end
 
@@ -168,30 +165,37 @@ module pnc_out_reorder #(
     end
   end
 
-  // Word w holds subcarriers 16w .. 16w + 15 of the group
+  // Word w holds subcarriers 16w .. 16w + 15 of the group, read one-hot
   logic [127:0] word_data;
 
   always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      word_data[8*lane +: 8] = '0;
+    word_data = '0;
+    for (int slot = 0; slot < 3; slot++) begin
       for (int number = 0; number < 3; number++) begin
-        if (word_number == 2'(number)) begin
-          word_data[8*lane +: 8] = store[word_ring][(16*number + lane) / 12]
-                                        [(16*number + lane) % 12][7:0];
+        if ((word_ring == 2'(slot)) && (word_number == 2'(number))) begin
+          for (int lane = 0; lane < 16; lane++) begin
+            word_data[8*lane +: 8] = word_data[8*lane +: 8]
+              | store[slot][(16*number + lane) / 12][(16*number + lane) % 12][7:0];
+          end
         end
       end
     end
   end
 
   // Beat n holds positions 2(n mod 6) and 2(n mod 6) + 1 of RB n / 6
-  logic [2:0]  beat_pair;
-  logic [1:0]  beat_block;
   logic [55:0] beat_data;
 
-  assign beat_block = 2'(beat_number / 6);
-  assign beat_pair  = 3'(beat_number % 6);
-  assign beat_data  = {store[beat_ring][beat_block][2*beat_pair + 1],
-                       store[beat_ring][beat_block][2*beat_pair]};
+  always_comb begin
+    beat_data = '0;
+    for (int slot = 0; slot < 3; slot++) begin
+      for (int beat = 0; beat < 24; beat++) begin
+        if ((beat_ring == 2'(slot)) && (beat_number == 5'(beat))) begin
+          beat_data = beat_data | {store[slot][beat / 6][2 * (beat % 6) + 1],
+                                   store[slot][beat / 6][2 * (beat % 6)]};
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -3,7 +3,9 @@
 // Virtual-pilot least-squares accumulation behind the slicer
 // ============================================================================
 
-module pnc_refit (
+module pnc_refit #(
+  parameter int LANES = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -44,23 +46,33 @@ module pnc_refit (
   // Schedule
   // ==========================================================================
 
-  localparam logic [4:0] LAST_CYCLE     = 5'd23;
-  localparam logic [6:0] FIRST_READ     = 7'd4;
-  localparam logic [6:0] LAST_READ      = 7'd69;
-  localparam logic [6:0] LAST_PERIOD    = 7'd70;
-  localparam logic [4:0] REQUEST_CYCLE  = 5'd12;
-  localparam logic [4:0] ROW0_CYCLE     = 5'd15;
-  localparam logic [4:0] ROW1_CYCLE     = 5'd16;
-  localparam logic [4:0] ROW2_CYCLE     = 5'd17;
-  localparam logic [4:0] PILOT_A_CYCLE  = 5'd14;
-  localparam logic [4:0] PILOT_B_CYCLE  = 5'd17;
-  localparam logic [4:0] ENGINE_CYCLE   = 5'd16;
-  localparam logic [4:0] DONE_CYCLE     = 5'd17;
+  localparam int GROUP_CYCLES = 48 / LANES;
+  localparam int CYCLE_BITS   = $clog2(GROUP_CYCLES);
+  localparam int ENGINE_START = 16;
+  localparam int ENGINE_END   = ENGINE_START + 24;
+  localparam int DONE_TIME    = 69 * GROUP_CYCLES + ENGINE_END + 1;
 
-  localparam logic [1:0] OP_NONE        = 2'd0;
-  localparam logic [1:0] OP_REBUILD     = 2'd1;
-  localparam logic [1:0] OP_CONJ        = 2'd2;
-  localparam logic [1:0] OP_NORMS       = 2'd3;
+  // At LANES = 2 a group's engine steps run into the next period
+  localparam bit ENGINE_WRAPS = ENGINE_END > GROUP_CYCLES;
+
+  localparam logic [CYCLE_BITS-1:0] LAST_CYCLE    = CYCLE_BITS'(GROUP_CYCLES - 1);
+  localparam logic [6:0]            FIRST_READ    = 7'd4;
+  localparam logic [6:0]            LAST_READ     = 7'd69;
+  localparam logic [CYCLE_BITS-1:0] REQUEST_CYCLE = CYCLE_BITS'(12);
+  localparam logic [CYCLE_BITS-1:0] ROW0_CYCLE    = CYCLE_BITS'(15);
+  localparam logic [CYCLE_BITS-1:0] ROW1_CYCLE    = CYCLE_BITS'(16);
+  localparam logic [CYCLE_BITS-1:0] ROW2_CYCLE    = CYCLE_BITS'(17);
+  localparam logic [CYCLE_BITS-1:0] PILOT_A_CYCLE = CYCLE_BITS'(14);
+  localparam logic [CYCLE_BITS-1:0] PILOT_B_CYCLE = CYCLE_BITS'(17);
+  localparam logic [CYCLE_BITS-1:0] ENGINE_CYCLE  = CYCLE_BITS'(ENGINE_START);
+  localparam logic [CYCLE_BITS-1:0] ENGINE_LAST   = CYCLE_BITS'((ENGINE_END - 1) % GROUP_CYCLES);
+  localparam logic [6:0]            DONE_PERIOD   = 7'(DONE_TIME / GROUP_CYCLES);
+  localparam logic [CYCLE_BITS-1:0] DONE_CYCLE    = CYCLE_BITS'(DONE_TIME % GROUP_CYCLES);
+
+  localparam logic [1:0]            OP_NONE       = 2'd0;
+  localparam logic [1:0]            OP_REBUILD    = 2'd1;
+  localparam logic [1:0]            OP_CONJ       = 2'd2;
+  localparam logic [1:0]            OP_NORMS      = 2'd3;
 
   // ==========================================================================
   // Arithmetic helpers
@@ -132,17 +144,17 @@ module pnc_refit (
   // Symbol selects
   // ==========================================================================
 
-  logic       running;
-  logic [4:0] cycle;
-  logic [6:0] period;
-  logic       table_select;
-  logic [1:0] mod;
-  logic       spacing_four;
-  logic [3:0] offset;
-  logic [4:0] slot_valid;
-  logic [4:0] slot_in_row2;
-  logic       before_valid;
-  logic       after_valid;
+  logic                  running;
+  logic [CYCLE_BITS-1:0] cycle;
+  logic [6:0]            period;
+  logic                  table_select;
+  logic [1:0]            mod;
+  logic                  spacing_four;
+  logic [3:0]            offset;
+  logic [4:0]            slot_valid;
+  logic [4:0]            slot_in_row2;
+  logic                  before_valid;
+  logic                  after_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,16 +163,16 @@ module pnc_refit (
       period  <= '0;
     end else if (start) begin
       running <= 1'b1;
-      cycle   <= 5'd1;
+      cycle   <= CYCLE_BITS'(1);
       period  <= '0;
     end else if (running) begin
       if (cycle == LAST_CYCLE) begin
         cycle  <= '0;
         period <= period + 7'd1;
       end else begin
-        cycle <= cycle + 5'd1;
+        cycle <= cycle + CYCLE_BITS'(1);
       end
-      if ((period == LAST_PERIOD) && (cycle == DONE_CYCLE)) begin
+      if ((period == DONE_PERIOD) && (cycle == DONE_CYCLE)) begin
         running <= 1'b0;
       end
     end
@@ -205,8 +217,8 @@ module pnc_refit (
   assign group        = period - FIRST_READ;
   assign group_row    = 8'(group) + 8'(group) + 8'(group);
   assign read_period  = running && (period >= FIRST_READ) && (period <= LAST_READ);
-  assign request_next = read_period && (cycle >= REQUEST_CYCLE - 5'd1) && (cycle <= REQUEST_CYCLE + 5'd1);
-  assign request_word = 2'(cycle - (REQUEST_CYCLE - 5'd1));
+  assign request_next = read_period && (cycle >= REQUEST_CYCLE - 1'b1) && (cycle <= REQUEST_CYCLE + 1'b1);
+  assign request_word = 2'(cycle - (REQUEST_CYCLE - 1'b1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,9 +237,9 @@ module pnc_refit (
     dec_addr   <= group_row + 8'(request_word);
     grid_addr  <= group_row + 8'(request_word);
     table_addr <= {table_select, 7'(group[6:1]) + 7'(group[6:1]) + 7'(group[6:1]) + 7'(group[0]) + 7'(request_word)};
-    if (read_period && (cycle == REQUEST_CYCLE - 5'd1)) begin
+    if (read_period && (cycle == REQUEST_CYCLE - 1'b1)) begin
       pilot_index <= spacing_four ? 8'(group) : {group, 1'b0};
-    end else if (read_period && (cycle == ROW0_CYCLE - 5'd1)) begin
+    end else if (read_period && (cycle == ROW0_CYCLE - 1'b1)) begin
       pilot_index <= {group, 1'b1};
     end
   end
@@ -261,7 +273,7 @@ module pnc_refit (
 
   // Lane of slot 0 is offset - 2 for A and offset + 6 for B, modulo 16
   always_ff @(posedge clk) begin
-    window_shift <= (cycle == ROW0_CYCLE - 5'd1) ? offset - 4'd2 : offset + 4'd6;
+    window_shift <= (cycle == ROW0_CYCLE - 1'b1) ? offset - 4'd2 : offset + 4'd6;
   end
 
   // Lane rotation in four stages (8, 4, 2, 1 lanes); unused lanes are pruned
@@ -328,15 +340,19 @@ module pnc_refit (
   // Engine program
   // ==========================================================================
 
-  // Step t = 0..23 of a group runs from c = 16 of period g + 4 to c = 15 of
-  // period g + 5. Engine 0 rebuilds and forms the A entries, engine 1
-  // rebuilds and forms B.
+  // Step t = 0..23 of a group starts at c = 16 of period g + 4 and ends at
+  // c = 15 of period g + 5 (LANES = 2) or c = 39 of period g + 4 (LANES = 1).
+  // Engine 0 rebuilds and forms the A entries, engine 1 rebuilds and forms B.
+  logic       engine_first;
+  logic       engine_second;
   logic       engine_active;
   logic [4:0] step;
 
-  assign engine_active = running && (((period >= FIRST_READ) && (period <= LAST_READ) && (cycle >= ENGINE_CYCLE)) ||
-                                     ((period > FIRST_READ) && (period <= LAST_PERIOD) && (cycle < ENGINE_CYCLE)));
-  assign step          = (cycle >= ENGINE_CYCLE) ? cycle - ENGINE_CYCLE : cycle + 5'd8;
+  assign engine_first  = (period >= FIRST_READ) && (period <= LAST_READ) &&
+                         (cycle >= ENGINE_CYCLE) && (ENGINE_WRAPS || (cycle <= ENGINE_LAST));
+  assign engine_second = ENGINE_WRAPS && (period > FIRST_READ) && (period <= LAST_READ + 7'd1) && (cycle <= ENGINE_LAST);
+  assign engine_active = running && (engine_first || engine_second);
+  assign step          = (cycle >= ENGINE_CYCLE) ? 5'(cycle - ENGINE_CYCLE) : 5'(cycle + CYCLE_BITS'(GROUP_CYCLES) - ENGINE_CYCLE);
 
   logic [1:0] op0;
   logic       set0_u;
@@ -760,7 +776,7 @@ module pnc_refit (
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= running && (period == LAST_PERIOD) && (cycle == DONE_CYCLE);
+      done <= running && (period == DONE_PERIOD) && (cycle == DONE_CYCLE);
     end
   end
 

@@ -434,7 +434,7 @@ module pnc_top #(
   logic [383:0] grid_read_data;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  pnc_refit u_refit (
+  pnc_refit #(.LANES (LANES)) u_refit (
     .clk          (clk_refit),
     .rst_n        (core_rst_n),
     .start        (refit_start),

@@ -9,12 +9,17 @@ module pnc_tb;
   // Constants
   // ==========================================================================
 
+  // LANES must equal the default of pnc_top, which the bench cannot read.
+  // A mismatch fails the latency check of the first symbol.
   localparam int  LANES           = 2;
+  localparam int  GROUP_CYCLES    = 48 / LANES;
   localparam int  GRID_BEATS      = 1584;
+  localparam int  GROUP_BEATS     = 24;
   localparam int  TABLE_BEATS     = 132;
-  localparam int  LATENCY         = 2600;
-  localparam int  SYMBOL_CYCLES   = 3736;
-  localparam int  RELEASE_CYCLES  = 4088;
+  localparam int  LATENCY         = 352 + 71 * GROUP_CYCLES + 448 + 4 * GROUP_CYCLES;
+  localparam int  SYMBOL_CYCLES   = 137 * GROUP_CYCLES + 448;
+  localparam int  RELEASE_CYCLES  = 352 + SYMBOL_CYCLES;
+  localparam int  TURN_CYCLES     = GRID_BEATS + LATENCY + 66 * GROUP_CYCLES;
   localparam int  SLOT_CYCLES     = 8928;
   localparam int  CORE_RESET_MIN  = 32;
   localparam int  APB_RESET_MIN   = 4;
@@ -471,6 +476,7 @@ module pnc_tb;
   int      output_symbol   = 0;
   int      output_number   = 0;
   int      output_beat     = 0;
+  longint  output_first    = 0;
   int      symbols_output  = 0;
   int      symbols_checked = 0;
   int      symbols_started = 0;
@@ -579,6 +585,11 @@ module pnc_tb;
     end
   endtask
 
+  // A group's beats go out in the first 24 cycles of its period
+  function automatic longint beat_edge(input int beat);
+    return output_first + longint'(beat / GROUP_BEATS) * GROUP_CYCLES + longint'(beat % GROUP_BEATS);
+  endfunction
+
   task automatic output_check(input longint stamp);
     logic [55:0] expected;
     longint      latency;
@@ -592,11 +603,16 @@ module pnc_tb;
         output_symbol = pending_symbol.pop_front();
         output_number = pending_number.pop_front();
         latency       = stamp - pending_t0.pop_front();
-        if (latency != LATENCY) fail($sformatf("symbol %0d (case symbol %0d): latency %0d cycles, expected %0d", output_number, output_symbol, latency, LATENCY));
+        if (latency != LATENCY) fail($sformatf("symbol %0d (case symbol %0d): latency %0d cycles, expected %0d at LANES %0d", output_number, output_symbol, latency, LATENCY, LANES));
         latency_seen  = int'(latency);
         output_starts.push_back(stamp);
+        output_first  = stamp;
         output_active = 1'b1;
         output_beat   = 0;
+      end
+      if (stamp != beat_edge(output_beat)) begin
+        fail($sformatf("symbol %0d (case %s symbol %0d) beat %0d: sent %0d cycles after the first beat, expected %0d",
+                       output_number, case_name, output_symbol, output_beat, stamp - output_first, beat_edge(output_beat) - output_first));
       end
       expected = expect_memory[output_symbol * GRID_BEATS + output_beat];
       if (m_sym_tdata !== expected) begin
@@ -616,7 +632,9 @@ module pnc_tb;
         last_symbol     = output_symbol;
       end
     end else begin
-      if (output_active) fail($sformatf("symbol %0d (case %s symbol %0d): gap in the output at beat %0d", output_number, case_name, output_symbol, output_beat));
+      if (output_active && stamp >= beat_edge(output_beat)) begin
+        fail($sformatf("symbol %0d (case %s symbol %0d): gap in the output at beat %0d", output_number, case_name, output_symbol, output_beat));
+      end
       if (pending_symbol.size() != 0 && stamp > pending_t0[0] + LATENCY + 4000) begin
         fail($sformatf("symbol %0d (case %s symbol %0d): no output %0d cycles after its last beat", pending_number[0], case_name, pending_symbol[0], LATENCY + 4000));
       end
@@ -1154,7 +1172,7 @@ module pnc_tb;
     int late_table;
     int unused;
     load_case("two_tables");
-    cycle_limit = 60000;
+    cycle_limit = 20000 + 8 * SYMBOL_CYCLES;
     if (table_count < 2) fail("case two_tables has fewer than two tables");
     first_table   = 1;
     second_table  = 0;
@@ -1222,7 +1240,7 @@ module pnc_tb;
     int          id;
     logic [31:0] status;
     load_case("fallback");
-    cycle_limit = 20000 + longint'(symbol_count) * 6000;
+    cycle_limit = 20000 + longint'(symbol_count) * TURN_CYCLES;
     power_on(1'b0, 0);
     for (int symbol = 0; symbol < symbol_count; symbol++) begin
       send_symbol(symbol, 0, id);
@@ -1244,7 +1262,7 @@ module pnc_tb;
     int table_index;
     int id;
     load_case("smoke");
-    cycle_limit = 120000;
+    cycle_limit = 30000 + 12 * TURN_CYCLES;
     symbol      = 0;
     table_index = symbol_table(symbol);
 
@@ -1488,7 +1506,7 @@ module pnc_tb;
     int a;
     int b;
     load_case("config_change");
-    cycle_limit = 160000;
+    cycle_limit = 40000 + 16 * TURN_CYCLES;
     pick_reset_symbols();
     a = reset_symbols[0];
     b = reset_symbols[1];
@@ -1688,7 +1706,7 @@ module pnc_tb;
     int          ticket;
     load_case("config_change");
     pick_reset_symbols();
-    cycle_limit = 500000;
+    cycle_limit = 50000 + 86 * TURN_CYCLES;
     power_on(1'b0, 0);
     send_symbol(reset_symbols[0], 0, id);
     wait_outputs();

@@ -16,7 +16,7 @@ LANE_RTL=(
   "$ROOT/rtl/pnc_cmul_tree.sv"
   "$ROOT/rtl/pnc_cmul_round.sv"
   "$ROOT/rtl/pnc_lane.sv"
-  "$HERE/FAx1_ASAP7_75t_L.sv"
+  "$ROOT/sim/FAx1_ASAP7_75t_L.sv"
 )
 
 # Lane against the model

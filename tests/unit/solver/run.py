@@ -211,29 +211,32 @@ def factor_vectors(rng, count):
 # Build and run
 # -----------------------------------------------------------------------------
 
-def build_and_run(unit, lines, extra_args=()):
+def build_and_run(unit, lines, lanes=None):
     os.makedirs(BUILD, exist_ok=True)
-    vectors = os.path.join(BUILD, unit + "_vectors.txt")
+    name = unit if lanes is None else "%s_lanes%d" % (unit, lanes)
+    vectors = os.path.join(BUILD, name + "_vectors.txt")
     with open(vectors, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    objects = os.path.join(BUILD, "obj_" + unit)
+    objects = os.path.join(BUILD, "obj_" + name)
     top = "tb_" + unit
     command = ["verilator", "--binary", "--timing", "-j", "2", "--assert", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "--top-module", top, "-Mdir", objects, "-o", top,
-               os.path.join(HERE, top + ".sv")] + [os.path.join(ROOT, f) for f in RTL[unit]]
+               "-Wno-style", "--top-module", top, "-Mdir", objects, "-o", top]
+    if lanes is not None:
+        command.append("-GLANES=%d" % lanes)
+    command += [os.path.join(HERE, top + ".sv")] + [os.path.join(ROOT, f) for f in RTL[unit]]
     build = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if build.returncode != 0:
         print(build.stdout[-4000:], build.stderr[-4000:])
-        print("%s: build failed" % unit)
+        print("%s: build failed" % name)
         return False
-    run = subprocess.run([os.path.join(objects, top), "+vectors=" + vectors] + list(extra_args),
+    run = subprocess.run([os.path.join(objects, top), "+vectors=" + vectors],
                          cwd=ROOT, capture_output=True, text=True, timeout=600)
     output = [line for line in run.stdout.strip().splitlines() if not line.startswith("- ")]
     for line in output[-12:]:
         print("  " + line)
     passed = (run.returncode == 0 and "TEST PASS" in output and
               not any(line.startswith("TEST FAIL") for line in output))
-    print("%s: %s" % (unit, "passed" if passed else "FAILED"))
+    print("%s: %s" % (name, "passed" if passed else "FAILED"))
     return passed
 
 
@@ -242,6 +245,7 @@ def main():
     parser.add_argument("units", nargs="*", default=["tap_solver", "factor", "refit"])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=400)
+    parser.add_argument("--lanes", type=int, nargs="+", choices=[1, 2], default=[2, 1])
     args = parser.parse_args()
 
     results = []
@@ -254,7 +258,8 @@ def main():
         elif unit == "refit":
             import refit_cases
             lines = refit_cases.vectors(rng, max(4, args.count // 50))
-            results.append(build_and_run(unit, lines))
+            for lanes in args.lanes:
+                results.append(build_and_run(unit, lines, lanes))
         else:
             print("unknown unit %s" % unit)
             results.append(False)

@@ -5,9 +5,11 @@
 
 `timescale 1ns / 1ps
 
-module tb_refit;
+module tb_refit #(
+  parameter int LANES = 2
+);
 
-  localparam int GROUP_CYCLES = 24;
+  localparam int GROUP_CYCLES = 48 / LANES;
   localparam int CLOSE_CYCLES = 71 * GROUP_CYCLES;
 
   logic         clk = 1'b0;
@@ -42,7 +44,9 @@ module tb_refit;
   logic [69:0]  b1;
   logic [69:0]  b2;
 
-  pnc_refit dut (.*);
+  pnc_refit #(
+    .LANES (LANES)
+  ) dut (.*);
 
   always #0.5 clk = ~clk;
 
@@ -317,7 +321,7 @@ module tb_refit;
       cases++;
     end
 
-    $display("cases %0d, done at cycle %0d after start (close at %0d)", cases, done_max, CLOSE_CYCLES);
+    $display("LANES %0d: cases %0d, done at cycle %0d after start (close at %0d)", LANES, cases, done_max, CLOSE_CYCLES);
     if (errors == 0 && cases > 0) begin
       $display("TEST PASS");
     end else begin

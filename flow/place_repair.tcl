@@ -1,0 +1,18 @@
+# ============================================================================
+# place_repair.tcl
+# Setup repair after placement
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+load_stage 3_2_detail
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_3_repair
+save_stage 3_3_repair

@@ -1,0 +1,34 @@
+====
+Runs
+====
+
+1 Table
+=======
+
+Each run that decided something is listed below, oldest first. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with ideal clocks and placement
+parasitics, as the flow's own stage report gives it. Overflow and DRC count
+come from routing, which no run has reached yet. Area is the design area
+with macros, in um2. Every figure rests on the typical-only SRAM view and is
+an estimate.
+
+The runs are given in the following table.
+
+=====================  ===========  =============  ========  =========  =========  ========  =====  ======
+Run                    Design       Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area
+=====================  ===========  =============  ========  =========  =========  ========  =====  ======
+scratch_floorplan_1    scratch top  floorplan      n/a       n/a        n/a        n/a       n/a    16,730
+scratch_place_1        scratch top  3_3_repair     -104.0    -1,394     -15.1      n/a       n/a    18,025
+scratch_place_2        scratch top  3_3_repair     -106.6    -1,196     -15.5      n/a       n/a    18,042
+scratch_early_1        scratch top  3_3_repair     n/a       n/a        n/a        n/a       n/a    18,042
+real_synth_1           pnc_top      synthesis      n/a       n/a        n/a        n/a       n/a    28,753
+=====================  ===========  =============  ========  =========  =========  ========  =====  ======
+
+2 Records
+=========
+
+* ``scratch_floorplan_1.rst``: macro row overlap and the outline grid.
+* ``scratch_place_1.rst``: supply connections of repair cells and the scan
+  enable tree (runs ``scratch_place_1`` and ``scratch_place_2``).
+* ``scratch_early_1.rst``: reset port budgets at the early sign-off check.
+* ``real_synth_1.rst``: first synthesis of the RTL, size against the plan.
