@@ -412,9 +412,41 @@ registers report.
 4.9 Algorithm performance
 -------------------------
 
-The error vector magnitudes before and after correction are measured by the
-reference model on the workload case of the test inputs, a generated
-phase-noise case, and are quoted with their run.
+The error vector magnitude (EVM) is measured by the reference model on the
+workload case of the test inputs: 14 symbols of 64-QAM with PTRS every two RBs
+at offset 5, Wiener phase noise of 1 kHz 3 dB linewidth over the 4,096-sample
+symbol, a per-RB channel, and an SNR of 35 dB per RE. The run is
+``python3 model/pnc_model.py --evm tests/cases/workload``, and the figures
+over the data REs are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Taps used
+     - EVM (dB)
+     - EVM (%)
+   * - Identity (weight only, no ICI correction)
+     - +4.62
+     - 170.15
+   * - Pass-one J0 alone
+     - -20.66
+     - 9.26
+   * - Pass one, three taps
+     - -16.80
+     - 14.46
+   * - Pass two, refit taps
+     - -21.14
+     - 8.77
+
+Note that the pass-one side taps are weak. Under phase noise ``J+1`` and
+``J-1`` have nearly opposite values, so their contributions to the neighbour
+correlation of section 4.2 cancel, and what remains is the random correlation
+of about 132 data REs. Pass one with three taps is therefore 3.9 dB worse than
+with ``J0`` alone, and side taps are cleared by the bound of section 4.3 in
+4 of the 14 workload symbols. The refit recovers 4.3 dB over pass one. With
+the side taps of pass one set to zero, a trial on the model gave -23.5 dB after
+pass two. That variant is not part of this specification.
 
 5 Schedule and latency
 ======================

@@ -14,7 +14,7 @@ export DESIGN_NICKNAME    = pnc_top
 export PLATFORM           = asap7
 
 export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export VERILOG_TOP_PARAMS = LANES 2
+export VERILOG_TOP_PARAMS = LANES 1
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
 

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module pnc_top #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   // Core clock and reset
   input  logic        clk,

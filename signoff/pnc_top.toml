@@ -25,3 +25,29 @@ sdc  = ["constraints/shift.sdc"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+# ============================================================================
+# Resets at the boundary
+# ============================================================================
+
+# rst_n comes from a clk flop of the SoC's reset controller (specification,
+# Resets), so it carries a budget and its paths to the stream handshakes are timed
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name     = ["presetn"]
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement; the RTL ties scan_out low"

@@ -11,7 +11,7 @@ module pnc_tb;
 
   // LANES must equal the default of pnc_top, which the bench cannot read.
   // A mismatch fails the latency check of the first symbol.
-  localparam int  LANES           = 2;
+  localparam int  LANES           = 1;
   localparam int  GROUP_CYCLES    = 48 / LANES;
   localparam int  GRID_BEATS      = 1584;
   localparam int  GROUP_BEATS     = 24;
