@@ -155,9 +155,14 @@ module pnc_grid_writer (
 
   // The row goes out the cycle after its eighth beat. A beat taken in that
   // cycle overwrites slot 0 at the same edge that the macro wrapper samples.
+  // Constant slot selects, as in the table writer's word ring
   always_ff @(posedge clk) begin
     if (accept) begin
-      row_data[48*beat_count[2:0] +: 48] <= s_grid_tdata;
+      for (int slot = 0; slot < 8; slot++) begin
+        if (beat_count[2:0] == 3'(slot)) begin
+          row_data[48*slot +: 48] <= s_grid_tdata;
+        end
+      end
     end
   end
 

@@ -144,10 +144,16 @@ module pnc_table_writer (
   // Word ring
   // --------------------------------------------------------------------------
 
-  // Beat 4u + k lands at bits 96k of the ring, word 3u + w leaves from bits 128w
+  // Beat 4u + k lands at bits 96k of the ring, word 3u + w leaves from bits 128w.
+  // Each slot is written with a constant select. A variable select leaves Yosys
+  // as a part-select with a negative index, which Verilator simulates wrongly.
   always_ff @(posedge clk) begin
     if (accept) begin
-      word_ring[96*beat_slot +: 96] <= s_chan_tdata;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (beat_slot == 2'(slot)) begin
+          word_ring[96*slot +: 96] <= s_chan_tdata;
+        end
+      end
     end
   end
 
