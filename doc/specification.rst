@@ -1094,6 +1094,32 @@ planning estimates, before scan, clock tree and hold repair.
      - 52,600
      - 40,600
 
+The trial syntheses (runs ``real_synth_1`` and ``real_synth_2``, described in
+the run records) measured far more than the estimate, as the following table
+shows. ``LANES`` is therefore 1, the value nearest the estimate, and the planned
+size of the block is the measured one lane count of about 97,000 cells before
+scan, clock tree and hold repair. The lane (about 17,700 cells), the output
+reorder, which holds three groups of results because pass-two output leaves in
+period ``g+4``, and the refit, whose eight multipliers serve the 24-cycle group
+budget, are each several times their estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Synthesis
+     - Two lanes
+     - One lane
+   * - Standard cells
+     - 130,043
+     - 96,589
+   * - Flops
+     - 21,675
+     - 19,403
+   * - Area with macros
+     - 28,753 um2
+     - 25,098 um2
+
 12.2 Outline
 ------------
 
@@ -1101,8 +1127,10 @@ The core area is the cell area plus the macro area, divided by the starting
 utilization of 0.54. The width is ``sqrt(1.6 x area)`` and the height is the
 width divided by 1.6. The planning estimate takes an average cell of
 0.14 um2, and each macro is 16.72 um x 84 um, or 1,404.5 um2. The resulting
-estimate is given in the following table. The final outline is computed by the
-same method from the cell area of the first synthesis.
+estimate is given in the following table. The outline of the block is computed
+by the same method from the synthesized area at one lane, 25,098 um2 with
+macros, which gives a core of 46,478 um2, about 273 um x 170 um. The floorplan
+stage sets the exact outline on the row and track grid.
 
 .. list-table::
    :header-rows: 1

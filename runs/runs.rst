@@ -22,6 +22,8 @@ scratch_place_1        scratch top  3_3_repair     -104.0    -1,394     -15.1   
 scratch_place_2        scratch top  3_3_repair     -106.6    -1,196     -15.5      n/a       n/a    18,042
 scratch_early_1        scratch top  3_3_repair     n/a       n/a        n/a        n/a       n/a    18,042
 real_synth_1           pnc_top      synthesis      n/a       n/a        n/a        n/a       n/a    28,753
+real_synth_2           pnc_top      synthesis      n/a       n/a        n/a        n/a       n/a    25,098
+real_place_1           pnc_top      3_2_detail     -254.6    -444,544   -14.1      n/a       n/a    27,961
 =====================  ===========  =============  ========  =========  =========  ========  =====  ======
 
 2 Records
@@ -32,3 +34,5 @@ real_synth_1           pnc_top      synthesis      n/a       n/a        n/a     
   enable tree (runs ``scratch_place_1`` and ``scratch_place_2``).
 * ``scratch_early_1.rst``: reset port budgets at the early sign-off check.
 * ``real_synth_1.rst``: first synthesis of the RTL, size against the plan.
+* ``real_synth_2.rst``: synthesis at one lane and the choice of ``LANES``.
+* ``real_place_1.rst``: first placement of the real RTL, the refit accumulators.

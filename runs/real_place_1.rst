@@ -1,0 +1,66 @@
+==============================================
+real_place_1: first placement of the real RTL
+==============================================
+
+1 Run
+=====
+
+``make place`` was run at commit ``c2baa5c`` (``LANES`` = 1) with 8 threads:
+synthesis, floorplan, power grid, scan flop swap and timing-driven global
+placement. Detailed placement followed; the timing repair stage was still
+running when this record was written, so the figures below are those of global
+and detailed placement. Timing is at SS with ideal clocks and placement
+parasitics, 30 ps setup uncertainty and 5% derates.
+
+2 Figures
+=========
+
+The placed design is summarized in the following table.
+
+==============================  =======================================
+Figure                          Value
+==============================  =======================================
+Synthesized cells               96,589 (as real_synth_2)
+Instances after placement       106,748 (taps, tie and repair buffers)
+Core, die                       274.752 x 170.640 um, 283.392 x 179.280 um
+Floorplan utilization           54.02% with macros
+Design area after placement     27,961 um2, 60% of the core
+WNS, TNS at global placement    -248.4 ps, -440,910 ps
+WNS, TNS at detailed placement  -254.6 ps, -444,544 ps
+Worst hold (ideal clocks)       -14.1 ps
+Failing endpoints in repair     3,078 (repair at -193 ps after 1,100 passes)
+Placer's routing overflow       11.8 (estimate, no global route)
+==============================  =======================================
+
+The floorplan check (``scripts/check_floorplan.tcl``) and the flow gate
+(``scripts/flow_gate.tcl``) pass on ``3_1_global.odb``::
+
+   check_floorplan: all targets met in build/flow/3_1_global.odb
+   flow_gate: passed on build/flow/3_1_global.odb
+
+3 Diagnosis
+===========
+
+The worst paths all end in the refit's accumulators. The tool's own path::
+
+   Startpoint: u_refit.product[0][60]$_DFF_P_
+   Endpoint: u_refit.upper_re[0][72]$_SDFFCE_PN0P_
+   ... 11 x MAJx2_ASAP7_75t_SL in a row ...
+   1194.9   data arrival time
+   -248.4   slack (VIOLATED)
+
+A registered product is added into a 73-bit accumulator in one cycle, and
+Yosys maps the add as a ripple carry of majority gates, 1,195 ps against the
+946 ps available. The fix is in the RTL, not the flow: split each refit
+accumulator into a low and a high half with a registered carry between them
+(or keep the sums in carry-save form and resolve them once, when the refit
+closes), so that no cycle carries more than about 40 bits. The refit has
+slack in its schedule for one more cycle of latency. The endpoints of the
+other units were not yet examined in this run.
+
+4 Not done
+==========
+
+Placement WNS is not within the -50 ps of the specification's placement
+target. The timing repair stage, the fanout and SLVT checks after repair, and
+the stage-use figures of the lane were not finished in this run.
