@@ -181,6 +181,34 @@ def hot_grid(table, tuser, spacing, offset, side):
     return quantize_grid(np.array(values) / GRID_SCALE)
 
 
+def tap_grid(grid, table, tuser, spacing, offset, j0, ratio):
+    """PTRS REs at j0 times the pilot and left neighbors at 1/ratio of them,
+    so that the pass-one fit gives J0 near j0 and J+1 near j0 * ratio."""
+    values = np.array([complex(*value) for value in grid]) / GRID_SCALE
+    for block in model.ptrs_blocks(spacing):
+        k = block * model.RB_SIZE + offset
+        sign_i, sign_q = model.pilot_point(int(tuser[k]))
+        pilot = j0 * complex(*table[block][0]) / GRID_SCALE * (sign_i + 1j * sign_q) / np.sqrt(2)
+        neighbor = pilot / ratio
+        if max(abs(neighbor.real), abs(neighbor.imag)) * GRID_SCALE > GRID_LIMIT:
+            neighbor = 0
+        values[k] = pilot
+        values[k - 1] = neighbor
+    return quantize_grid(values)
+
+
+def edge_grid(grid, table, tuser, spacing, offset):
+    """J+1 of pass one with its real part exactly at the clearing limit of
+    2048, which is kept. The ratio is stepped until the fit lands there."""
+    for ratio in np.linspace(0.160, 0.170, 4001):
+        candidate = tap_grid(grid, table, tuser, spacing, offset, 0.76, ratio)
+        fit = model.fit_pass_one(candidate, table, [int(value) for value in tuser], spacing, offset)
+        taps, identity, cleared = model.solve_pass_one(fit)
+        if not identity and cleared == 0 and taps[1][0] == model.SIDE_TAP_LIMIT:
+            return candidate
+    raise ValueError("no grid puts J+1 at the clearing limit")
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -233,10 +261,12 @@ CASES = [
 
     {"name": "saturation", "seed": 1010, "tables": ["hot_weight"],
      "symbols": [symbol(3, 2, 5), symbol(2, 2, 8),
-                 symbol(2, 2, 5, grid="hot_plus"), symbol(2, 2, 6, grid="hot_minus")],
+                 symbol(2, 2, 5, grid="hot_plus"), symbol(2, 2, 6, grid="hot_minus"),
+                 symbol(2, 2, 5, grid="edge_plus"), symbol(2, 2, 5, grid="wrap_plus")],
      "note": ("Weights four times too large, so soft outputs saturate and the slicer clamps. "
-              "The last two grids are full scale and drive the forward (J+1) and "
-              "reverse (J-1) sweeps into saturation.")},
+              "Two grids are full scale and drive the forward (J+1) and "
+              "reverse (J-1) sweeps into saturation. The last two set the pass-one J+1 "
+              "exactly at the clearing limit of 2048, and beyond +2 where its product saturates.")},
 ]
 
 
@@ -265,6 +295,10 @@ def build_case(case, linewidth_hz=LINEWIDTH_HZ, snr_db=SNR_DB):
             grid = [(0, 0)] * model.SUBCARRIERS
         elif spec["grid"] == "flat":
             grid = flat_grid(grid, spec["spacing"], spec["offset"])
+        elif spec["grid"] == "edge_plus":
+            grid = edge_grid(grid, tables[spec["table"]], tuser, spec["spacing"], spec["offset"])
+        elif spec["grid"] == "wrap_plus":
+            grid = tap_grid(grid, tables[spec["table"]], tuser, spec["spacing"], spec["offset"], 2.2, 2.2)
         elif spec["grid"].startswith("hot_"):
             grid = hot_grid(tables[spec["table"]], tuser, spec["spacing"], spec["offset"],
                             spec["grid"][4:])

@@ -26,6 +26,7 @@ module pnc_tb;
   localparam int  CONFIG_SETTLE   = 20;
   localparam int  STATUS_SETTLE   = 24;
   localparam int  STALL_LIMIT     = 20000;
+  localparam int  FALLBACK_TARGET = 20;
   localparam int  MAX_SYMBOLS     = 32;
   localparam int  MAX_TABLES      = 8;
   localparam real PCLK_PERIOD     = 10.0;
@@ -674,6 +675,7 @@ module pnc_tb;
   localparam int APB_READ  = 0;
   localparam int APB_WRITE = 1;
   localparam int APB_RESET = 2;
+  localparam int APB_CUT   = 3;
 
   typedef struct {
     int          kind;
@@ -732,6 +734,7 @@ module pnc_tb;
         @(posedge pclk);
         #(APB_DELAY);
         penable = 1'b1;
+        if (request.kind == APB_CUT) presetn = 1'b0;
         if (request.aligned) align_time = $realtime - APB_DELAY + PCLK_PERIOD;
 
         @(negedge pclk);
@@ -745,6 +748,11 @@ module pnc_tb;
         penable = 1'b0;
         pwrite  = 1'b0;
         pstrb   = 4'b0000;
+        if (request.kind == APB_CUT) begin
+          repeat (APB_RESET_MIN - 1) @(posedge pclk);
+          #(APB_DELAY);
+          presetn = 1'b1;
+        end
       end
       apb_served = apb_served + 1;
       -> apb_progress;
@@ -1097,14 +1105,18 @@ module pnc_tb;
     check_end_state();
   endtask
 
-  // QPSK to 256-QAM, then outputs and decisions driven into saturation
+  // QPSK to 256-QAM, then outputs, decisions and pass-one side taps driven
+  // into saturation. Taps and counts are read after every saturation symbol.
   task automatic run_orders();
     run_case_in_sequence("orders", 0);
     load_case("saturation");
-    cycle_limit = edge_count + 20000 + longint'(symbol_count) * 2 * SYMBOL_CYCLES;
+    cycle_limit = edge_count + 20000 + longint'(symbol_count) * TURN_CYCLES;
     for (int symbol = 0; symbol < symbol_count; symbol++) begin
       int id;
       send_symbol(symbol, 0, id);
+      wait_outputs();
+      check_taps(symbol);
+      check_counters();
     end
     check_end_state();
   endtask
@@ -1236,20 +1248,31 @@ module pnc_tb;
   // Run: fallback
   // ==========================================================================
 
+  // The case is repeated until the fallback count passes 16, so that the
+  // upper bits of ERRORS[31:24] are read as well.
   task automatic run_fallback();
     int          id;
+    int          rounds;
+    int          per_round;
     logic [31:0] status;
     load_case("fallback");
-    cycle_limit = 20000 + longint'(symbol_count) * TURN_CYCLES;
+    per_round = 0;
+    for (int symbol = 0; symbol < symbol_count; symbol++) per_round = per_round + fallbacks_per_solve(symbol);
+    if (per_round == 0) fail("case fallback has no tap fallback");
+    rounds      = (per_round == 0) ? 1 : (FALLBACK_TARGET + per_round - 1) / per_round;
+    cycle_limit = 20000 + longint'(rounds * symbol_count) * TURN_CYCLES;
     power_on(1'b0, 0);
-    for (int symbol = 0; symbol < symbol_count; symbol++) begin
-      send_symbol(symbol, 0, id);
-      wait_outputs();
-      check_taps(symbol);
-      apb_read(ADDRESS_STATUS, status);
-      if (status[3] !== fallback_flag(symbol)) fail($sformatf("STATUS %08h after case symbol %0d: LAST_FALLBACK should be %0b", status, symbol, fallback_flag(symbol)));
-      check_counters();
+    for (int round = 0; round < rounds; round++) begin
+      for (int symbol = 0; symbol < symbol_count; symbol++) begin
+        send_symbol(symbol, 0, id);
+        wait_outputs();
+        check_taps(symbol);
+        apb_read(ADDRESS_STATUS, status);
+        if (status[3] !== fallback_flag(symbol)) fail($sformatf("STATUS %08h after case symbol %0d: LAST_FALLBACK should be %0b", status, symbol, fallback_flag(symbol)));
+        check_counters();
+      end
     end
+    if (fallbacks < FALLBACK_TARGET) fail($sformatf("only %0d tap fallbacks counted", fallbacks));
     check_end_state();
   endtask
 
@@ -1442,6 +1465,16 @@ module pnc_tb;
         end
       end
     join
+
+    // presetn falls at the start of a read's access phase
+    wait_pclk(STATUS_SETTLE);
+    apb_write(ADDRESS_CONFIG, 32'h0000_0B12);
+    apb_post(APB_CUT, ADDRESS_CONFIG, '0, 4'b0000, 1'b0, 0, tickets[0]);
+    apb_wait(tickets[0], read_data, error);
+    if (!error || read_data !== '0) fail($sformatf("CONFIG read cut by presetn gave %08h with pslverr %0b, expected a refusal", read_data, error));
+    apb_config = '0;
+    wait_pclk(3);
+    expect_register(ADDRESS_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after a read cut by presetn");
     check_end_state();
   endtask
 
@@ -1695,14 +1728,39 @@ module pnc_tb;
   // Run: resets across the configuration handshake
   // ==========================================================================
 
-  // Each iteration moves the reset one cycle further across a CONFIG transfer.
-  task automatic run_reset_sweep();
+  // Core reset `offset` cycles after the clk edge of a CONFIG write's
+  // completion; the symbol that follows must use the written value.
+  task automatic reset_across_write(input int target, input int offset);
     int          id;
-    int          iteration;
-    int          target;
     logic [31:0] errors;
     realtime     write_edge;
     longint      start_edge;
+    queue_bad_grid(SOURCE_NOISE, 0, 0, 1, 0);
+    wait_grid_idle();
+    fork
+      apb_write_aligned(symbol_config(target));
+      begin
+        while (align_time == 0.0) next_cycle();
+        write_edge = align_time;
+        align_time = 0.0;
+        start_edge = edge_count + longint'($ceil((write_edge - edge_time) / clock_period));
+        while (edge_count < start_edge + offset) next_cycle();
+        apb_config = symbol_config(target) & CONFIG_MASK;
+        core_reset(CORE_RESET_MIN, 1'b0);
+      end
+    join
+    send_symbol(target, 0, id);
+    while (pending_symbol.size() == 0) next_cycle();
+    wait_pclk(STATUS_SETTLE);
+    apb_read(ADDRESS_ERRORS, errors);
+    if (errors[23:0] !== '0) fail($sformatf("ERRORS %08h after a core reset %0d cycles from a CONFIG write", errors, offset));
+    wait_output_beats(48);
+  endtask
+
+  // Each iteration moves the reset one cycle further across a CONFIG transfer.
+  task automatic run_reset_sweep();
+    int          id;
+    int          target;
     int          ticket;
     load_case("config_change");
     pick_reset_symbols();
@@ -1712,30 +1770,8 @@ module pnc_tb;
     wait_outputs();
 
     // core reset from 8 cycles before to 63 cycles after the write completes
-    iteration = 0;
     for (int offset = -8; offset < 64; offset++) begin
-      target = (iteration % 2 == 0) ? reset_symbols[1] : reset_symbols[0];
-      queue_bad_grid(SOURCE_NOISE, 0, 0, 1, 0);
-      wait_grid_idle();
-      fork
-        apb_write_aligned(symbol_config(target));
-        begin
-          while (align_time == 0.0) next_cycle();
-          write_edge = align_time;
-          align_time = 0.0;
-          start_edge = edge_count + longint'($ceil((write_edge - edge_time) / clock_period));
-          while (edge_count < start_edge + offset) next_cycle();
-          apb_config = symbol_config(target) & CONFIG_MASK;
-          core_reset(CORE_RESET_MIN, 1'b0);
-        end
-      join
-      send_symbol(target, 0, id);
-      while (pending_symbol.size() == 0) next_cycle();
-      wait_pclk(STATUS_SETTLE);
-      apb_read(ADDRESS_ERRORS, errors);
-      if (errors[23:0] !== '0) fail($sformatf("ERRORS %08h after a core reset %0d cycles from a CONFIG write", errors, offset));
-      wait_output_beats(48);
-      iteration = iteration + 1;
+      reset_across_write((offset % 2 == 0) ? reset_symbols[1] : reset_symbols[0], offset);
     end
     wait_outputs();
 
