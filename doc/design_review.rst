@@ -216,4 +216,7 @@ The findings are listed in the following table.
        output delay.
      - Functional-mode constraints (input delay on ``rst_n``, output delays
        on both ``tready`` outputs and ``m_sym_tvalid``), timed by the timing
-       checks of signoff
+       checks of signoff and by ``scripts/check_reset_paths.tcl``, which
+       enables the clear arcs. Still failing: -315 ps after placement (run
+       real_place_1), because the outputs are gated by the synchronizer's
+       buffered output tree

@@ -320,7 +320,7 @@ are given in the following table. Soft symbols are the pass-two values
 A beat of an input stream is transferred at a rising edge of ``clk`` at which
 ``tvalid`` and ``tready`` are both high. The source may leave idle cycles
 between beats, and ``tvalid`` must not wait for ``tready``.
-``s_grid_tready`` is a register output, gated only by the core reset.
+``s_grid_tready`` is a register output, gated only by ``rst_n``.
 
 The soft-symbol output has no ``tready``, and the sink must take a beat in
 every cycle in which ``m_sym_tvalid`` is high. ``m_sym_tdata`` and

@@ -779,9 +779,11 @@ asynchronously and releases it two clock edges after the reset input rises.
 Control flops take a synchronous reset from the synchronizer output. Datapath
 flops have no reset, so every flop except those of the reset synchronizers can
 be replaced by a scan flop. ``s_grid_tready``, ``s_chan_tready`` and
-``m_sym_tvalid`` are ANDed with the core synchronizer's output, which falls
-with ``rst_n``, so no beat is accepted or sent in the cycle in which ``rst_n``
-falls. The enable of every ``pnc_clock_gate`` is ORed with the inverted
+``m_sym_tvalid`` are ANDed with the ``rst_n`` port itself, so no beat is
+accepted or sent in the cycle in which ``rst_n`` falls, and the path from
+``rst_n`` to these outputs is short enough for the 400 ps output budget. The
+ready and valid flops behind them are held low by the synchronous reset until
+two cycles after ``rst_n`` rises. The enable of every ``pnc_clock_gate`` is ORed with the inverted
 synchronized reset of its domain, so gated units see the reset edges.
 
 Each reset acts on its own domain only, and the other domain keeps running.

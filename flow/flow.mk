@@ -56,6 +56,8 @@ place-checks: $(PLACED)
 	  -log $(FLOW_BUILD)/logs/check_slvt.log scripts/check_slvt.tcl
 	$(FLOW_ENV) CHECK_ODB=$(PLACED) openroad -no_splash -exit \
 	  -log $(FLOW_BUILD)/logs/check_fanout.log scripts/check_fanout.tcl
+	$(FLOW_ENV) CHECK_STAGE=3_3_repair openroad -no_splash -exit \
+	  -log $(FLOW_BUILD)/logs/check_reset_paths.log scripts/check_reset_paths.tcl
 
 # ============================================================================
 # Content stamps

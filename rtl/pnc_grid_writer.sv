@@ -81,7 +81,8 @@ module pnc_grid_writer (
   logic        at_first;
   logic        before_last;
 
-  assign s_grid_tready = ready & rst_n;
+  // The top gates the port with rst_n itself
+  assign s_grid_tready = ready;
   assign accept        = s_grid_tvalid & s_grid_tready;
   assign at_last       = (beat_count == 11'(LAST_BEAT));
   assign frame_start   = accept & at_first;

@@ -57,7 +57,8 @@ module pnc_table_writer (
   logic         ready_next;
   logic [383:0] word_ring;
 
-  assign s_chan_tready = ready & rst_n;
+  // The top gates the port with rst_n itself
+  assign s_chan_tready = ready;
   assign accept        = s_chan_tvalid & s_chan_tready;
   assign frame_last    = s_chan_tlast | (beat_count == 8'(LAST_BEAT));
   assign frame_good    = s_chan_tlast & (beat_count == 8'(LAST_BEAT));

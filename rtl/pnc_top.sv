@@ -287,12 +287,14 @@ module pnc_top #(
   logic [7:0]   table_write_address;
   logic [127:0] table_write_data;
   logic         table_write_grant;
+  logic         grid_ready;
+  logic         table_ready;
 
   pnc_grid_writer u_grid_writer (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .s_grid_tvalid      (s_grid_tvalid),
-    .s_grid_tready      (s_grid_tready),
+    .s_grid_tready      (grid_ready),
     .s_grid_tdata       (s_grid_tdata),
     .s_grid_tuser       (s_grid_tuser),
     .s_grid_tlast       (s_grid_tlast),
@@ -330,7 +332,7 @@ module pnc_top #(
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .s_chan_tvalid       (s_chan_tvalid),
-    .s_chan_tready       (s_chan_tready),
+    .s_chan_tready       (table_ready),
     .s_chan_tdata        (s_chan_tdata),
     .s_chan_tlast        (s_chan_tlast),
     .config_loaded       (config_loaded),
@@ -587,9 +589,13 @@ module pnc_top #(
     .m_sym_tlast          (symbol_last)
   );
 
-  // No beat leaves while the core is in reset
-  assign symbol_valid = reorder_tvalid;
-  assign m_sym_tvalid = reorder_tvalid & core_rst_n;
+  // No beat is taken or sent while rst_n is low. The port itself gates the
+  // handshakes, because the synchronizer's output tree is too slow for the
+  // 400 ps output budget. The units' own flops are held by core_rst_n.
+  assign symbol_valid  = reorder_tvalid;
+  assign m_sym_tvalid  = reorder_tvalid & rst_n;
+  assign s_grid_tready = grid_ready & rst_n;
+  assign s_chan_tready = table_ready & rst_n;
   assign m_sym_tlast  = symbol_last;
 
   // ==========================================================================

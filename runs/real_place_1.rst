@@ -58,7 +58,26 @@ closes), so that no cycle carries more than about 40 bits. The refit has
 slack in its schedule for one more cycle of latency. The endpoints of the
 other units were not yet examined in this run.
 
-4 Not done
+4 Reset paths
+=============
+
+OpenSTA leaves preset and clear arcs out by default, so the path from ``rst_n``
+through the reset synchronizer's asynchronous clear to the gated handshake
+outputs is not timed by the flow. ``scripts/check_reset_paths.tcl`` enables
+those arcs and reads the slack on ``3_2_detail.odb``::
+
+   FAIL  s_grid_tready  slack -261.1 ps from rst_n
+   FAIL  s_chan_tready  slack -315.4 ps from rst_n
+   FAIL  m_sym_tvalid   slack -160.8 ps from rst_n
+
+The outputs were gated by the synchronizer's output, which also resets every
+control flop, so the gate hangs on a buffered tree of high fanout (a NOR2x1
+alone takes 164 ps). The ports are now gated by ``rst_n`` itself, and the units
+keep their synchronous reset from the synchronizer, which holds their ready
+and valid flops low until two cycles after release. This change was made
+after the run and has not been placed again.
+
+5 Not done
 ==========
 
 Placement WNS is not within the -50 ps of the specification's placement

@@ -949,9 +949,16 @@ module tb_control;
     $finish;
   end
 
-  // Pulses in and out of reset
+  // Pulses in and out of reset. The writers' ready flops fall at the first
+  // edge in reset; pnc_top gates the ports with rst_n before that edge.
+  logic reset_at_edge;
+
+  always @(posedge clk) begin
+    reset_at_edge <= !core_rst_n;
+  end
+
   always @(negedge clk) begin
-    if (!core_rst_n && (s_grid_tready || s_chan_tready)) begin
+    if (!core_rst_n && reset_at_edge && (s_grid_tready || s_chan_tready)) begin
       fail("tready in reset");
     end
   end
