@@ -7,9 +7,7 @@ real_place_1: first placement of the real RTL
 
 ``make place`` was run at commit ``c2baa5c`` (``LANES`` = 1) with 8 threads:
 synthesis, floorplan, power grid, scan flop swap and timing-driven global
-placement. Detailed placement followed; the timing repair stage was still
-running when this record was written, so the figures below are those of global
-and detailed placement. Timing is at SS with ideal clocks and placement
+placement, detailed placement and timing repair (``3_3_repair.odb``). Timing is at SS with ideal clocks and placement
 parasitics, 30 ps setup uncertainty and 5% derates.
 
 2 Figures
@@ -27,13 +25,17 @@ Floorplan utilization           54.02% with macros
 Design area after placement     27,961 um2, 60% of the core
 WNS, TNS at global placement    -248.4 ps, -440,910 ps
 WNS, TNS at detailed placement  -254.6 ps, -444,544 ps
+WNS, TNS after timing repair    -187.0 ps, -320,349 ps
 Worst hold (ideal clocks)       -14.1 ps
-Failing endpoints in repair     3,078 (repair at -193 ps after 1,100 passes)
+Design area after repair        27,979 um2, 59.68% of the core
+SLVT share after repair         10.11% of 108,015 cells
+Most sinks on a lane register   19 (u_lane0.l4_forward_digits_imag_b[22])
 Placer's routing overflow       11.8 (estimate, no global route)
 ==============================  =======================================
 
 The floorplan check (``scripts/check_floorplan.tcl``) and the flow gate
-(``scripts/flow_gate.tcl``) pass on ``3_1_global.odb``::
+(``scripts/flow_gate.tcl``) pass on ``3_1_global.odb``, and the utilization,
+SLVT and fanout checks pass on ``3_3_repair.odb``::
 
    check_floorplan: all targets met in build/flow/3_1_global.odb
    flow_gate: passed on build/flow/3_1_global.odb
@@ -41,7 +43,9 @@ The floorplan check (``scripts/check_floorplan.tcl``) and the flow gate
 3 Diagnosis
 ===========
 
-The worst paths all end in the refit's accumulators. The tool's own path::
+The worst paths all lie in the refit. After repair the worst ends in its
+multiplier (``u_refit.stage1_x`` to ``u_refit.product``, -187.0 ps) and the next
+in its accumulators. At global placement the tool's own path was::
 
    Startpoint: u_refit.product[0][60]$_DFF_P_
    Endpoint: u_refit.upper_re[0][72]$_SDFFCE_PN0P_
@@ -81,5 +85,5 @@ after the run and has not been placed again.
 ==========
 
 Placement WNS is not within the -50 ps of the specification's placement
-target. The timing repair stage, the fanout and SLVT checks after repair, and
-the stage-use figures of the lane were not finished in this run.
+target. The refit's multiplier stage also needs a cut. The stage-use figures of
+the lane were not measured in this run.

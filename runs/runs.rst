@@ -23,7 +23,7 @@ scratch_place_2        scratch top  3_3_repair     -106.6    -1,196     -15.5   
 scratch_early_1        scratch top  3_3_repair     n/a       n/a        n/a        n/a       n/a    18,042
 real_synth_1           pnc_top      synthesis      n/a       n/a        n/a        n/a       n/a    28,753
 real_synth_2           pnc_top      synthesis      n/a       n/a        n/a        n/a       n/a    25,098
-real_place_1           pnc_top      3_2_detail     -254.6    -444,544   -14.1      n/a       n/a    27,961
+real_place_1           pnc_top      3_3_repair     -187.0    -320,349   -14.1      n/a       n/a    27,979
 =====================  ===========  =============  ========  =========  =========  ========  =====  ======
 
 2 Records

@@ -33,8 +33,9 @@ The targets against measured results are given in the following table.
 | Symbol spacing, input back to back | at most 8,928 cycles | 7,024 | bench `back_to_back`, `c2baa5c` |
 | Output against the reference model | bit for bit | every beat of 12 runs | bench, `c2baa5c` |
 | Synthesized cells (estimate about 50,000) | size check: 150,000 | 96,589 at one lane, 130,043 at two | real_synth_2, real_synth_1 |
-| SLVT share | at most 28% of cells | 14.7% after synthesis | real_synth_2 |
-| Placed setup slack at SS, `func` | WNS at least -50 ps at placement | -254.6 ps (TNS -444.5 ns), refit accumulators | real_place_1, `c2baa5c` |
+| SLVT share | at most 28% of cells | 10.1% after placement | real_place_1 |
+| Lane and tap-solver register fanout after placement | at most 24 sinks | 19 | real_place_1 |
+| Placed setup slack at SS, `func` | WNS at least -50 ps at placement | -187.0 ps (TNS -320.3 ns) after repair, all in the refit | real_place_1, `c2baa5c` |
 | Outline | 1.6:1 at 54% starting utilization | core 274.8 x 170.6 um (1.61:1), 54.02% | real_place_1, `c2baa5c` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 63% and 85% | signoff mutants, `0e5c6d8` |
 | EVM after pass two (model, workload case) | not specified | -21.1 dB (pass one -16.8 dB, uncorrected +4.6 dB) | `python3 model/pnc_model.py --evm tests/cases/workload` |
