@@ -32,8 +32,17 @@ proc input_port {net} {
     return ""
 }
 
-# Back through clock gates, buffers and inverters to a clock port
+# Back through clock gates, buffers and inverters to a clock port. Clock
+# nets carry thousands of pins, so each answer is kept per net.
 proc clock_root {net} {
+    global root_of_net
+    if {![info exists root_of_net($net)]} {
+        set root_of_net($net) [trace_clock $net]
+    }
+    return $root_of_net($net)
+}
+
+proc trace_clock {net} {
     set start [$net getName]
     for {set depth 0} {$depth < 64} {incr depth} {
         set port [input_port $net]
@@ -88,8 +97,17 @@ if {[llength $scan_flops] < $chain_count} {
 }
 
 # A stitch starts from SI on the flop's own QN, as the swap left it, or on
-# a buffer of it that timing-driven placement added
+# a buffer of it that timing-driven placement added. The scan_en tree is
+# traced once per net.
 proc buffered_from {net} {
+    global source_of_net
+    if {![info exists source_of_net($net)]} {
+        set source_of_net($net) [trace_buffers $net]
+    }
+    return $source_of_net($net)
+}
+
+proc trace_buffers {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [driver_iterm $net]
         if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
@@ -467,10 +485,13 @@ for {set k 0} {$k < $chain_count} {incr k} {
 # Clock-gate test enables
 # ============================================================================
 
+# Nets have changed since the scan_en tree was traced
+array unset source_of_net
+
 # A gate whose SE is tied passes no clock during shift when its enable comes
-# from a scan flop. Tied or open test enables are moved to scan_en, and an
-# SE with any other driver stops the stage.
-# Moved enables join the net behind the port buffer, where there is one.
+# from a scan flop. Tied or open test enables are moved to scan_en, behind
+# its port buffer where there is one, and an SE with any other driver stops
+# the stage.
 set enable_loads $scan_enable
 set port_loads [$scan_enable getITerms]
 if {[llength $port_loads] == 1} {

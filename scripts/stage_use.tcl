@@ -82,23 +82,29 @@ if {![dict size $stages]} { error "stage_use: no register matches $pattern" }
 # ============================================================================
 
 # Use is the delay from the launching clock edge at the launching register,
-# so the tree's latency up to its clock pin is taken out, over the
-# capturing period
-proc launch_clock_arrival {start_pin} {
-    foreach pin [get_pins -of_objects [get_cells -of_objects $start_pin]] {
+# so the tree's latency up to its clock pin is taken out, over the capturing
+# period. An ideal clock has no latency.
+proc launch_clock_arrival {path_end} {
+    if {!$::clock_tree_built} { return 0.0 }
+    set start [[$path_end path] start_path]
+    if {![regexp {^\S+ \S+ \S+ (\S+) } [$start tag] -> clock]} { return 0.0 }
+    set arrival ""
+    set clocked 0
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects [$start pin]]] {
         if {![get_property $pin is_register_clock]} continue
-        set arrival 0.0
+        set clocked 1
         set paths [[lindex [$pin vertices] 0] path_iterator rise max]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {[regexp {\(clock (prop|ideal)\)} [$path tag]]} {
-                set arrival [expr {max($arrival, [$path arrival])}]
+            if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+                set arrival [expr {$arrival eq "" ? [$path arrival] : max($arrival, [$path arrival])}]
             }
         }
         $paths finish
-        return $arrival
     }
-    return 0.0
+    if {!$clocked} { return 0.0 }
+    if {$arrival eq ""} { error "stage_use: no $clock arrival at the clock pin of [get_full_name [$start pin]]" }
+    return $arrival
 }
 
 set failures 0
@@ -112,8 +118,7 @@ foreach key [lsort -dictionary [dict keys $stages]] {
     set worst_path ""
     foreach path_end $ends {
         if {[$path_end is_unconstrained]} continue
-        set start  [[[$path_end path] start_path] pin]
-        set delay  [expr {[$path_end data_arrival_time] - [launch_clock_arrival $start]}]
+        set delay  [expr {[$path_end data_arrival_time] - [launch_clock_arrival $path_end]}]
         set period [[$path_end target_clk] period]
         set use    [expr {$delay / $period}]
         if {$use > $worst_use} {
