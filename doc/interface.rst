@@ -355,8 +355,9 @@ seen, so they apply to every frame that reaches that beat.
   handshake,
 - while the buffer that is not the latest complete table is claimed by a
   symbol in flight (section 4.5),
-- in any beat in which the table writer has no write slot on the table macro
-  (section 7).
+- in a beat in which the table writer has no write slot on the table macro,
+  or in the beat after one, while its write buffer drains (section 7). The
+  number of such low beats never exceeds the number of lost write slots.
 
 The source must therefore accept ``s_chan_tready`` low at any beat of a table.
 

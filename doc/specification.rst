@@ -1014,8 +1014,11 @@ straps on M7, and a mesh on M8 and M9. M6 and M8 both run horizontally, so the
 M8 straps land on the M7 straps. Via arrays above M6 take the cut pitches that
 the ASAP7 rules need. Only M8 and M9 carry power between blocks, and signals
 are routed on M1 to M7. The grid is fed at points on M9 that model the SoC's
-bump array, with VDD and VSS staggered, and not along every strap. The static
-drop must stay within 3% on each rail, with 3 mW taken for each macro.
+bump array, with VDD and VSS staggered, and not along every strap. Each rail's
+bumps stand 40 um apart in x and y, and the two arrays are offset from each
+other by 20 um in both directions. A bump feeds every M9 strap of its rail
+under its 16 um pad. The static drop must stay within 3% on each rail, with
+3 mW taken for each macro.
 
 11.2 Clock tree and gating
 --------------------------

@@ -78,8 +78,11 @@ $(FLOW_BUILD)/stamps/2_3_pdn.md5: $(FLOW_BUILD)/2_2_scan.odb FORCE
 $(FLOW_BUILD)/stamps/3_1_global.md5: $(FLOW_BUILD)/2_3_pdn.odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/2_3_pdn.odb $(FLOW_DIR)/place_global.tcl $(STAGE_COMMON)
 
-$(FLOW_BUILD)/stamps/3_2_detail.md5: $(FLOW_BUILD)/3_1_global.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/3_1_global.odb $(FLOW_DIR)/place_detail.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/stamps/3_1_stitch.md5: $(FLOW_BUILD)/3_1_global.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/3_1_global.odb $(FLOW_DIR)/scan_stitch.tcl $(STAGE_COMMON)
+
+$(FLOW_BUILD)/stamps/3_2_detail.md5: $(FLOW_BUILD)/3_1_stitch.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/3_1_stitch.odb $(FLOW_DIR)/place_detail.tcl $(STAGE_COMMON)
 
 $(FLOW_BUILD)/stamps/3_3_repair.md5: $(FLOW_BUILD)/3_2_detail.odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/3_2_detail.odb $(FLOW_DIR)/place_repair.tcl $(STAGE_COMMON)
@@ -111,6 +114,9 @@ $(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/stamps/2_3_pdn.md5
 
 $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/stamps/3_1_global.md5
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/3_1_global.log $(FLOW_DIR)/place_global.tcl
+
+$(FLOW_BUILD)/3_1_stitch.odb: $(FLOW_BUILD)/stamps/3_1_stitch.md5
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/3_1_stitch.log $(FLOW_DIR)/scan_stitch.tcl
 
 $(FLOW_BUILD)/3_2_detail.odb: $(FLOW_BUILD)/stamps/3_2_detail.md5
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/3_2_detail.log $(FLOW_DIR)/place_detail.tcl

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
-load_stage 3_1_global
+load_stage 3_1_stitch
 
 estimate_parasitics -placement
 repair_design -verbose

@@ -7,9 +7,24 @@
 # from rst_n through the synchronizer's asynchronous clear to the gated outputs.
 source flow/setup.tcl
 set ::env(FLOW_SDC) constraints/func.sdc
-load_stage $::env(CHECK_STAGE)
-estimate_parasitics -placement
+
+# A stage by name from FLOW_BUILD, or any database by CHECK_ODB. With a
+# clock tree the SDC times the ports against the propagated clocks.
+if {[info exists ::env(CHECK_ODB)]} {
+    set build_dir [file dirname $::env(CHECK_ODB)]
+    set stage [file rootname [file tail $::env(CHECK_ODB)]]
+} else {
+    set stage $::env(CHECK_STAGE)
+}
+set ::clock_tree_built [regexp {^[456]_} $stage]
+load_stage $stage
+if {[info exists ::env(CHECK_SPEF)]} {
+    read_spef $::env(CHECK_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 set sta_preset_clear_arcs_enabled 1
+puts "Reset paths of $stage, clock tree $::clock_tree_built"
 
 set failed 0
 foreach output {s_grid_tready s_chan_tready m_sym_tvalid} {

@@ -23,11 +23,22 @@ def modules_in(path):
         return set(MODULE.findall(source.read()))
 
 
+def elaborate(design, sources, libraries, elaborated, script, work, timeout):
+    with open(script, "w") as ys:
+        ys.write(f"read_verilog -sv -lib {' '.join(libraries)}\n")
+        ys.write(f"read_slang --top {design['top']} --keep-hierarchy {' '.join(sources)}\n")
+        ys.write(f"hierarchy -top {design['top']}\n")
+        ys.write("proc\nbwmuxmap\nopt_clean\n")
+        ys.write(f"write_verilog -noattr {elaborated}\n")
+    run(["yosys", "-q", "-s", script], os.path.join(work, "elaborate.log"), timeout)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reset pnc_top from an unknown state and look for X.")
     parser.add_argument("--work", default="build/dft/reset_xsim", help="work folder")
     parser.add_argument("--replace", nargs="*", default=[],
                         help="files whose modules stand in for the RTL's modules of the same names")
+    parser.add_argument("--netlist", help="gate-level netlist of pnc_top to run in place of the RTL")
     parser.add_argument("--timeout", type=int, default=900, help="seconds per tool run")
     arguments = parser.parse_args()
 
@@ -41,6 +52,8 @@ def main():
 
     # Sources, with any stand-in modules
     sources = [os.path.join(ROOT, name) for name in design["files"]]
+    if arguments.netlist:
+        sources = [os.path.abspath(arguments.netlist)]
     for replacement in arguments.replace:
         if not os.path.isfile(replacement):
             fail(f"no file {replacement}")
@@ -69,14 +82,10 @@ def main():
     elaborated = os.path.join(work, "pnc_top_elaborated.v")
     script = os.path.join(work, "elaborate.ys")
     libraries = sim_models + ([models] if models else [])
-    with open(script, "w") as ys:
-        ys.write(f"read_verilog -sv -lib {' '.join(libraries)}\n")
-        ys.write(f"read_slang --top {design['top']} --keep-hierarchy {' '.join(sources)}\n")
-        ys.write(f"hierarchy -top {design['top']}\n")
-        ys.write("proc\nbwmuxmap\nopt_clean\n")
-        ys.write(f"write_verilog -noattr {elaborated}\n")
-    run(["yosys", "-m", "slang", "-q", "-s", script], os.path.join(work, "elaborate.log"),
-        arguments.timeout)
+    if arguments.netlist:
+        elaborated = sources[0]
+    else:
+        elaborate(design, sources, libraries, elaborated, script, work, arguments.timeout)
 
     image = os.path.join(work, "reset_xsim.vvp")
     run(["iverilog", "-g2012", "-o", image, "-s", "reset_xsim_tb",

@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat pnc_top block
 # ----------------------------------------------------------------------------
 
-include = "signoff/pnc_top.limits.toml"
+include = ["signoff/pnc_top.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # ============================================================================
@@ -51,3 +51,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement; the RTL ties scan_out low"
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/$stage.odb"
+gds   = "build/flow/6_final.gds"
+
+# The feed points follow the floorplan and come from flow/pdn.tcl
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/flow/power_sources.toml"

@@ -23,6 +23,9 @@ module pnc_tb;
   localparam int  SLOT_CYCLES     = 8928;
   localparam int  CORE_RESET_MIN  = 32;
   localparam int  APB_RESET_MIN   = 4;
+  localparam int  APB_RESET_LONG  = 24;
+  localparam int  CORE_RESET_LONG = 120;
+  localparam int  RELOAD_LIMIT    = 400;
   localparam int  CONFIG_SETTLE   = 20;
   localparam int  STATUS_SETTLE   = 24;
   localparam int  STALL_LIMIT     = 20000;
@@ -496,6 +499,7 @@ module pnc_tb;
   int          fallbacks           = 0;
   int          fallbacks_most      = 0;
   int          last_symbol         = -1;
+  bit          config_blocked      = 1'b0;
 
   // Outputs in flight die with a core reset, and the counters restart.
   task automatic reset_flush(input bit keep_sources);
@@ -653,6 +657,10 @@ module pnc_tb;
         if (m_sym_tvalid) fail("m_sym_tvalid high while the core is in reset");
       end
 
+      // a core reset that began inside an APB reset leaves nothing to load
+      // the configuration until presetn rises
+      if (config_blocked && (s_grid_tready || s_chan_tready)) fail("tready high before the APB side could send the configuration");
+
       grid_fire = s_grid_tvalid && s_grid_tready;
       chan_fire = s_chan_tvalid && s_chan_tready;
       if (grid_fire) grid_accept(sample_edge);
@@ -684,6 +692,7 @@ module pnc_tb;
     logic [3:0]  strobe;
     bit          aligned;
     int          lead_edges;
+    int          hold_edges;
   } apb_request_t;
 
   apb_request_t apb_requests [$];
@@ -718,9 +727,10 @@ module pnc_tb;
         presetn = 1'b0;
         psel    = 1'b0;
         penable = 1'b0;
-        repeat (APB_RESET_MIN) @(posedge pclk);
+        repeat (request.hold_edges) @(posedge pclk);
         #(APB_DELAY);
-        presetn = 1'b1;
+        presetn        = 1'b1;
+        config_blocked = 1'b0;
       end else begin
         noise   = random_word();
         psel    = 1'b1;
@@ -751,7 +761,8 @@ module pnc_tb;
         if (request.kind == APB_CUT) begin
           repeat (APB_RESET_MIN - 1) @(posedge pclk);
           #(APB_DELAY);
-          presetn = 1'b1;
+          presetn        = 1'b1;
+          config_blocked = 1'b0;
         end
       end
       apb_served = apb_served + 1;
@@ -768,9 +779,15 @@ module pnc_tb;
     request.strobe     = strobe;
     request.aligned    = aligned;
     request.lead_edges = lead_edges;
+    request.hold_edges = APB_RESET_MIN;
     apb_requests.push_back(request);
     apb_posted = apb_posted + 1;
     ticket     = apb_posted;
+  endtask
+
+  task automatic apb_post_reset(input int lead_edges, input int hold_edges, output int ticket);
+    apb_post(APB_RESET, '0, '0, 4'b0000, 1'b0, lead_edges, ticket);
+    apb_requests[apb_requests.size() - 1].hold_edges = hold_edges;
   endtask
 
   task automatic apb_wait(input int ticket, output logic [31:0] read_data, output logic error);
@@ -833,6 +850,7 @@ module pnc_tb;
     if (rst_n) begin
       rst_n           = 1'b0;
       reset_fall_edge = edge_count;
+      config_blocked  = !presetn;
       reset_flush(keep_sources);
     end else if (!keep_sources) begin
       reset_flush(1'b0);
@@ -1653,12 +1671,41 @@ module pnc_tb;
     wait_outputs();
     check_counters();
 
+    // core reset that ends well inside an APB reset
+    send_symbol(b, 0, id);
+    wait_grid_beat(id, 300);
+    both_resets(APB_RESET_LONG);
+
+    // APB reset just after the reload that ends a long core reset; the core
+    // must keep the reloaded value
+    foreach (reset_symbols[index]) begin
+      reload_then_apb_reset(reset_symbols[index]);
+    end
+
     // both resets together from a random state
     random_traffic(3000 + random_below(2000));
-    both_resets();
+    both_resets(APB_RESET_MIN);
     expect_register(ADDRESS_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after both resets");
     send_symbol(a, 0, id);
     check_end_state();
+  endtask
+
+  // A core reset longer than the minimum lets the reload transfer start while
+  // the core is still in reset. presetn falls within a pclk cycle of the load,
+  // which cuts any repeat of the transfer.
+  task automatic reload_then_apb_reset(input int symbol);
+    int     id;
+    longint release_edge;
+    if (core_config != symbol_config(symbol)) write_config(symbol_config(symbol));
+    core_reset(CORE_RESET_LONG, 1'b0);
+    release_edge = edge_count;
+    while (!s_chan_tready) begin
+      if (edge_count > release_edge + RELOAD_LIMIT) fail($sformatf("s_chan_tready still low %0d cycles after a core reset", RELOAD_LIMIT));
+      next_cycle();
+    end
+    apb_reset(1'b0, 0);
+    send_symbol(symbol, 0, id);
+    wait_output_beats(GROUP_BEATS * 2);
   endtask
 
   // A resumed partial frame with no table may count as a short frame, as a
@@ -1709,12 +1756,12 @@ module pnc_tb;
     next_cycle();
   endtask
 
-  // rst_n falls in the clk cycle after presetn, each at its minimum length.
-  task automatic both_resets();
+  // rst_n falls in the clk cycle after presetn and lasts its minimum length.
+  task automatic both_resets(input int apb_edges);
     int          ticket;
     logic [31:0] data;
     logic        error;
-    apb_post(APB_RESET, '0, '0, 4'b0000, 1'b0, 0, ticket);
+    apb_post_reset(0, apb_edges, ticket);
     while (presetn) next_cycle();
     core_reset(CORE_RESET_MIN, 1'b0);
     apb_wait(ticket, data, error);
@@ -1791,7 +1838,7 @@ module pnc_tb;
       apb_write(ADDRESS_CONFIG, symbol_config(target));
       repeat (offset) @(posedge pclk);
       next_cycle();
-      both_resets();
+      both_resets(APB_RESET_MIN);
       send_symbol(reset_symbols[2 - offset % 2], 0, id);
       wait_outputs();
     end

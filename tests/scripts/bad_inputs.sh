@@ -7,7 +7,8 @@
 # Usage: tests/scripts/bad_inputs.sh [PLACED_ODB]
 # PLACED_ODB is a placed database before stitching (default
 # build/flow/3_1_global.odb). CLOCK_ODB must name a database with a clock
-# tree. Logs go to WORK (default build/dft/tests).
+# tree, and GATE_NETLIST a netlist of pnc_top (default build/flow/1_synth.v).
+# Logs go to WORK (default build/dft/tests).
 set -u
 placed=${1:-build/flow/3_1_global.odb}
 work=${WORK:-build/dft/tests}
@@ -40,6 +41,11 @@ expect_failure() {
 
 if [ ! -f "$placed" ]; then
     echo "bad_inputs: no placed database $placed"
+    exit 1
+fi
+netlist=${GATE_NETLIST:-build/flow/1_synth.v}
+if [ ! -f "$netlist" ]; then
+    echo "bad_inputs: no netlist $netlist"
     exit 1
 fi
 if [ -z "${CLOCK_ODB:-}" ] || [ ! -f "$CLOCK_ODB" ]; then
@@ -85,6 +91,17 @@ expect_failure scan_shift_sim_wrong_length "FAIL scan_out\[3\]|chains do not shi
 expect_failure reset_xsim_unreset "XSIM FAIL .* at " \
     python3 scripts/reset_xsim.py --work "$work/reset_xsim" \
     --replace tests/scripts/reset_sync_unreset.sv
+
+# The netlist with the core reset synchronizer's clears tied off
+sed -E '/u_rst_sync_core\./,/\);/ s/\.RESETN\(rst_n\)/.RESETN(1'"'"'b1)/' "$netlist" > "$work/unreset_netlist.v"
+if cmp -s "$netlist" "$work/unreset_netlist.v"; then
+    echo "MISSED  reset_xsim_unreset_netlist: no core reset synchronizer found in $netlist"
+    failed=1
+else
+    expect_failure reset_xsim_unreset_netlist "XSIM FAIL .* at " \
+        python3 scripts/reset_xsim.py --work "$work/reset_xsim_netlist" \
+        --netlist "$work/unreset_netlist.v"
+fi
 
 # ============================================================================
 # Stage use, clock report and clock slew

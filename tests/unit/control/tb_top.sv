@@ -151,6 +151,36 @@ module tb_top;
   end
 
   // ==========================================================================
+  // Coarse clock gates
+  // ==========================================================================
+
+  // Every coarse gate is stopped before the first symbol and from eight group
+  // periods after the last output beat, which leaves room for the drain. The
+  // refit's gate is also stopped through output groups 2 to 59 of pass two.
+  bit block_idle = 1'b0;
+  bit refit_idle = 1'b0;
+
+  always @(negedge clk) begin
+    refit_idle = (beats >= 2 * 24) && (beats < 60 * 24);
+  end
+
+  always @(posedge dut.clk_group) begin
+    if (block_idle) fail("stager and lane clock running while the block is idle");
+  end
+
+  always @(posedge dut.clk_refit) begin
+    if (block_idle || refit_idle) fail($sformatf("refit clock running while the refit is idle (output beat %0d)", beats));
+  end
+
+  always @(posedge dut.clk_solver) begin
+    if (block_idle) fail("tap solver clock running while the block is idle");
+  end
+
+  always @(posedge dut.clk_factor) begin
+    if (block_idle) fail("factor clock running while the block is idle");
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -161,6 +191,8 @@ module tb_top;
     repeat (40) @(posedge clk);
     rst_n   = 1'b1;
     presetn = 1'b1;
+    repeat (16) @(posedge clk);
+    block_idle = 1'b1;
     repeat (4) @(posedge pclk);
     apb(1'b1, 12'h004, 32'h0000_0302, data, error);
 
@@ -181,6 +213,9 @@ module tb_top;
       #0.1;
     end
     s_chan_tvalid = 1'b0;
+    repeat (100) @(posedge clk);
+    #0.1;
+    block_idle = 1'b0;
     for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
       for (int beat = 0; beat < BEATS; beat++) begin
         s_grid_tvalid = 1'b1;
@@ -204,6 +239,8 @@ module tb_top;
     if (frames != SYMBOLS) begin
       fail($sformatf("%0d of %0d symbols out", frames, SYMBOLS));
     end
+    repeat (8 * GROUP_CYCLES) @(posedge clk);
+    block_idle = 1'b1;
     for (int k = 0; k < SYMBOLS && k < first_beat.size(); k++) begin
       if (first_beat[k] - t0[k] != LATENCY) begin
         fail($sformatf("latency of symbol %0d: %0d", k, first_beat[k] - t0[k]));
