@@ -50,7 +50,7 @@ module pnc_refit #(
   localparam int CYCLE_BITS   = $clog2(GROUP_CYCLES);
   localparam int ENGINE_START = 16;
   localparam int ENGINE_END   = ENGINE_START + 24;
-  localparam int DONE_TIME    = 69 * GROUP_CYCLES + ENGINE_END + 1;
+  localparam int DONE_TIME    = 69 * GROUP_CYCLES + ENGINE_END + 2;
 
   // At LANES = 2 a group's engine steps run into the next period
   localparam bit ENGINE_WRAPS = ENGINE_END > GROUP_CYCLES;
@@ -343,17 +343,178 @@ module pnc_refit #(
   // Step t = 0..23 of a group starts at c = 16 of period g + 4 and ends at
   // c = 15 of period g + 5 (LANES = 2) or c = 39 of period g + 4 (LANES = 1).
   // Engine 0 rebuilds and forms the A entries, engine 1 rebuilds and forms B.
-  logic       engine_first;
-  logic       engine_second;
-  logic       engine_active;
-  logic [4:0] step;
+  // The program is decoded from the counters' next state and registered, so
+  // that the operand selects start the cycle from flops. Start and the done
+  // cycle fall outside the engine window, so the look-ahead ignores them.
+  logic [CYCLE_BITS-1:0] cycle_ahead;
+  logic [6:0]            period_ahead;
+  logic                  engine_first;
+  logic                  engine_second;
+  logic                  engine_active;
+  logic [4:0]            step;
 
-  assign engine_first  = (period >= FIRST_READ) && (period <= LAST_READ) &&
-                         (cycle >= ENGINE_CYCLE) && (ENGINE_WRAPS || (cycle <= ENGINE_LAST));
-  assign engine_second = ENGINE_WRAPS && (period > FIRST_READ) && (period <= LAST_READ + 7'd1) && (cycle <= ENGINE_LAST);
+  assign cycle_ahead   = (cycle == LAST_CYCLE) ? '0 : cycle + CYCLE_BITS'(1);
+  assign period_ahead  = (cycle == LAST_CYCLE) ? period + 7'd1 : period;
+  assign engine_first  = (period_ahead >= FIRST_READ) && (period_ahead <= LAST_READ) &&
+                         (cycle_ahead >= ENGINE_CYCLE) && (ENGINE_WRAPS || (cycle_ahead <= ENGINE_LAST));
+  assign engine_second = ENGINE_WRAPS && (period_ahead > FIRST_READ) && (period_ahead <= LAST_READ + 7'd1) &&
+                         (cycle_ahead <= ENGINE_LAST);
   assign engine_active = running && (engine_first || engine_second);
-  assign step          = (cycle >= ENGINE_CYCLE) ? 5'(cycle - ENGINE_CYCLE) : 5'(cycle + CYCLE_BITS'(GROUP_CYCLES) - ENGINE_CYCLE);
+  assign step          = (cycle_ahead >= ENGINE_CYCLE) ? 5'(cycle_ahead - ENGINE_CYCLE)
+                                                       : 5'(cycle_ahead + CYCLE_BITS'(GROUP_CYCLES) - ENGINE_CYCLE);
 
+  logic [1:0] next_op0;
+  logic       next_set0_u;
+  logic [2:0] next_index0_u;
+  logic       next_set0_v;
+  logic [2:0] next_index0_v;
+  logic       next_pair0_far;
+  logic [1:0] next_op1;
+  logic       next_set1;
+  logic [2:0] next_index1;
+  logic [1:0] next_column1;
+  logic [1:0] next_observation1;
+  logic [4:0] local_step0;
+  logic [4:0] local_step1;
+
+  always_comb begin
+    next_op0       = OP_NONE;
+    next_set0_u    = 1'b0;
+    next_index0_u  = '0;
+    next_set0_v    = 1'b0;
+    next_index0_v  = '0;
+    next_pair0_far = 1'b0;
+    local_step0    = '0;
+    if (engine_active) begin
+      case (step)
+        5'd0: begin
+          next_op0      = OP_REBUILD;
+          next_set0_u   = 1'b0;
+          next_index0_u = 3'd0;
+        end
+        5'd1: begin
+          next_op0      = OP_REBUILD;
+          next_set0_u   = 1'b0;
+          next_index0_u = 3'd2;
+        end
+        5'd2: begin
+          next_op0      = OP_REBUILD;
+          next_set0_u   = 1'b0;
+          next_index0_u = 3'd4;
+        end
+        5'd3: begin
+          next_op0      = OP_REBUILD;
+          next_set0_u   = 1'b1;
+          next_index0_u = 3'd0;
+        end
+        5'd4: begin
+          next_op0      = OP_REBUILD;
+          next_set0_u   = 1'b1;
+          next_index0_u = 3'd4;
+        end
+        5'd12: begin
+          next_op0      = OP_NORMS;
+          next_set0_u   = 1'b0;
+          next_index0_u = 3'd0;
+          next_set0_v   = 1'b0;
+          next_index0_v = 3'd1;
+        end
+        5'd13: begin
+          next_op0      = OP_NORMS;
+          next_set0_u   = 1'b0;
+          next_index0_u = 3'd2;
+          next_set0_v   = 1'b0;
+          next_index0_v = 3'd3;
+        end
+        5'd14: begin
+          next_op0      = OP_NORMS;
+          next_set0_u   = 1'b0;
+          next_index0_u = 3'd4;
+          next_set0_v   = 1'b1;
+          next_index0_v = 3'd0;
+        end
+        5'd15: begin
+          next_op0      = OP_NORMS;
+          next_set0_u   = 1'b1;
+          next_index0_u = 3'd1;
+          next_set0_v   = 1'b1;
+          next_index0_v = 3'd2;
+        end
+        5'd16: begin
+          next_op0      = OP_NORMS;
+          next_set0_u   = 1'b1;
+          next_index0_u = 3'd3;
+          next_set0_v   = 1'b1;
+          next_index0_v = 3'd4;
+        end
+        default: begin
+          // Neighbour pairs (i, i + 1) then pairs (i, i + 2), A at 5..11, B at 17..23
+          next_op0         = OP_CONJ;
+          next_set0_u      = (step >= 5'd17);
+          next_set0_v      = next_set0_u;
+          local_step0      = next_set0_u ? step - 5'd17 : step - 5'd5;
+          next_pair0_far   = (local_step0 >= 5'd4);
+          next_index0_u    = next_pair0_far ? 3'(local_step0 - 5'd4) : 3'(local_step0);
+          next_index0_v    = next_pair0_far ? next_index0_u + 3'd2 : next_index0_u + 3'd1;
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    next_op1          = OP_NONE;
+    next_set1         = 1'b0;
+    next_index1       = '0;
+    next_column1      = '0;
+    next_observation1 = '0;
+    local_step1       = '0;
+    if (engine_active) begin
+      case (step)
+        5'd0: begin
+          next_op1    = OP_REBUILD;
+          next_set1   = 1'b0;
+          next_index1 = 3'd1;
+        end
+        5'd1: begin
+          next_op1    = OP_REBUILD;
+          next_set1   = 1'b0;
+          next_index1 = 3'd3;
+        end
+        5'd2: begin
+          next_op1    = OP_REBUILD;
+          next_set1   = 1'b1;
+          next_index1 = 3'd1;
+        end
+        5'd3: begin
+          next_op1    = OP_REBUILD;
+          next_set1   = 1'b1;
+          next_index1 = 3'd2;
+        end
+        5'd4: begin
+          next_op1    = OP_REBUILD;
+          next_set1   = 1'b1;
+          next_index1 = 3'd3;
+        end
+        5'd23: begin
+        end
+        default: begin
+          // Observation k = offset - 1 + e, column j: regressor xh(k), xh(k - 1), xh(k + 1)
+          next_op1          = OP_CONJ;
+          next_set1         = (step >= 5'd14);
+          local_step1       = next_set1 ? step - 5'd14 : step - 5'd5;
+          next_observation1 = (local_step1 >= 5'd6) ? 2'd2 : (local_step1 >= 5'd3) ? 2'd1 : 2'd0;
+          next_column1      = 2'(local_step1 - 5'(next_observation1) * 5'd3);
+          case (next_column1)
+            2'd0:    next_index1 = 3'(next_observation1) + 3'd1;
+            2'd1:    next_index1 = 3'(next_observation1);
+            default: next_index1 = 3'(next_observation1) + 3'd2;
+          endcase
+        end
+      endcase
+    end
+  end
+
+  // Program registers
   logic [1:0] op0;
   logic       set0_u;
   logic [2:0] index0_u;
@@ -365,144 +526,27 @@ module pnc_refit #(
   logic [2:0] index1;
   logic [1:0] column1;
   logic [1:0] observation1;
-  logic [4:0] local_step0;
-  logic [4:0] local_step1;
 
-  always_comb begin
-    op0         = OP_NONE;
-    set0_u      = 1'b0;
-    index0_u    = '0;
-    set0_v      = 1'b0;
-    index0_v    = '0;
-    pair0_far   = 1'b0;
-    local_step0 = '0;
-    if (engine_active) begin
-      case (step)
-        5'd0: begin
-          op0      = OP_REBUILD;
-          set0_u   = 1'b0;
-          index0_u = 3'd0;
-        end
-        5'd1: begin
-          op0      = OP_REBUILD;
-          set0_u   = 1'b0;
-          index0_u = 3'd2;
-        end
-        5'd2: begin
-          op0      = OP_REBUILD;
-          set0_u   = 1'b0;
-          index0_u = 3'd4;
-        end
-        5'd3: begin
-          op0      = OP_REBUILD;
-          set0_u   = 1'b1;
-          index0_u = 3'd0;
-        end
-        5'd4: begin
-          op0      = OP_REBUILD;
-          set0_u   = 1'b1;
-          index0_u = 3'd4;
-        end
-        5'd12: begin
-          op0      = OP_NORMS;
-          set0_u   = 1'b0;
-          index0_u = 3'd0;
-          set0_v   = 1'b0;
-          index0_v = 3'd1;
-        end
-        5'd13: begin
-          op0      = OP_NORMS;
-          set0_u   = 1'b0;
-          index0_u = 3'd2;
-          set0_v   = 1'b0;
-          index0_v = 3'd3;
-        end
-        5'd14: begin
-          op0      = OP_NORMS;
-          set0_u   = 1'b0;
-          index0_u = 3'd4;
-          set0_v   = 1'b1;
-          index0_v = 3'd0;
-        end
-        5'd15: begin
-          op0      = OP_NORMS;
-          set0_u   = 1'b1;
-          index0_u = 3'd1;
-          set0_v   = 1'b1;
-          index0_v = 3'd2;
-        end
-        5'd16: begin
-          op0      = OP_NORMS;
-          set0_u   = 1'b1;
-          index0_u = 3'd3;
-          set0_v   = 1'b1;
-          index0_v = 3'd4;
-        end
-        default: begin
-          // Neighbour pairs (i, i + 1) then pairs (i, i + 2), A at 5..11, B at 17..23
-          op0         = OP_CONJ;
-          set0_u      = (step >= 5'd17);
-          set0_v      = set0_u;
-          local_step0 = set0_u ? step - 5'd17 : step - 5'd5;
-          pair0_far   = (local_step0 >= 5'd4);
-          index0_u    = pair0_far ? 3'(local_step0 - 5'd4) : 3'(local_step0);
-          index0_v    = pair0_far ? index0_u + 3'd2 : index0_u + 3'd1;
-        end
-      endcase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op0 <= OP_NONE;
+      op1 <= OP_NONE;
+    end else begin
+      op0 <= next_op0;
+      op1 <= next_op1;
     end
   end
 
-  always_comb begin
-    op1          = OP_NONE;
-    set1         = 1'b0;
-    index1       = '0;
-    column1      = '0;
-    observation1 = '0;
-    local_step1  = '0;
-    if (engine_active) begin
-      case (step)
-        5'd0: begin
-          op1    = OP_REBUILD;
-          set1   = 1'b0;
-          index1 = 3'd1;
-        end
-        5'd1: begin
-          op1    = OP_REBUILD;
-          set1   = 1'b0;
-          index1 = 3'd3;
-        end
-        5'd2: begin
-          op1    = OP_REBUILD;
-          set1   = 1'b1;
-          index1 = 3'd1;
-        end
-        5'd3: begin
-          op1    = OP_REBUILD;
-          set1   = 1'b1;
-          index1 = 3'd2;
-        end
-        5'd4: begin
-          op1    = OP_REBUILD;
-          set1   = 1'b1;
-          index1 = 3'd3;
-        end
-        5'd23: begin
-        end
-        default: begin
-          // Observation k = offset - 1 + e, column j: regressor xh(k), xh(k - 1), xh(k + 1)
-          op1          = OP_CONJ;
-          set1         = (step >= 5'd14);
-          local_step1  = set1 ? step - 5'd14 : step - 5'd5;
-          observation1 = (local_step1 >= 5'd6) ? 2'd2 : (local_step1 >= 5'd3) ? 2'd1 : 2'd0;
-          column1      = 2'(local_step1 - 5'(observation1) * 5'd3);
-          case (column1)
-            2'd0:    index1 = 3'(observation1) + 3'd1;
-            2'd1:    index1 = 3'(observation1);
-            default: index1 = 3'(observation1) + 3'd2;
-          endcase
-        end
-      endcase
-    end
+  always_ff @(posedge clk) begin
+    set0_u       <= next_set0_u;
+    index0_u     <= next_index0_u;
+    set0_v       <= next_set0_v;
+    index0_v     <= next_index0_v;
+    pair0_far    <= next_pair0_far;
+    set1         <= next_set1;
+    index1       <= next_index1;
+    column1      <= next_column1;
+    observation1 <= next_observation1;
   end
 
   // ==========================================================================
@@ -613,9 +657,60 @@ module pnc_refit #(
   // Multipliers
   // ==========================================================================
 
-  logic signed [13:0] stage1_x [2][4];
-  logic signed [13:0] stage1_y [2][4];
-  logic signed [27:0] product  [2][4];
+  // Full adder on every bit of three rows; the carry row moves up one place
+  function automatic logic [57:0] count_rows(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Product x * y, or -(x * y) = x * ~y + x, left in carry-save form modulo
+  // 2^29. That is exact because the sum of two products always fits in 29
+  // bits. Partial products carry an inverted sign bit (Baugh-Wooley), and
+  // their constant 2^28 + 2^27 + 2^14 fills free bits of row 0.
+  function automatic logic [57:0] product_rows(input logic [13:0] x, input logic [13:0] y, input logic negate);
+    logic [13:0] y_used;
+    logic [28:0] row [15];
+    int          count;
+    int          groups;
+
+    // Partial products
+    y_used = y ^ {14{negate}};
+    for (int j = 0; j < 13; j++) begin
+      row[j] = 29'({~(y_used[j] & x[13]), {13{y_used[j]}} & x[12:0]}) << j;
+    end
+    row[13] = 29'({y_used[13] & x[13], ~({13{y_used[13]}} & x[12:0])}) << 13;
+    row[14] = negate ? 29'($signed(x)) : 29'd0;
+    row[0]  = row[0] | 29'h1800_4000;
+
+    // 3:2 reduction, 15 rows to 2 in six levels
+    count = 15;
+    while (count > 2) begin
+      groups = count / 3;
+      for (int g = 0; g < groups; g++) begin
+        {row[2*g+1], row[2*g]} = count_rows(row[3*g], row[3*g+1], row[3*g+2]);
+      end
+      for (int r = 3 * groups; r < count; r++) begin
+        row[r-groups] = row[r];
+      end
+      count = count - groups;
+    end
+    return {row[1], row[0]};
+  endfunction
+
+  // Two products in carry-save form to one sum
+  function automatic logic [28:0] add_rows(input logic [28:0] sum_a, input logic [28:0] carry_a,
+                                           input logic [28:0] sum_b, input logic [28:0] carry_b);
+    logic [57:0] first;
+    logic [57:0] second;
+    first  = count_rows(sum_a, carry_a, sum_b);
+    second = count_rows(first[28:0], first[57:29], carry_b);
+    return second[28:0] + second[57:29];
+  endfunction
+
+  logic signed [13:0] stage1_x      [2][4];
+  logic signed [13:0] stage1_y      [2][4];
+  logic               stage1_negate [2][4];
+  logic        [28:0] product_sum   [2][4];
+  logic        [28:0] product_carry [2][4];
 
   logic [1:0] stage1_op    [2];
   logic       stage1_set   [2];
@@ -631,12 +726,27 @@ module pnc_refit #(
   logic       stage2_far;
   logic [1:0] stage2_column;
 
+  logic [1:0] stage3_op    [2];
+  logic       stage3_set   [2];
+  logic [2:0] stage3_index [2];
+  logic       stage3_far;
+  logic [1:0] stage3_column;
+
+  // Rebuild: (p0 - p1, p2 + p3); conjugate product: (p0 + p1, p2 - p3); norms: p0 + p1 and p2 + p3
   always_ff @(posedge clk) begin
+    stage1_negate[0][0] <= 1'b0;
+    stage1_negate[0][1] <= (op0 == OP_REBUILD);
+    stage1_negate[0][2] <= 1'b0;
+    stage1_negate[0][3] <= (op0 == OP_CONJ);
+    stage1_negate[1][0] <= 1'b0;
+    stage1_negate[1][1] <= (op1 == OP_REBUILD);
+    stage1_negate[1][2] <= 1'b0;
+    stage1_negate[1][3] <= (op1 == OP_CONJ);
     for (int e = 0; e < 2; e++) begin
       for (int k = 0; k < 4; k++) begin
         stage1_x[e][k] <= operand_x[e][k];
         stage1_y[e][k] <= operand_y[e][k];
-        product[e][k]  <= stage1_x[e][k] * stage1_y[e][k];
+        {product_carry[e][k], product_sum[e][k]} <= product_rows(stage1_x[e][k], stage1_y[e][k], stage1_negate[e][k]);
       end
     end
   end
@@ -647,10 +757,13 @@ module pnc_refit #(
       stage1_op[1] <= OP_NONE;
       stage2_op[0] <= OP_NONE;
       stage2_op[1] <= OP_NONE;
+      stage3_op[0] <= OP_NONE;
+      stage3_op[1] <= OP_NONE;
     end else begin
       stage1_op[0] <= op0;
       stage1_op[1] <= op1;
       stage2_op    <= stage1_op;
+      stage3_op    <= stage2_op;
     end
   end
 
@@ -667,6 +780,10 @@ module pnc_refit #(
     stage2_other    <= stage1_other;
     stage2_far      <= stage1_far;
     stage2_column   <= stage1_column;
+    stage3_set      <= stage2_set;
+    stage3_index    <= stage2_index;
+    stage3_far      <= stage2_far;
+    stage3_column   <= stage2_column;
   end
 
   // ==========================================================================
@@ -678,23 +795,21 @@ module pnc_refit #(
   logic        [27:0] norm_first;
   logic        [27:0] norm_second;
 
-  // Rebuild: (p0 - p1, p2 + p3); conjugate product: (p0 + p1, p2 - p3); norms: p0 + p1 and p2 + p3
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      sum_re[e] = (stage2_op[e] == OP_REBUILD) ? 29'(product[e][0]) - 29'(product[e][1])
-                                               : 29'(product[e][0]) + 29'(product[e][1]);
-      sum_im[e] = (stage2_op[e] == OP_CONJ) ? 29'(product[e][2]) - 29'(product[e][3])
-                                            : 29'(product[e][2]) + 29'(product[e][3]);
+      sum_re[e] <= add_rows(product_sum[e][0], product_carry[e][0], product_sum[e][1], product_carry[e][1]);
+      sum_im[e] <= add_rows(product_sum[e][2], product_carry[e][2], product_sum[e][3], product_carry[e][3]);
     end
-    norm_first  = 28'(sum_re[0]);
-    norm_second = 28'(sum_im[0]);
   end
+
+  assign norm_first  = 28'(sum_re[0]);
+  assign norm_second = 28'(sum_im[0]);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (stage2_op[e] == OP_REBUILD) begin
-        rebuilt_re[stage2_set[e]][stage2_index[e]] <= rebuild_round(28'(sum_re[e]));
-        rebuilt_im[stage2_set[e]][stage2_index[e]] <= rebuild_round(28'(sum_im[e]));
+      if (stage3_op[e] == OP_REBUILD) begin
+        rebuilt_re[stage3_set[e]][stage3_index[e]] <= rebuild_round(28'(sum_re[e]));
+        rebuilt_im[stage3_set[e]][stage3_index[e]] <= rebuild_round(28'(sum_im[e]));
       end
     end
   end
@@ -720,8 +835,10 @@ module pnc_refit #(
   logic        [2:0]  weight_first;
   logic        [2:0]  weight_second;
 
-  assign weight_first  = norm_weights(stage2_index[0], before_valid, after_valid);
-  assign weight_second = norm_weights(stage2_other, before_valid, after_valid);
+  always_ff @(posedge clk) begin
+    weight_first  <= norm_weights(stage2_index[0], before_valid, after_valid);
+    weight_second <= norm_weights(stage2_other, before_valid, after_valid);
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -733,7 +850,7 @@ module pnc_refit #(
         rhs_im[k]   <= '0;
       end
     end else begin
-      case (stage2_op[0])
+      case (stage3_op[0])
         OP_NORMS: begin
           for (int k = 0; k < 3; k++) begin
             diagonal[k] <= diagonal[k] + (weight_first[k] ? 36'(norm_first) : 36'd0) +
@@ -741,16 +858,16 @@ module pnc_refit #(
           end
         end
         OP_CONJ: begin
-          if (stage2_far) begin
+          if (stage3_far) begin
             upper_re[2] <= upper_re[2] + 37'(sum_re[0]);
             upper_im[2] <= upper_im[2] + 37'(sum_im[0]);
           end else begin
             // Pair (d, d + 1) is P; conj(P) enters A01 for d <= 2, P enters A02 for d >= 1
-            if (stage2_index[0] <= 3'd2) begin
+            if (stage3_index[0] <= 3'd2) begin
               upper_re[0] <= upper_re[0] + 37'(sum_re[0]);
               upper_im[0] <= upper_im[0] - 37'(sum_im[0]);
             end
-            if (stage2_index[0] >= 3'd1) begin
+            if (stage3_index[0] >= 3'd1) begin
               upper_re[1] <= upper_re[1] + 37'(sum_re[0]);
               upper_im[1] <= upper_im[1] + 37'(sum_im[0]);
             end
@@ -759,9 +876,9 @@ module pnc_refit #(
         default: begin
         end
       endcase
-      if (stage2_op[1] == OP_CONJ) begin
-        rhs_re[stage2_column] <= rhs_re[stage2_column] + 35'(sum_re[1]);
-        rhs_im[stage2_column] <= rhs_im[stage2_column] + 35'(sum_im[1]);
+      if (stage3_op[1] == OP_CONJ) begin
+        rhs_re[stage3_column] <= rhs_re[stage3_column] + 35'(sum_re[1]);
+        rhs_im[stage3_column] <= rhs_im[stage3_column] + 35'(sum_im[1]);
       end
     end
   end

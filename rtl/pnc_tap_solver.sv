@@ -51,13 +51,13 @@ module pnc_tap_solver (
   localparam logic [1:0]  INIT_ZERO     = 2'd1;
   localparam logic [1:0]  INIT_B        = 2'd2;
 
-  // Pass-one steps, counted from the start cycle
-  localparam logic [5:0]  ONE_PREP_P    = 6'd1;
-  localparam logic [5:0]  ONE_DIV_P     = 6'd2;
+  // Pass-one steps, counted from the start cycle. A division takes its
+  // operands at a PREP step (Jp in the start cycle itself), forms its
+  // dividend one cycle later and starts the divider one cycle after that.
   localparam logic [5:0]  ONE_N0S       = 6'd7;
-  localparam logic [5:0]  ONE_PREP_0    = 6'd10;
+  localparam logic [5:0]  ONE_PREP_0    = 6'd9;
   localparam logic [5:0]  ONE_QP        = 6'd11;
-  localparam logic [5:0]  ONE_PREP_M    = 6'd19;
+  localparam logic [5:0]  ONE_PREP_M    = 6'd18;
   localparam logic [5:0]  ONE_J0        = 6'd20;
   localparam logic [5:0]  ONE_J0_NORM   = 6'd25;
   localparam logic [5:0]  ONE_QM        = 6'd29;
@@ -68,7 +68,8 @@ module pnc_tap_solver (
   // Refit phases inside each 21-cycle tap period
   localparam logic [4:0]  FIT_WRITE     = 5'd9;
   localparam logic [4:0]  FIT_LATE      = 5'd10;
-  localparam logic [4:0]  FIT_PREP      = 5'd20;
+  localparam logic [4:0]  FIT_PREP      = 5'd19;
+  localparam logic [4:0]  FIT_END       = 5'd20;
   localparam logic [4:0]  FIT_J0_NORM   = 5'd5;
   localparam logic [4:0]  FIT_LAST      = 5'd10;
   localparam logic [2:0]  FIT_TAPS      = 3'd6;
@@ -141,7 +142,7 @@ module pnc_tap_solver (
       fit_period <= '0;
       fit_row    <= '0;
     end else if (fit_busy) begin
-      if (fit_phase == FIT_PREP) begin
+      if (fit_phase == FIT_END) begin
         fit_phase  <= '0;
         fit_period <= fit_period + 3'd1;
         fit_row    <= (fit_row == 2'd2) ? 2'd0 : fit_row + 2'd1;
@@ -175,7 +176,7 @@ module pnc_tap_solver (
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_half <= '0;
-    end else if (start_refit || (fit_busy && (fit_phase == FIT_PREP))) begin
+    end else if (start_refit || (fit_busy && (fit_phase == FIT_END))) begin
       issue_half <= '0;
     end else if (fit_busy) begin
       issue_half <= ~issue_half;
@@ -386,28 +387,33 @@ module pnc_tap_solver (
   logic [29:0]        stage1_digits;
   logic signed [16:0] stage1_b;
   logic               stage1_im;
-  logic               stage1_negate;
   logic               stage1_high;
   logic [1:0]         stage1_init;
   logic [1:0]         stage1_row;
 
-  logic               stage2_valid;
-  logic signed [35:0] stage2_product;
-  logic               stage2_im;
-  logic               stage2_negate;
+  logic        [55:0] stage2_sum;
+  logic        [55:0] stage2_carry;
   logic               stage2_high;
-  logic [1:0]         stage2_init;
-  logic [1:0]         stage2_row;
+  logic               stage2_write_re;
+  logic               stage2_write_im;
+  logic               stage2_base_re;
+  logic               stage2_base_im;
+  logic               stage2_base_rhs;
+  logic signed [34:0] stage2_rhs;
 
   logic signed [55:0] accumulator_re;
   logic signed [55:0] accumulator_im;
-  logic signed [55:0] addend;
-  logic signed [55:0] base;
+  logic        [55:0] addend_sum;
+  logic        [55:0] addend_carry;
+  logic        [55:0] base;
+  logic        [55:0] total_sum;
+  logic        [55:0] total_carry;
 
   // Radix-4 Booth digits {neg, two, one} of the left operand. They are
   // registered, so each digit bit drives one row and each bit of the right
-  // operand two cells per row, within the fanout limit.
-  function automatic logic [29:0] booth_digits(input logic signed [18:0] value);
+  // operand two cells per row, within the fanout limit. A subtracted product
+  // flips every neg bit, which negates the product before it is formed.
+  function automatic logic [29:0] booth_digits(input logic signed [18:0] value, input logic negate);
     logic [20:0] extended;
     logic [29:0] digits;
     extended = {value[18], value, 1'b0};
@@ -415,15 +421,46 @@ module pnc_tap_solver (
       digits[3*digit]   = extended[2*digit+1] ^ extended[2*digit];
       digits[3*digit+1] = (extended[2*digit+2] & ~extended[2*digit+1] & ~extended[2*digit]) |
                           (~extended[2*digit+2] & extended[2*digit+1] & extended[2*digit]);
-      digits[3*digit+2] = extended[2*digit+2];
+      digits[3*digit+2] = extended[2*digit+2] ^ negate;
     end
     return digits;
   endfunction
 
-  function automatic logic signed [35:0] booth_product(input logic [29:0] digits, input logic signed [16:0] multiplicand);
-    logic signed [35:0] total;
-    logic        [17:0] row;
+  // Full-adder row: {carry << 1, sum} of three rows
+  function automatic logic [111:0] compress(input logic [55:0] first, input logic [55:0] second, input logic [55:0] third);
+    logic [55:0] sum;
+    logic [55:0] carry;
+    sum   = first ^ second ^ third;
+    carry = (first & second) | (first & third) | (second & third);
+    return {carry << 1, sum};
+  endfunction
+
+  // Each row's sign bit is inverted and the matching -2^(17+2d) goes into
+  // one constant row, so no row needs sign extension
+  function automatic logic [55:0] sign_constant();
+    logic [55:0] total;
     total = '0;
+    for (int digit = 0; digit < 10; digit++) begin
+      total = total - (56'd1 << (17 + 2 * digit));
+    end
+    return total;
+  endfunction
+
+  localparam logic [55:0] SIGN_CONSTANT = sign_constant();
+
+  // Product in carry-save form: ten Booth rows, their neg bits and the
+  // constant row, reduced 12-8-6-4-3-2. The sum of the two rows equals the
+  // product modulo 2^56, so the accumulator adds them as they are.
+  function automatic logic [111:0] booth_carry_save(input logic [29:0] digits, input logic signed [16:0] multiplicand);
+    logic [55:0] rows   [12];
+    logic [55:0] level1 [8];
+    logic [55:0] level2 [6];
+    logic [55:0] level3 [4];
+    logic [55:0] level4 [3];
+    logic [17:0] row;
+
+    // Rows
+    rows[10] = '0;
     for (int digit = 0; digit < 10; digit++) begin
       for (int k = 0; k < 18; k++) begin
         if (k == 0) begin
@@ -434,84 +471,77 @@ module pnc_tap_solver (
           row[k] = (digits[3*digit] & multiplicand[k]) | (digits[3*digit+1] & multiplicand[k-1]);
         end
       end
-      row   = row ^ {18{digits[3*digit+2]}};
-      total = total + (36'($signed(row)) <<< (2 * digit)) + (36'(digits[3*digit+2]) <<< (2 * digit));
+      row                 = row ^ {~digits[3*digit+2], {17{digits[3*digit+2]}}};
+      rows[digit]         = 56'(row) << (2 * digit);
+      rows[10][2 * digit] = digits[3*digit+2];
     end
-    return total;
+    rows[11] = SIGN_CONSTANT;
+
+    // Reduction
+    for (int group = 0; group < 4; group++) begin
+      {level1[2*group+1], level1[2*group]} = compress(rows[3*group], rows[3*group+1], rows[3*group+2]);
+    end
+    for (int group = 0; group < 2; group++) begin
+      {level2[2*group+1], level2[2*group]} = compress(level1[3*group], level1[3*group+1], level1[3*group+2]);
+    end
+    level2[4] = level1[6];
+    level2[5] = level1[7];
+    for (int group = 0; group < 2; group++) begin
+      {level3[2*group+1], level3[2*group]} = compress(level2[3*group], level2[3*group+1], level2[3*group+2]);
+    end
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    return compress(level4[0], level4[1], level4[2]);
   endfunction
 
+  // Accumulator writes and base selects are decoded in stage 1 and
+  // registered, so the accumulate stage starts from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
+      stage1_valid    <= 1'b0;
+      stage2_write_re <= 1'b0;
+      stage2_write_im <= 1'b0;
+      stage2_base_re  <= 1'b0;
+      stage2_base_im  <= 1'b0;
+      stage2_base_rhs <= 1'b0;
     end else begin
-      stage1_valid <= issue;
-      stage2_valid <= stage1_valid;
+      stage1_valid    <= issue;
+      stage2_write_re <= stage1_valid && !stage1_im;
+      stage2_write_im <= stage1_valid && stage1_im;
+      stage2_base_re  <= stage1_valid && !stage1_im && (stage1_init == INIT_ADD);
+      stage2_base_im  <= stage1_valid && stage1_im && (stage1_init == INIT_ADD);
+      stage2_base_rhs <= stage1_valid && (stage1_init == INIT_B);
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_digits  <= booth_digits(issue_a);
+    stage1_digits  <= booth_digits(issue_a, issue_negate);
     stage1_b       <= issue_b;
     stage1_im      <= issue_im;
-    stage1_negate  <= issue_negate;
     stage1_high    <= issue_high;
     stage1_init    <= issue_init;
     stage1_row     <= fit_row;
-    stage2_product <= booth_product(stage1_digits, stage1_b);
-    stage2_im      <= stage1_im;
-    stage2_negate  <= stage1_negate;
+    {stage2_carry, stage2_sum} <= booth_carry_save(stage1_digits, stage1_b);
     stage2_high    <= stage1_high;
-    stage2_init    <= stage1_init;
-    stage2_row     <= stage1_row;
+    stage2_rhs     <= stage1_im ? rhs_im[stage1_row] : rhs_re[stage1_row];
   end
 
-  // Accumulate selects, kept as nets for the same reason
-  (* keep *) logic       write_re;
-  (* keep *) logic       write_im;
-  (* keep *) logic       shift_product;
-  (* keep *) logic       negate_product;
-  (* keep *) logic [2:0] init_row;
-  (* keep *) logic       init_zero;
-  (* keep *) logic       init_rhs;
-
-  assign write_re       = stage2_valid && !stage2_im;
-  assign write_im       = stage2_valid && stage2_im;
-  assign shift_product  = stage2_valid && stage2_high;
-  assign negate_product = stage2_valid && stage2_negate;
-  assign init_zero      = stage2_valid && (stage2_init == INIT_ZERO);
-  assign init_rhs       = stage2_valid && (stage2_init == INIT_B);
-  assign init_row[0]    = init_rhs && (stage2_row == 2'd0);
-  assign init_row[1]    = init_rhs && (stage2_row == 2'd1);
-  assign init_row[2]    = init_rhs && (stage2_row == 2'd2);
-
+  // Accumulate: base and the two product rows, one full-adder row, one adder
   always_comb begin
-    logic signed [34:0] rhs_part;
-    addend = shift_product ? (56'(stage2_product) <<< 18) : 56'(stage2_product);
-    if (negate_product) begin
-      addend = -addend;
-    end
-    rhs_part = '0;
-    for (int k = 0; k < 3; k++) begin
-      if (init_row[k]) begin
-        rhs_part = write_im ? rhs_im[k] : rhs_re[k];
-      end
-    end
-    if (init_zero) begin
-      base = '0;
-    end else if (init_rhs) begin
-      base = 56'(rhs_part) <<< 14;
-    end else begin
-      base = write_im ? accumulator_im : accumulator_re;
-    end
+    addend_sum   = stage2_high ? (stage2_sum << 18) : stage2_sum;
+    addend_carry = stage2_high ? (stage2_carry << 18) : stage2_carry;
+    base         = ({56{stage2_base_re}} & accumulator_re) |
+                   ({56{stage2_base_im}} & accumulator_im) |
+                   ({56{stage2_base_rhs}} & (56'(stage2_rhs) <<< 14));
+    {total_carry, total_sum} = compress(base, addend_sum, addend_carry);
   end
 
   always_ff @(posedge clk) begin
-    if (write_im) begin
-      accumulator_im <= base + addend;
+    if (stage2_write_im) begin
+      accumulator_im <= total_sum + total_carry;
     end
-    if (write_re) begin
-      accumulator_re <= base + addend;
+    if (stage2_write_re) begin
+      accumulator_re <= total_sum + total_carry;
     end
   end
 
@@ -519,15 +549,16 @@ module pnc_tap_solver (
   // Division
   // ==========================================================================
 
-  logic               prep;
-  logic signed [55:0] prep_numerator_re;
-  logic signed [55:0] prep_numerator_im;
+  logic               dividend_load;
+  logic               dividend_refit;
+  logic signed [33:0] prep_numerator_re;
+  logic signed [33:0] prep_numerator_im;
   logic        [35:0] prep_denominator;
-  logic               prep_wide_shift;
+  logic signed [55:0] numerator_re;
+  logic signed [55:0] numerator_im;
 
   logic        [55:0] dividend_re;
   logic        [55:0] dividend_im;
-  logic        [36:0] divisor;
   logic               negative_re;
   logic               negative_im;
   logic               divide_start;
@@ -545,53 +576,66 @@ module pnc_tap_solver (
   (* keep *) logic prep_m;
   (* keep *) logic prep_fit;
 
-  assign prep_p   = one_busy && (one_step == ONE_PREP_P);
+  assign prep_p   = start_pass_one;
   assign prep_0   = one_busy && (one_step == ONE_PREP_0);
   assign prep_m   = one_busy && (one_step == ONE_PREP_M);
   assign prep_fit = fit_busy && (fit_phase == FIT_PREP) && (fit_period < FIT_TAPS);
 
-  always_comb begin
-    prep            = prep_p || prep_0 || prep_m || prep_fit;
-    prep_wide_shift = !prep_fit;
+  // Operand select. The refit numerator is not copied, because the
+  // accumulator takes its last sum at the end of the prep step and holds it
+  // through the dividend step.
+  always_ff @(posedge clk) begin
     if (prep_p) begin
-      prep_numerator_re = 56'(np_re);
-      prep_numerator_im = 56'(np_im);
-      prep_denominator  = 36'(ap);
+      prep_numerator_re <= 34'(np_re);
+      prep_numerator_im <= 34'(np_im);
+      prep_denominator  <= 36'(ap);
     end else if (prep_0) begin
-      prep_numerator_re = 56'(n0s_re);
-      prep_numerator_im = 56'(n0s_im);
-      prep_denominator  = 36'(a0);
+      prep_numerator_re <= n0s_re;
+      prep_numerator_im <= n0s_im;
+      prep_denominator  <= 36'(a0);
     end else if (prep_m) begin
-      prep_numerator_re = 56'(nm_re);
-      prep_numerator_im = 56'(nm_im);
-      prep_denominator  = 36'(am);
-    end else begin
-      prep_numerator_re = accumulator_re;
-      prep_numerator_im = accumulator_im;
-      prep_denominator  = diagonal[fit_row];
+      prep_numerator_re <= 34'(nm_re);
+      prep_numerator_im <= 34'(nm_im);
+      prep_denominator  <= 36'(am);
+    end else if (prep_fit) begin
+      prep_denominator  <= diagonal[fit_row];
     end
   end
 
-  // Dividend |n| * 2^(sh+1) + d, sh = 14 in pass one and 0 in the refit
-  function automatic logic [55:0] dividend_of(input logic signed [55:0] numerator, input logic [35:0] denominator, input logic wide_shift);
-    logic [55:0] magnitude;
-    magnitude = numerator[55] ? 56'(-numerator) : 56'(numerator);
-    return (wide_shift ? (magnitude << 15) : (magnitude << 1)) + 56'(denominator);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dividend_load  <= 1'b0;
+      dividend_refit <= 1'b0;
+      divide_start   <= 1'b0;
+    end else begin
+      dividend_load  <= prep_p || prep_0 || prep_m || prep_fit;
+      dividend_refit <= prep_fit;
+      divide_start   <= dividend_load;
+    end
+  end
+
+  // Dividend |n| * 2^(sh+1) + d, sh = 14 in pass one and 0 in the refit.
+  // A pass-one numerator enters as n * 2^14, so both shift by one.
+  assign numerator_re = dividend_refit ? accumulator_re : (56'(prep_numerator_re) <<< 14);
+  assign numerator_im = dividend_refit ? accumulator_im : (56'(prep_numerator_im) <<< 14);
+
+  // |n| = (n ^ s) + s, with the sign s as carry-in of the denominator add
+  function automatic logic [55:0] dividend_of(input logic signed [55:0] numerator, input logic [35:0] denominator);
+    logic [54:0] flipped;
+    flipped = numerator[54:0] ^ {55{numerator[55]}};
+    return {flipped + 55'(denominator[35:1]) + 55'(numerator[55]), denominator[0]};
   endfunction
 
   always_ff @(posedge clk) begin
-    if (prep) begin
-      dividend_re <= dividend_of(prep_numerator_re, prep_denominator, prep_wide_shift);
-      dividend_im <= dividend_of(prep_numerator_im, prep_denominator, prep_wide_shift);
-      divisor     <= {prep_denominator, 1'b0};
-      negative_re <= prep_numerator_re[55];
-      negative_im <= prep_numerator_im[55];
+    if (dividend_load) begin
+      dividend_re <= dividend_of(numerator_re, prep_denominator);
+      dividend_im <= dividend_of(numerator_im, prep_denominator);
+      negative_re <= numerator_re[55];
+      negative_im <= numerator_im[55];
     end
   end
 
-  assign divide_start = (one_busy && (one_step == ONE_DIV_P || one_step == ONE_QP || one_step == ONE_J0)) ||
-                        (fit_busy && (fit_phase == 5'd0) && (fit_period != 3'd0));
-
+  // The denominator holds from its prep step until after the divide start
   pnc_divider #(
     .DIVIDEND_WIDTH (56),
     .DIVISOR_WIDTH  (37),
@@ -601,7 +645,7 @@ module pnc_tap_solver (
     .rst_n    (rst_n),
     .start    (divide_start),
     .dividend (dividend_re),
-    .divisor  (divisor),
+    .divisor  ({prep_denominator, 1'b0}),
     .done     (divide_done_re),
     .quotient (quotient_re)
   );
@@ -615,7 +659,7 @@ module pnc_tap_solver (
     .rst_n    (rst_n),
     .start    (divide_start),
     .dividend (dividend_im),
-    .divisor  (divisor),
+    .divisor  ({prep_denominator, 1'b0}),
     .done     (divide_done_im),
     .quotient (quotient_im)
   );
