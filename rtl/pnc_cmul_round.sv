@@ -14,6 +14,9 @@ module pnc_cmul_round #(
   input  logic [WIDTH-1:0]  sum,
   input  logic [WIDTH-1:0]  carry,
   input  logic [ADDEND-1:0] addend,
+  output logic [KEEP-1:0]   total_plain,
+  output logic [KEEP-1:0]   total_up,
+  output logic              round_up,
   output logic [OUT-1:0]    result
 );
 
@@ -91,7 +94,6 @@ module pnc_cmul_round #(
   logic [KEEP-1:0] carry_in_plain;
   logic            high_negative;
   logic            tie;
-  logic            round_up;
 
   assign carry_in_plain = {group_generate[LEVELS][KEEP-2:0], 1'b0};
 
@@ -108,8 +110,6 @@ module pnc_cmul_round #(
   assign round_up = low_total[SHIFT] | tie;
 
   // Both sums are saturated in parallel; the late round bit only selects
-  logic [KEEP-1:0] total_plain;
-  logic [KEEP-1:0] total_up;
   logic [OUT-1:0]  result_plain;
   logic [OUT-1:0]  result_up;
 

@@ -9,7 +9,8 @@ module pnc_cmul_tree #(
   parameter int     WIDTH        = 34,
   parameter longint CONSTANT     = 0,
   parameter int     FIRST        = 0,
-  parameter int     LAST         = -1
+  parameter int     LAST         = -1,
+  parameter bit     KIT_ADDERS   = 1'b1
 ) (
   input  logic [3*DIGITS-1:0]     digits_a,
   input  logic [MULTIPLICAND-1:0] multiplicand_a,
@@ -22,10 +23,15 @@ module pnc_cmul_tree #(
   // A tree can be split over two stages: the first instance builds levels
   // 0 .. LAST-1 from the digits, the second levels FIRST .. LEVELS-1 from
   // the registered rows. Rows cross the cut in their held polarity.
+  // Without KIT_ADDERS the levels are plain logic, so that synthesis can
+  // buffer them and merge them with the adder that follows.
 
-  // Rows: a0 b0 a1 b1 ... (Booth rows of digit d at bit 2d), the negation
-  // bits of each product, and one constant row.
-  localparam int ROWS = 2 * DIGITS + 3;
+  // Rows: a0 b0 a1 b1 ... (Booth rows of digit d at bit 2d) and one
+  // correction row. The negation bit of digit d sits at bit 2d of the rows
+  // of digit d+1, which are empty there, and the last digit's two negation
+  // bits are added into the constant. A six-digit pair then needs five
+  // levels instead of six.
+  localparam int ROWS = 2 * DIGITS + 1;
 
   // ==========================================================================
   // Elaboration-time shape of every row: live bits and constant values
@@ -68,6 +74,13 @@ module pnc_cmul_tree #(
 
   localparam logic [WIDTH-1:0] CONSTANT_ROW = constant_row();
 
+  // Correction row for none, one or both last negation bits
+  localparam int               LAST_NEGATE     = 2 * DIGITS - 2;
+  localparam logic [WIDTH-1:0] CORRECTION_ONE  = CONSTANT_ROW + (WIDTH'(1) << LAST_NEGATE);
+  localparam logic [WIDTH-1:0] CORRECTION_TWO  = CONSTANT_ROW + (WIDTH'(2) << LAST_NEGATE);
+  localparam logic [WIDTH-1:0] CORRECTION_LIVE = (CONSTANT_ROW ^ CORRECTION_ONE)
+                                               | (CONSTANT_ROW ^ CORRECTION_TWO);
+
   // Returns {live, value}; value holds the constant of every bit not live.
   // Rows are kept in flat vectors, row r at bits [r*WIDTH +: WIDTH].
   function automatic logic [2*WIDTH-1:0] shape(int level, int row);
@@ -96,12 +109,12 @@ module pnc_cmul_tree #(
         end
       end
     end
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      live[2 * DIGITS * WIDTH + 2 * digit]       = 1'b1;
-      live[(2 * DIGITS + 1) * WIDTH + 2 * digit] = 1'b1;
+    for (int index = 2; index < 2 * DIGITS; index++) begin
+      live[index * WIDTH + 2 * (index / 2) - 2] = 1'b1;
     end
     for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
-      value[(2 * DIGITS + 2) * WIDTH + bit_index] = CONSTANT_ROW[bit_index];
+      live[2 * DIGITS * WIDTH + bit_index]  = CORRECTION_LIVE[bit_index];
+      value[2 * DIGITS * WIDTH + bit_index] = CONSTANT_ROW[bit_index] & ~CORRECTION_LIVE[bit_index];
     end
 
     for (int step = 0; step < level; step++) begin
@@ -190,22 +203,35 @@ module pnc_cmul_tree #(
     assign flip_a = select_a ^ {(MULTIPLICAND+1){digits_a[3*digit+2]}};
     assign flip_b = select_b ^ {(MULTIPLICAND+1){digits_b[3*digit+2]}};
 
-    assign booth_rows[2*digit]   = WIDTH'({~flip_a[MULTIPLICAND], flip_a[MULTIPLICAND-1:0]})
-                                   << (2 * digit);
-    assign booth_rows[2*digit+1] = WIDTH'({~flip_b[MULTIPLICAND], flip_b[MULTIPLICAND-1:0]})
-                                   << (2 * digit);
-  end
+    logic [WIDTH-1:0] row_a;
+    logic [WIDTH-1:0] row_b;
 
-  always_comb begin
-    booth_rows[2*DIGITS]   = '0;
-    booth_rows[2*DIGITS+1] = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      booth_rows[2*DIGITS][2*digit]   = digits_a[3*digit+2];
-      booth_rows[2*DIGITS+1][2*digit] = digits_b[3*digit+2];
+    assign row_a = WIDTH'({~flip_a[MULTIPLICAND], flip_a[MULTIPLICAND-1:0]}) << (2 * digit);
+    assign row_b = WIDTH'({~flip_b[MULTIPLICAND], flip_b[MULTIPLICAND-1:0]}) << (2 * digit);
+
+    if (digit == 0) begin : g_first
+      assign booth_rows[2*digit]   = row_a;
+      assign booth_rows[2*digit+1] = row_b;
+    end else begin : g_negate
+      assign booth_rows[2*digit]   = row_a | (WIDTH'(digits_a[3*digit-1]) << (2 * digit - 2));
+      assign booth_rows[2*digit+1] = row_b | (WIDTH'(digits_b[3*digit-1]) << (2 * digit - 2));
     end
   end
 
-  assign booth_rows[2*DIGITS+2] = CONSTANT_ROW;
+  // Correction row
+  logic negate_last_a;
+  logic negate_last_b;
+
+  assign negate_last_a = digits_a[3*DIGITS-1];
+  assign negate_last_b = digits_b[3*DIGITS-1];
+
+  always_comb begin
+    case ({negate_last_a, negate_last_b})
+      2'b00:   booth_rows[2*DIGITS] = CONSTANT_ROW;
+      2'b11:   booth_rows[2*DIGITS] = CORRECTION_TWO;
+      default: booth_rows[2*DIGITS] = CORRECTION_ONE;
+    endcase
+  end
 
   // Bits known to be constant are driven from the shape, not the logic
   for (genvar row = 0; row < START; row++) begin : g_row
@@ -268,7 +294,7 @@ module pnc_cmul_tree #(
       assign carry_row[0] = FLIP_UP;
 
       for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
-        if (LIVE_0[bit_index] && LIVE_1[bit_index] && LIVE_2[bit_index]) begin : g_adder
+        if (KIT_ADDERS && LIVE_0[bit_index] && LIVE_1[bit_index] && LIVE_2[bit_index]) begin : g_adder
           FAx1_ASAP7_75t_L u_adder (
             .A   (first[bit_index]),
             .B   (second[bit_index]),

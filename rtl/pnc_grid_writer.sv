@@ -68,82 +68,122 @@ module pnc_grid_writer (
 
   logic        ready;
   logic        ready_next;
+  logic        ready_idle;
+  logic        ready_going;
+  logic        ready_tlast;
+  logic        ready_count_end;
   logic        accept;
+  logic        taken;
+  logic        taken_end;
+  logic [10:0] held_count;
+  logic [2:0]  held_pair;
+  logic [8:0]  held_rb;
+  logic        held_first;
+  logic        held_at_last;
+  logic        held_before_last;
+  logic        held_two_before;
   logic [10:0] beat_count;
-  logic [10:0] count_next;
   logic [2:0]  pair_count;
   logic [8:0]  rb_count;
+  logic        at_first;
   logic        at_last;
+  logic        before_last;
   logic        live;
-  logic        live_next;
+  logic        live_now;
   logic        bank;
   logic        frame_drop;
-  logic        at_first;
-  logic        before_last;
+
+  // The counters and their compares run one cycle behind the port, and the
+  // beat on offer is placed from them and the last handshake. Synthesis
+  // would otherwise fold the late tvalid into a carry chain or compare tree.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken            <= 1'b0;
+      taken_end        <= 1'b0;
+      held_count       <= 11'd0;
+      held_pair        <= 3'd0;
+      held_rb          <= 9'd0;
+      held_first       <= 1'b1;
+      held_at_last     <= 1'b0;
+      held_before_last <= 1'b0;
+      held_two_before  <= 1'b0;
+    end else begin
+      taken            <= accept;
+      taken_end        <= frame_end;
+      held_count       <= beat_count;
+      held_pair        <= pair_count;
+      held_rb          <= rb_count;
+      held_first       <= (beat_count == 11'd0);
+      held_at_last     <= (beat_count == 11'(LAST_BEAT));
+      held_before_last <= (beat_count == 11'(LAST_BEAT - 1));
+      held_two_before  <= (beat_count == 11'(LAST_BEAT - 2));
+    end
+  end
+
+  // Position of the beat on offer
+  always_comb begin
+    beat_count = held_count;
+    pair_count = held_pair;
+    rb_count   = held_rb;
+    if (taken_end) begin
+      beat_count = 11'd0;
+      pair_count = 3'd0;
+      rb_count   = 9'd0;
+    end else if (taken) begin
+      beat_count = held_count + 11'd1;
+      if (held_pair == 3'd5) begin
+        pair_count = 3'd0;
+        rb_count   = held_rb + 9'd1;
+      end else begin
+        pair_count = held_pair + 3'd1;
+      end
+    end
+  end
+
+  assign at_first    = taken_end | (~taken & held_first);
+  assign at_last     = ~taken_end & (taken ? held_before_last : held_at_last);
+  assign before_last = ~taken_end & (taken ? held_two_before : held_before_last);
 
   // The top gates the port with rst_n itself
   assign s_grid_tready = ready;
   assign accept        = s_grid_tvalid & s_grid_tready;
-  assign at_last       = (beat_count == 11'(LAST_BEAT));
   assign frame_start   = accept & at_first;
   assign frame_end     = accept & (s_grid_tlast | at_last);
   assign frame_valid   = accept & s_grid_tlast & at_last;
-  assign frame_drop    = frame_end & ~frame_valid;
-  assign live_next     = frame_start ? admit_live : live;
+  assign frame_drop    = accept & (s_grid_tlast ^ at_last);
+  assign live_now      = at_first ? admit_live : live;
+
+  // Ready is a register, so each case is decoded one cycle ahead from flops
+  // and the port drives only the final select. admit_first leaves out a bank
+  // freed by a drop in this cycle, so a live drop raises ready here (a live
+  // frame was admitted with the configuration loaded).
+  assign ready_idle      = at_first ? admit_first : (~at_last | admit_last | ~live);
+  assign ready_going     = at_first | ~before_last | admit_last | ~live;
+  assign ready_tlast     = admit_first | (~at_first & ~at_last & live);
+  assign ready_count_end = admit_first | live;
 
   always_comb begin
-    count_next = beat_count;
-    if (frame_end) begin
-      count_next = 11'd0;
-    end else if (accept) begin
-      count_next = beat_count + 11'd1;
-    end
-  end
-
-  // Ready is a register, so each condition is taken one cycle ahead. The
-  // counter compares come from flops, only the final select sees the inputs.
-  assign at_first    = (beat_count == 11'd0);
-  assign before_last = (beat_count == 11'(LAST_BEAT - 1));
-
-  always_comb begin
-    if (frame_end) begin
-      ready_next = admit_first;
-    end else if (accept) begin
-      ready_next = ~before_last | admit_last | ~live_next;
-    end else if (at_first) begin
-      ready_next = admit_first;
+    if (!accept) begin
+      ready_next = ready_idle;
+    end else if (s_grid_tlast) begin
+      ready_next = ready_tlast;
     end else if (at_last) begin
-      ready_next = admit_last | ~live;
+      ready_next = ready_count_end;
     end else begin
-      ready_next = 1'b1;
+      ready_next = ready_going;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready      <= 1'b0;
-      beat_count <= 11'd0;
-      pair_count <= 3'd0;
-      rb_count   <= 9'd0;
-      live       <= 1'b0;
-      bank       <= 1'b0;
+      ready <= 1'b0;
+      live  <= 1'b0;
+      bank  <= 1'b0;
     end else begin
-      ready      <= ready_next;
-      beat_count <= count_next;
-      live       <= live_next;
+      ready <= ready_next;
       if (frame_start) begin
+        live <= admit_live;
         bank <= admit_bank;
-      end
-      if (frame_end) begin
-        pair_count <= 3'd0;
-        rb_count   <= 9'd0;
-      end else if (accept) begin
-        if (pair_count == 3'd5) begin
-          pair_count <= 3'd0;
-          rb_count   <= rb_count + 9'd1;
-        end else begin
-          pair_count <= pair_count + 3'd1;
-        end
       end
     end
   end
@@ -171,7 +211,7 @@ module pnc_grid_writer (
     if (!rst_n) begin
       grid_write <= 1'b0;
     end else begin
-      grid_write <= accept & live_next & (beat_count[2:0] == 3'd7);
+      grid_write <= accept & live & (beat_count[2:0] == 3'd7);
     end
   end
 
@@ -200,7 +240,7 @@ module pnc_grid_writer (
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= accept & live_next & ~frame_drop;
+      beat_valid <= accept & live_now & ~(s_grid_tlast ^ at_last);
     end
   end
 
@@ -263,8 +303,31 @@ module pnc_grid_writer (
     end
   end
 
+  // Read through a predecoded one-hot select, so that each index bit drives
+  // a decoder rather than every entry
+  logic [15:0] pilot_low;
+  logic [8:0]  pilot_high;
+  logic [1:0]  pilot_value;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      pilot_low[k] = (pilot_read_index[3:0] == 4'(k));
+    end
+    for (int k = 0; k < 9; k++) begin
+      pilot_high[k] = (pilot_read_index[7:4] == 4'(k));
+    end
+    pilot_value = 2'd0;
+    for (int b = 0; b < 2; b++) begin
+      for (int index = 0; index < PTRS_COUNT; index++) begin
+        if ((pilot_read_bank == 1'(b)) && pilot_high[index / 16] && pilot_low[index % 16]) begin
+          pilot_value = pilot_value | pilot_store[b][index];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    pilot_read_value <= pilot_store[pilot_read_bank][pilot_read_index];
+    pilot_read_value <= pilot_value;
   end
 
   // ==========================================================================
@@ -284,11 +347,11 @@ module pnc_grid_writer (
   logic              read_has_plus;
   logic              read_first;
   logic [1:0]        read_select;
-  logic signed [13:0] read_u_re;
-  logic signed [13:0] read_u_im;
+  logic [23:0]       read_channel;
   logic              move;
   logic              push;
   logic              read_current;
+  logic              read_waiting;
   logic              read_kill;
 
   logic [6:0]        word_index;
@@ -309,9 +372,10 @@ module pnc_grid_writer (
   // A frame that ends early gives up the PTRS still waiting for their channel
   // word, so that the next frame's first PTRS finds the stage free. A PTRS in
   // the multiplier finishes, and the next frame's first PTRS clears its sums.
-  assign push      = trigger & ~frame_drop;
-  assign read_kill = frame_drop & read_valid & read_current & ~move;
-  assign fit_read  = read_valid & ~read_issued;
+  assign read_waiting = read_valid & read_current & ~move;
+  assign push         = trigger & ~frame_drop;
+  assign read_kill    = frame_drop & read_waiting;
+  assign fit_read     = read_valid & ~read_issued;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -363,35 +427,16 @@ module pnc_grid_writer (
     end
   end
 
-  // H of the PTRS RB times the pilot (sI + j sQ), exact
-  logic [23:0]        channel;
-  logic signed [13:0] channel_re;
-  logic signed [13:0] channel_im;
-  logic signed [13:0] sign_i_re;
-  logic signed [13:0] sign_i_im;
-  logic signed [13:0] sign_q_re;
-  logic signed [13:0] sign_q_im;
-
-  always_comb begin
-    case (read_select)
-      2'd0:    channel = table_read_data[23:0];
-      2'd1:    channel = table_read_data[119:96];
-      2'd2:    channel = table_read_data[87:64];
-      default: channel = table_read_data[55:32];
-    endcase
-  end
-
-  assign channel_re = 14'(signed'(channel[11:0]));
-  assign channel_im = 14'(signed'(channel[23:12]));
-  assign sign_i_re  = read_pilot[0] ? -channel_re : channel_re;
-  assign sign_i_im  = read_pilot[0] ? -channel_im : channel_im;
-  assign sign_q_re  = read_pilot[1] ? -channel_re : channel_re;
-  assign sign_q_im  = read_pilot[1] ? -channel_im : channel_im;
-
+  // H of the PTRS RB. The pilot sign is applied after the move, because the
+  // multiplier needs u only from its seventh operation.
   always_ff @(posedge clk) begin
     if (read_pipe[2]) begin
-      read_u_re <= sign_i_re - sign_q_im;
-      read_u_im <= sign_i_im + sign_q_re;
+      case (read_select)
+        2'd0:    read_channel <= table_read_data[23:0];
+        2'd1:    read_channel <= table_read_data[119:96];
+        2'd2:    read_channel <= table_read_data[87:64];
+        default: read_channel <= table_read_data[55:32];
+      endcase
     end
   end
 
@@ -408,6 +453,8 @@ module pnc_grid_writer (
   logic [23:0]       mac_minus;
   logic [23:0]       mac_centre;
   logic [23:0]       mac_plus;
+  logic [23:0]       mac_channel;
+  logic [1:0]        mac_pilot;
   logic signed [13:0] mac_u_re;
   logic signed [13:0] mac_u_im;
   logic              mac_has_minus;
@@ -443,12 +490,32 @@ module pnc_grid_writer (
       mac_minus     <= read_minus;
       mac_centre    <= read_centre;
       mac_plus      <= read_plus;
-      mac_u_re      <= read_u_re;
-      mac_u_im      <= read_u_im;
+      mac_channel   <= read_channel;
+      mac_pilot     <= read_pilot;
       mac_has_minus <= read_has_minus;
       mac_has_plus  <= read_has_plus;
       mac_first     <= read_first;
     end
+  end
+
+  // H times the pilot (sI + j sQ), exact
+  logic signed [13:0] channel_re;
+  logic signed [13:0] channel_im;
+  logic signed [13:0] sign_i_re;
+  logic signed [13:0] sign_i_im;
+  logic signed [13:0] sign_q_re;
+  logic signed [13:0] sign_q_im;
+
+  assign channel_re = 14'(signed'(mac_channel[11:0]));
+  assign channel_im = 14'(signed'(mac_channel[23:12]));
+  assign sign_i_re  = mac_pilot[0] ? -channel_re : channel_re;
+  assign sign_i_im  = mac_pilot[0] ? -channel_im : channel_im;
+  assign sign_q_re  = mac_pilot[1] ? -channel_re : channel_re;
+  assign sign_q_im  = mac_pilot[1] ? -channel_im : channel_im;
+
+  always_ff @(posedge clk) begin
+    mac_u_re <= sign_i_re - sign_q_im;
+    mac_u_im <= sign_i_im + sign_q_re;
   end
 
   // Operand select
@@ -504,21 +571,23 @@ module pnc_grid_writer (
     endcase
   end
 
-  // Operand, product, sum and accumulate stages
+  // Operand, partial product, sum and accumulate stages
   logic               operand_valid;
   logic               operand_first;
   logic               operand_last;
-  logic               operand_subtract;
   logic signed [13:0] operand_x1;
   logic signed [13:0] operand_y1;
-  logic signed [13:0] operand_x2;
+  logic signed [14:0] operand_x2;
   logic signed [13:0] operand_y2;
   logic               product_valid;
   logic               product_first;
   logic               product_last;
-  logic               product_subtract;
-  logic signed [27:0] product_1;
-  logic signed [27:0] product_2;
+  logic signed [20:0] product_1_low;
+  logic signed [20:0] product_1_middle;
+  logic signed [18:0] product_1_high;
+  logic signed [20:0] product_2_low;
+  logic signed [20:0] product_2_middle;
+  logic signed [18:0] product_2_high;
   logic               sum_valid;
   logic               sum_first;
   logic               sum_last;
@@ -536,26 +605,38 @@ module pnc_grid_writer (
     end
   end
 
+  // The second product of an imaginary part is subtracted, so its operand is
+  // negated here, one bit wider, and the sum stage only adds
   always_ff @(posedge clk) begin
-    operand_first    <= mac_first;
-    operand_last     <= mac_last_op;
-    operand_subtract <= (mac_kind == 2'd2);
-    operand_x1       <= operand_a1;
-    operand_y1       <= operand_b1;
-    operand_x2       <= operand_a2;
-    operand_y2       <= operand_b2;
+    operand_first <= mac_first;
+    operand_last  <= mac_last_op;
+    operand_x1    <= operand_a1;
+    operand_y1    <= operand_b1;
+    operand_y2    <= operand_b2;
+    if (mac_kind == 2'd2) begin
+      operand_x2 <= -15'(operand_a2);
+    end else begin
+      operand_x2 <= 15'(operand_a2);
+    end
+  end
+
+  // Partial products x * y[4:0], x * y[9:5] and x * y[13:10]
+  always_ff @(posedge clk) begin
     product_first    <= operand_first;
     product_last     <= operand_last;
-    product_subtract <= operand_subtract;
-    product_1        <= operand_x1 * operand_y1;
-    product_2        <= operand_x2 * operand_y2;
-    sum_first        <= product_first;
-    sum_last         <= product_last;
-    if (product_subtract) begin
-      sum <= 29'(product_1) - 29'(product_2);
-    end else begin
-      sum <= 29'(product_1) + 29'(product_2);
-    end
+    product_1_low    <= operand_x1 * signed'({1'b0, operand_y1[4:0]});
+    product_1_middle <= operand_x1 * signed'({1'b0, operand_y1[9:5]});
+    product_1_high   <= operand_x1 * signed'(operand_y1[13:10]);
+    product_2_low    <= operand_x2 * signed'({1'b0, operand_y2[4:0]});
+    product_2_middle <= operand_x2 * signed'({1'b0, operand_y2[9:5]});
+    product_2_high   <= operand_x2 * signed'(operand_y2[13:10]);
+  end
+
+  always_ff @(posedge clk) begin
+    sum_first <= product_first;
+    sum_last  <= product_last;
+    sum       <= 29'(product_1_low) + 29'(signed'({product_1_middle, 5'd0})) + signed'({product_1_high, 10'd0})
+               + 29'(product_2_low) + 29'(signed'({product_2_middle, 5'd0})) + signed'({product_2_high, 10'd0});
   end
 
   // Accumulators rotate once per operation, so the adder always takes the
@@ -577,6 +658,7 @@ module pnc_grid_writer (
 
   logic       completed;
   logic [1:0] outstanding;
+  logic [1:0] outstanding_kept;
   logic [1:0] outstanding_next;
   logic       close_pending;
   logic [1:0] close_count;
@@ -585,8 +667,15 @@ module pnc_grid_writer (
   assign completed = sum_valid & sum_last;
   assign close_now = close_pending & (close_count == 2'd0);
 
+  // Count without a drop, as at a valid last beat
+  assign outstanding_kept = outstanding + 2'(trigger) - 2'(completed);
+
   always_comb begin
-    outstanding_next = outstanding + 2'(push) - 2'(completed) - 2'(read_kill);
+    if (frame_drop) begin
+      outstanding_next = outstanding - 2'(completed) - 2'(read_waiting);
+    end else begin
+      outstanding_next = outstanding_kept;
+    end
   end
 
   // The fit closes once the PTRS taken before the last beat are all accumulated
@@ -601,7 +690,7 @@ module pnc_grid_writer (
       fit_done    <= close_now;
       if (frame_valid && live) begin
         close_pending <= 1'b1;
-        close_count   <= outstanding_next;
+        close_count   <= outstanding_kept;
       end else if (close_now) begin
         close_pending <= 1'b0;
       end else if (completed) begin

@@ -203,7 +203,7 @@ module pnc_lane (
   assign y_digits_imag_negated = 18'(negated(24'(y_digits_imag)));
 
   // The tree stops at three rows; its last level runs in L2
-  localparam int PRESCALE_CUT = 5;
+  localparam int PRESCALE_CUT = 4;
 
   logic [3*PRESCALE_WIDTH-1:0] prescale_rows_real;
   logic [3*PRESCALE_WIDTH-1:0] prescale_rows_imag;
@@ -255,7 +255,8 @@ module pnc_lane (
     .MULTIPLICAND (18),
     .WIDTH        (PRESCALE_WIDTH),
     .CONSTANT     (64'(1 << 12) - 1),
-    .FIRST        (PRESCALE_CUT)
+    .FIRST        (PRESCALE_CUT),
+    .KIT_ADDERS   (1'b0)
   ) u_prescale_finish_real (
     .digits_a       ('0),
     .multiplicand_a ('0),
@@ -270,7 +271,8 @@ module pnc_lane (
     .MULTIPLICAND (18),
     .WIDTH        (PRESCALE_WIDTH),
     .CONSTANT     (64'(1 << 12) - 1),
-    .FIRST        (PRESCALE_CUT)
+    .FIRST        (PRESCALE_CUT),
+    .KIT_ADDERS   (1'b0)
   ) u_prescale_finish_imag (
     .digits_a       ('0),
     .multiplicand_a ('0),
@@ -291,10 +293,13 @@ module pnc_lane (
     .OFFSET (1'b0),
     .OUT    (16)
   ) u_prescale_round_real (
-    .sum    (prescale_final_real[PRESCALE_WIDTH-1:0]),
-    .carry  (prescale_final_real[2*PRESCALE_WIDTH-1:PRESCALE_WIDTH]),
-    .addend (1'b0),
-    .result (prescaled_real)
+    .sum         (prescale_final_real[PRESCALE_WIDTH-1:0]),
+    .carry       (prescale_final_real[2*PRESCALE_WIDTH-1:PRESCALE_WIDTH]),
+    .addend      (1'b0),
+    .total_plain (),
+    .total_up    (),
+    .round_up    (),
+    .result      (prescaled_real)
   );
 
   pnc_cmul_round #(
@@ -305,10 +310,13 @@ module pnc_lane (
     .OFFSET (1'b0),
     .OUT    (16)
   ) u_prescale_round_imag (
-    .sum    (prescale_final_imag[PRESCALE_WIDTH-1:0]),
-    .carry  (prescale_final_imag[2*PRESCALE_WIDTH-1:PRESCALE_WIDTH]),
-    .addend (1'b0),
-    .result (prescaled_imag)
+    .sum         (prescale_final_imag[PRESCALE_WIDTH-1:0]),
+    .carry       (prescale_final_imag[2*PRESCALE_WIDTH-1:PRESCALE_WIDTH]),
+    .addend      (1'b0),
+    .total_plain (),
+    .total_up    (),
+    .round_up    (),
+    .result      (prescaled_imag)
   );
 
   // Reverse factor digits, one copy per real product. Every copy has its
@@ -371,15 +379,19 @@ module pnc_lane (
   (* keep *) logic [15:0] l4_reverse_imag_a;
   (* keep *) logic [15:0] l4_reverse_imag_b;
 
+  // The loop trees stop at three rows; their last level runs with the round
+  localparam int LOOP_CUT = 5;
+
   logic [3*LOOP_WIDTH-1:0] reverse_rows_real;
   logic [3*LOOP_WIDTH-1:0] reverse_rows_imag;
 
-  // Both rows hold -g w + 2^15 - 1, so the round adds p and subtracts
+  // The rows hold -g w + 2^15 - 1, so the round adds p and subtracts
   pnc_cmul_tree #(
     .DIGITS       (8),
     .MULTIPLICAND (16),
     .WIDTH        (LOOP_WIDTH),
-    .CONSTANT     (64'(1 << 15) - 1)
+    .CONSTANT     (64'(1 << 15) - 1),
+    .LAST         (LOOP_CUT)
   ) u_reverse_real (
     .digits_a       (l2_reverse_digits_real_a),
     .multiplicand_a (l4_reverse_real_a),
@@ -393,7 +405,8 @@ module pnc_lane (
     .DIGITS       (8),
     .MULTIPLICAND (16),
     .WIDTH        (LOOP_WIDTH),
-    .CONSTANT     (64'(1 << 15) - 1)
+    .CONSTANT     (64'(1 << 15) - 1),
+    .LAST         (LOOP_CUT)
   ) u_reverse_imag (
     .digits_a       (l2_reverse_digits_imag_a),
     .multiplicand_a (l4_reverse_imag_a),
@@ -403,23 +416,54 @@ module pnc_lane (
     .rows_out       (reverse_rows_imag)
   );
 
-  logic [LOOP_WIDTH-1:0] l3_reverse_sum_real;
-  logic [LOOP_WIDTH-1:0] l3_reverse_carry_real;
-  logic [LOOP_WIDTH-1:0] l3_reverse_sum_imag;
-  logic [LOOP_WIDTH-1:0] l3_reverse_carry_imag;
-  logic [15:0]           l3_prescaled_real;
-  logic [15:0]           l3_prescaled_imag;
+  logic [3*LOOP_WIDTH-1:0] l3_reverse_rows_real;
+  logic [3*LOOP_WIDTH-1:0] l3_reverse_rows_imag;
+  logic [15:0]             l3_prescaled_real;
+  logic [15:0]             l3_prescaled_imag;
 
   always_ff @(posedge clk) begin
-    l3_reverse_sum_real   <= reverse_rows_real[LOOP_WIDTH-1:0];
-    l3_reverse_carry_real <= reverse_rows_real[2*LOOP_WIDTH-1:LOOP_WIDTH];
-    l3_reverse_sum_imag   <= reverse_rows_imag[LOOP_WIDTH-1:0];
-    l3_reverse_carry_imag <= reverse_rows_imag[2*LOOP_WIDTH-1:LOOP_WIDTH];
-    l3_prescaled_real     <= l2_prescaled_real;
-    l3_prescaled_imag     <= l2_prescaled_imag;
+    l3_reverse_rows_real <= reverse_rows_real;
+    l3_reverse_rows_imag <= reverse_rows_imag;
+    l3_prescaled_real    <= l2_prescaled_real;
+    l3_prescaled_imag    <= l2_prescaled_imag;
   end
 
-  // L4 round
+  // L4 last level and round
+  logic [3*LOOP_WIDTH-1:0] reverse_final_real;
+  logic [3*LOOP_WIDTH-1:0] reverse_final_imag;
+
+  pnc_cmul_tree #(
+    .DIGITS       (8),
+    .MULTIPLICAND (16),
+    .WIDTH        (LOOP_WIDTH),
+    .CONSTANT     (64'(1 << 15) - 1),
+    .FIRST        (LOOP_CUT),
+    .KIT_ADDERS   (1'b0)
+  ) u_reverse_finish_real (
+    .digits_a       ('0),
+    .multiplicand_a ('0),
+    .digits_b       ('0),
+    .multiplicand_b ('0),
+    .rows_in        (l3_reverse_rows_real),
+    .rows_out       (reverse_final_real)
+  );
+
+  pnc_cmul_tree #(
+    .DIGITS       (8),
+    .MULTIPLICAND (16),
+    .WIDTH        (LOOP_WIDTH),
+    .CONSTANT     (64'(1 << 15) - 1),
+    .FIRST        (LOOP_CUT),
+    .KIT_ADDERS   (1'b0)
+  ) u_reverse_finish_imag (
+    .digits_a       ('0),
+    .multiplicand_a ('0),
+    .digits_b       ('0),
+    .multiplicand_b ('0),
+    .rows_in        (l3_reverse_rows_imag),
+    .rows_out       (reverse_final_imag)
+  );
+
   logic [15:0] reverse_real;
   logic [15:0] reverse_imag;
 
@@ -430,10 +474,13 @@ module pnc_lane (
     .ADDEND (16),
     .OUT    (16)
   ) u_reverse_round_real (
-    .sum    (l3_reverse_sum_real),
-    .carry  (l3_reverse_carry_real),
-    .addend (l3_prescaled_real),
-    .result (reverse_real)
+    .sum         (reverse_final_real[LOOP_WIDTH-1:0]),
+    .carry       (reverse_final_real[2*LOOP_WIDTH-1:LOOP_WIDTH]),
+    .addend      (l3_prescaled_real),
+    .total_plain (),
+    .total_up    (),
+    .round_up    (),
+    .result      (reverse_real)
   );
 
   pnc_cmul_round #(
@@ -443,10 +490,13 @@ module pnc_lane (
     .ADDEND (16),
     .OUT    (16)
   ) u_reverse_round_imag (
-    .sum    (l3_reverse_sum_imag),
-    .carry  (l3_reverse_carry_imag),
-    .addend (l3_prescaled_imag),
-    .result (reverse_imag)
+    .sum         (reverse_final_imag[LOOP_WIDTH-1:0]),
+    .carry       (reverse_final_imag[2*LOOP_WIDTH-1:LOOP_WIDTH]),
+    .addend      (l3_prescaled_imag),
+    .total_plain (),
+    .total_up    (),
+    .round_up    (),
+    .result      (reverse_imag)
   );
 
   // Sweep buffer feed, one copy per interleave slot
@@ -621,7 +671,8 @@ module pnc_lane (
     .DIGITS       (8),
     .MULTIPLICAND (16),
     .WIDTH        (LOOP_WIDTH),
-    .CONSTANT     (64'(1 << 15) - 1)
+    .CONSTANT     (64'(1 << 15) - 1),
+    .LAST         (LOOP_CUT)
   ) u_forward_real (
     .digits_a       (l4_forward_digits_real_a),
     .multiplicand_a (l6_forward_real_a),
@@ -635,7 +686,8 @@ module pnc_lane (
     .DIGITS       (8),
     .MULTIPLICAND (16),
     .WIDTH        (LOOP_WIDTH),
-    .CONSTANT     (64'(1 << 15) - 1)
+    .CONSTANT     (64'(1 << 15) - 1),
+    .LAST         (LOOP_CUT)
   ) u_forward_imag (
     .digits_a       (l4_forward_digits_imag_a),
     .multiplicand_a (l6_forward_imag_a),
@@ -646,25 +698,56 @@ module pnc_lane (
   );
 
   // Sweep buffer read and weight capture
-  logic [LOOP_WIDTH-1:0] l5_forward_sum_real;
-  logic [LOOP_WIDTH-1:0] l5_forward_carry_real;
-  logic [LOOP_WIDTH-1:0] l5_forward_sum_imag;
-  logic [LOOP_WIDTH-1:0] l5_forward_carry_imag;
-  logic [31:0]           l5_sweep;
-  logic [47:0]           l5_weight;
+  logic [3*LOOP_WIDTH-1:0] l5_forward_rows_real;
+  logic [3*LOOP_WIDTH-1:0] l5_forward_rows_imag;
+  logic [31:0]             l5_sweep;
+  logic [47:0]             l5_weight;
 
   always_ff @(posedge clk) begin
-    l5_forward_sum_real   <= forward_rows_real[LOOP_WIDTH-1:0];
-    l5_forward_carry_real <= forward_rows_real[2*LOOP_WIDTH-1:LOOP_WIDTH];
-    l5_forward_sum_imag   <= forward_rows_imag[LOOP_WIDTH-1:0];
-    l5_forward_carry_imag <= forward_rows_imag[2*LOOP_WIDTH-1:LOOP_WIDTH];
-    l5_sweep              <= sweep_read;
+    l5_forward_rows_real <= forward_rows_real;
+    l5_forward_rows_imag <= forward_rows_imag;
+    l5_sweep             <= sweep_read;
     if (l4_valid && (l4_index == 5'(LAST))) begin
       l5_weight <= feed_weight;
     end
   end
 
-  // L6 round
+  // L6 last level and round
+  logic [3*LOOP_WIDTH-1:0] forward_final_real;
+  logic [3*LOOP_WIDTH-1:0] forward_final_imag;
+
+  pnc_cmul_tree #(
+    .DIGITS       (8),
+    .MULTIPLICAND (16),
+    .WIDTH        (LOOP_WIDTH),
+    .CONSTANT     (64'(1 << 15) - 1),
+    .FIRST        (LOOP_CUT),
+    .KIT_ADDERS   (1'b0)
+  ) u_forward_finish_real (
+    .digits_a       ('0),
+    .multiplicand_a ('0),
+    .digits_b       ('0),
+    .multiplicand_b ('0),
+    .rows_in        (l5_forward_rows_real),
+    .rows_out       (forward_final_real)
+  );
+
+  pnc_cmul_tree #(
+    .DIGITS       (8),
+    .MULTIPLICAND (16),
+    .WIDTH        (LOOP_WIDTH),
+    .CONSTANT     (64'(1 << 15) - 1),
+    .FIRST        (LOOP_CUT),
+    .KIT_ADDERS   (1'b0)
+  ) u_forward_finish_imag (
+    .digits_a       ('0),
+    .multiplicand_a ('0),
+    .digits_b       ('0),
+    .multiplicand_b ('0),
+    .rows_in        (l5_forward_rows_imag),
+    .rows_out       (forward_final_imag)
+  );
+
   logic [15:0] forward_real;
   logic [15:0] forward_imag;
 
@@ -675,10 +758,13 @@ module pnc_lane (
     .ADDEND (16),
     .OUT    (16)
   ) u_forward_round_real (
-    .sum    (l5_forward_sum_real),
-    .carry  (l5_forward_carry_real),
-    .addend (l5_sweep[15:0]),
-    .result (forward_real)
+    .sum         (forward_final_real[LOOP_WIDTH-1:0]),
+    .carry       (forward_final_real[2*LOOP_WIDTH-1:LOOP_WIDTH]),
+    .addend      (l5_sweep[15:0]),
+    .total_plain (),
+    .total_up    (),
+    .round_up    (),
+    .result      (forward_real)
   );
 
   pnc_cmul_round #(
@@ -688,10 +774,13 @@ module pnc_lane (
     .ADDEND (16),
     .OUT    (16)
   ) u_forward_round_imag (
-    .sum    (l5_forward_sum_imag),
-    .carry  (l5_forward_carry_imag),
-    .addend (l5_sweep[31:16]),
-    .result (forward_imag)
+    .sum         (forward_final_imag[LOOP_WIDTH-1:0]),
+    .carry       (forward_final_imag[2*LOOP_WIDTH-1:LOOP_WIDTH]),
+    .addend      (l5_sweep[31:16]),
+    .total_plain (),
+    .total_up    (),
+    .round_up    (),
+    .result      (forward_imag)
   );
 
   // Weight digits of the RB slot in L6, slot select copied per half
@@ -834,6 +923,12 @@ module pnc_lane (
   // L8 round
   logic [13:0] equalized_real;
   logic [13:0] equalized_imag;
+  logic [18:0] weight_total_plain_real;
+  logic [18:0] weight_total_plain_imag;
+  logic [18:0] weight_total_up_real;
+  logic [18:0] weight_total_up_imag;
+  logic        weight_round_up_real;
+  logic        weight_round_up_imag;
 
   pnc_cmul_round #(
     .WIDTH  (WEIGHT_WIDTH),
@@ -843,10 +938,13 @@ module pnc_lane (
     .OFFSET (1'b0),
     .OUT    (14)
   ) u_weight_round_real (
-    .sum    (l7_weight_sum_real),
-    .carry  (l7_weight_carry_real),
-    .addend (1'b0),
-    .result (equalized_real)
+    .sum         (l7_weight_sum_real),
+    .carry       (l7_weight_carry_real),
+    .addend      (1'b0),
+    .total_plain (weight_total_plain_real),
+    .total_up    (weight_total_up_real),
+    .round_up    (weight_round_up_real),
+    .result      (equalized_real)
   );
 
   pnc_cmul_round #(
@@ -857,15 +955,20 @@ module pnc_lane (
     .OFFSET (1'b0),
     .OUT    (14)
   ) u_weight_round_imag (
-    .sum    (l7_weight_sum_imag),
-    .carry  (l7_weight_carry_imag),
-    .addend (1'b0),
-    .result (equalized_imag)
+    .sum         (l7_weight_sum_imag),
+    .carry       (l7_weight_carry_imag),
+    .addend      (1'b0),
+    .total_plain (weight_total_plain_imag),
+    .total_up    (weight_total_up_imag),
+    .round_up    (weight_round_up_imag),
+    .result      (equalized_imag)
   );
 
   // Slicer
   // Index n is reached when e >= ceil((n - L/2) 2^24 / K), which is the
   // specification's floor(e K / 2^24) + L/2 with its clamp, without a multiplier.
+  // Every threshold lies within +-2200, inside the 14-bit range, so the sum
+  // before saturation gives the same index and the saturation is skipped.
   function automatic logic signed [14:0] slice_threshold(int mod, int index);
     longint levels;
     longint scale;
@@ -886,16 +989,16 @@ module pnc_lane (
     return 15'(-((-numerator) / scale));
   endfunction
 
-  function automatic logic [3:0] slice_axis(logic signed [13:0] value, logic [1:0] mod);
+  function automatic logic [3:0] slice_axis(logic signed [18:0] value, logic [1:0] mod);
     logic [15:0] above;
     logic [3:0]  index;
     above = '0;
     for (int level = 1; level < 16; level++) begin
       case (mod)
-        2'd0:    above[level] = (level < 2)  && (15'(value) >= slice_threshold(0, level));
-        2'd1:    above[level] = (level < 4)  && (15'(value) >= slice_threshold(1, level));
-        2'd2:    above[level] = (level < 8)  && (15'(value) >= slice_threshold(2, level));
-        default: above[level] = (15'(value) >= slice_threshold(3, level));
+        2'd0:    above[level] = (level < 2)  && (value >= 19'(slice_threshold(0, level)));
+        2'd1:    above[level] = (level < 4)  && (value >= 19'(slice_threshold(1, level)));
+        2'd2:    above[level] = (level < 8)  && (value >= 19'(slice_threshold(2, level)));
+        default: above[level] = (value >= 19'(slice_threshold(3, level)));
       endcase
     end
     // Thermometer to binary
@@ -908,12 +1011,18 @@ module pnc_lane (
     return index;
   endfunction
 
+  // Both roundings are sliced, so the late round bit only selects
   logic [1:0] weight_mod;
+  logic [3:0] decision_real;
+  logic [3:0] decision_imag;
   logic [7:0] decision;
 
-  assign weight_mod = weight_job[2:1];
-  assign decision   = {slice_axis(equalized_imag, weight_mod),
-                       slice_axis(equalized_real, weight_mod)};
+  assign weight_mod    = weight_job[2:1];
+  assign decision_real = weight_round_up_real ? slice_axis(weight_total_up_real, weight_mod)
+                                              : slice_axis(weight_total_plain_real, weight_mod);
+  assign decision_imag = weight_round_up_imag ? slice_axis(weight_total_up_imag, weight_mod)
+                                              : slice_axis(weight_total_plain_imag, weight_mod);
+  assign decision      = {decision_imag, decision_real};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

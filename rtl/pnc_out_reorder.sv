@@ -125,54 +125,84 @@ module pnc_out_reorder #(
   // Decision words and beats, registered
   // ==========================================================================
 
-  // The timer counts the cycles since arrival; outputs are loaded one
-  // cycle ahead of the cycle they are valid in.
-  logic         word_next;
-  logic [1:0]   word_number;
-  logic [1:0]   word_ring;
-  logic [6:0]   word_group;
-  logic         beat_next;
-  logic [4:0]   beat_number;
-  logic [1:0]   beat_ring;
-  logic [6:0]   beat_group;
+  // The timer counts the cycles since arrival, and outputs are loaded one
+  // cycle ahead of the cycle they are valid in. Their selects are decoded
+  // one more cycle ahead, from the timer before its increment, so that the
+  // store mux sees only flops. A slot that takes an arrival restarts at
+  // timer 1, outside both windows. With no window open the picks rest on
+  // word 0 and beat 0 of slot 0.
+  logic [2:0]  word_in_window [3];
+  logic [23:0] beat_in_window [3];
+  logic [2:0]  word_pick [3];
+  logic [23:0] beat_pick [3];
+  logic        word_next;
+  logic        beat_next;
+  logic        beat_last_next;
 
   always_comb begin
-    word_next   = 1'b0;
-    word_number = '0;
-    word_ring   = '0;
-    word_group  = '0;
-    beat_next   = 1'b0;
-    beat_number = '0;
-    beat_ring   = '0;
-    beat_group  = '0;
     for (int slot = 0; slot < 3; slot++) begin
-      if (group_active[slot] && !group_pass_two[slot]
-          && (group_timer[slot] >= 8'(DECISION - 1))
-          && (group_timer[slot] <= 8'(DECISION + 1))) begin
-        word_next   = 1'b1;
-        word_number = 2'(group_timer[slot] - 8'(DECISION - 1));
-        word_ring   = 2'(slot);
-        word_group  = group_index[slot];
+      for (int number = 0; number < 3; number++) begin
+        word_in_window[slot][number] = group_active[slot] && !group_pass_two[slot]
+          && !(arrival && (arrival_ring == 2'(slot)))
+          && (group_timer[slot] == 8'(DECISION - 2 + number));
       end
-      if (group_active[slot] && group_pass_two[slot]
-          && (group_timer[slot] >= 8'(BEAT - 1))
-          && (group_timer[slot] <= 8'(LAST_BEAT - 1))) begin
-        beat_next   = 1'b1;
-        beat_number = 5'(group_timer[slot] - 8'(BEAT - 1));
-        beat_ring   = 2'(slot);
-        beat_group  = group_index[slot];
+      for (int beat = 0; beat < 24; beat++) begin
+        beat_in_window[slot][beat] = group_active[slot] && group_pass_two[slot]
+          && !(arrival && (arrival_ring == 2'(slot)))
+          && (group_timer[slot] == 8'(BEAT - 2 + beat));
+      end
+    end
+  end
+
+  // One-hot picks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        word_pick[slot] <= (slot == 0) ? 3'b001 : 3'b000;
+        beat_pick[slot] <= (slot == 0) ? 24'd1 : 24'd0;
+      end
+      word_next      <= 1'b0;
+      beat_next      <= 1'b0;
+      beat_last_next <= 1'b0;
+    end else begin
+      word_next      <= 1'b0;
+      beat_next      <= 1'b0;
+      beat_last_next <= 1'b0;
+      for (int slot = 0; slot < 3; slot++) begin
+        word_pick[slot] <= word_in_window[slot];
+        beat_pick[slot] <= beat_in_window[slot];
+        if (|word_in_window[slot]) begin
+          word_next <= 1'b1;
+        end
+        if (|beat_in_window[slot]) begin
+          beat_next <= 1'b1;
+        end
+        if (beat_in_window[slot][23] && (group_index[slot] == 7'(LAST_GROUP))) begin
+          beat_last_next <= 1'b1;
+        end
+      end
+      if (!((|word_in_window[0]) || (|word_in_window[1]) || (|word_in_window[2]))) begin
+        word_pick[0][0] <= 1'b1;
+      end
+      if (!((|beat_in_window[0]) || (|beat_in_window[1]) || (|beat_in_window[2]))) begin
+        beat_pick[0][0] <= 1'b1;
       end
     end
   end
 
   // Word w holds subcarriers 16w .. 16w + 15 of the group, read one-hot
+  logic [7:0]   word_address;
   logic [127:0] word_data;
 
   always_comb begin
-    word_data = '0;
+    word_address = '0;
+    word_data    = '0;
     for (int slot = 0; slot < 3; slot++) begin
       for (int number = 0; number < 3; number++) begin
-        if ((word_ring == 2'(slot)) && (word_number == 2'(number))) begin
+        if (word_pick[slot][number]) begin
+          if (word_next) begin
+            word_address = word_address | (8'(3 * group_index[slot]) + 8'(number));
+          end
           for (int lane = 0; lane < 16; lane++) begin
             word_data[8*lane +: 8] = word_data[8*lane +: 8]
               | store[slot][(16*number + lane) / 12][(16*number + lane) % 12][7:0];
@@ -189,7 +219,7 @@ module pnc_out_reorder #(
     beat_data = '0;
     for (int slot = 0; slot < 3; slot++) begin
       for (int beat = 0; beat < 24; beat++) begin
-        if ((beat_ring == 2'(slot)) && (beat_number == 5'(beat))) begin
+        if (beat_pick[slot][beat]) begin
           beat_data = beat_data | {store[slot][beat / 6][2 * (beat % 6) + 1],
                                    store[slot][beat / 6][2 * (beat % 6)]};
         end
@@ -205,12 +235,12 @@ module pnc_out_reorder #(
     end else begin
       decision_req <= word_next;
       m_sym_tvalid <= beat_next;
-      m_sym_tlast  <= beat_next && (beat_group == 7'(LAST_GROUP)) && (beat_number == 5'd23);
+      m_sym_tlast  <= beat_last_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    decision_addr  <= 8'(3 * word_group) + 8'(word_number);
+    decision_addr  <= word_address;
     decision_wdata <= word_data;
     m_sym_tdata    <= beat_data;
   end

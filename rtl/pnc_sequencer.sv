@@ -113,12 +113,15 @@ module pnc_sequencer #(
 
   logic [1:0] bank_claimed;
   logic [1:0] bank_running;
+  logic [1:0] held_running;
   timer_t     bank_timer [2];
+  timer_t     held_timer [2];
+  logic       scheduled;
   logic [1:0] bank_table;
   logic [1:0] set_mod [2];
   logic [1:0] set_spacing;
   logic [3:0] set_offset [2];
-  logic [1:0] bank_free_next;
+  logic [1:0] bank_free;
   logic [1:0] bank_release;
   logic [1:0] bank_drop;
   logic       filling_bank;
@@ -133,14 +136,17 @@ module pnc_sequencer #(
 
   // A bank is freed at its release offset, or at once when its frame is dropped
   for (genvar b = 0; b < 2; b++) begin : g_release
-    assign bank_release[b]   = at_offset(bank_running[b], bank_timer[b], RELEASE);
-    assign bank_drop[b]      = frame_end & ~frame_start & ~frame_valid & filling_live & (filling_bank == b);
-    assign bank_free_next[b] = ~bank_claimed[b] | bank_release[b] | bank_drop[b];
+    assign bank_release[b] = at_offset(bank_running[b], bank_timer[b], RELEASE);
+    assign bank_drop[b]    = frame_end & ~frame_start & ~frame_valid & filling_live & (filling_bank == b);
+    assign bank_free[b]    = ~bank_claimed[b] | bank_release[b];
   end
 
   // Prefer the bank not used last, so that both banks see traffic
   assign admit_bank       = bank_claimed[~last_bank] ? last_bank : ~last_bank;
-  assign admit_first      = config_loaded & (|bank_free_next);
+
+  // A drop in this cycle is left out, so that the grid port doesn't reach
+  // the writer's ready through here. The writer covers a live drop itself.
+  assign admit_first      = config_loaded & (|bank_free);
   assign admit_live       = table_valid;
   assign claim            = frame_start & admit_live & ~frame_end;
   assign symbol_scheduled = frame_end & frame_valid & filling_live;
@@ -148,7 +154,6 @@ module pnc_sequencer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_claimed <= 2'b00;
-      bank_running <= 2'b00;
       filling_bank <= 1'b0;
       filling_live <= 1'b0;
       last_bank    <= 1'b1;
@@ -166,24 +171,41 @@ module pnc_sequencer #(
         end else if (bank_drop[b] || bank_release[b]) begin
           bank_claimed[b] <= 1'b0;
         end
-        if (symbol_scheduled && filling_bank == b[0]) begin
-          bank_running[b] <= 1'b1;
-        end else if (at_offset(bank_running[b], bank_timer[b], TIMELINE_END)) begin
-          bank_running[b] <= 1'b0;
-        end
       end
     end
   end
 
-  // Timelines
+  // Timelines start one cycle behind the port, from the held count and the
+  // registered start. A last beat is never a first beat, so the filling bank
+  // still names the timeline that starts.
+  for (genvar b = 0; b < 2; b++) begin : g_timeline
+    logic start;
+
+    assign start           = scheduled & (filling_bank == b);
+    assign bank_running[b] = held_running[b] | start;
+    assign bank_timer[b]   = start ? timer_t'(1) : held_timer[b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scheduled <= 1'b0;
+    end else begin
+      scheduled <= symbol_scheduled;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (!rst_n) begin
-        bank_timer[b] <= '0;
-      end else if (symbol_scheduled && filling_bank == b[0]) begin
-        bank_timer[b] <= timer_t'(1);
-      end else if (bank_running[b]) begin
-        bank_timer[b] <= bank_timer[b] + timer_t'(1);
+        held_running[b] <= 1'b0;
+        held_timer[b]   <= '0;
+      end else begin
+        held_running[b] <= bank_running[b] & ~at_offset(bank_running[b], bank_timer[b], TIMELINE_END);
+        if (bank_running[b]) begin
+          held_timer[b] <= bank_timer[b] + timer_t'(1);
+        end else begin
+          held_timer[b] <= bank_timer[b];
+        end
       end
     end
   end
@@ -209,30 +231,30 @@ module pnc_sequencer #(
   assign fill_offset  = set_offset[filling_bank];
   assign fill_table   = bank_table[filling_bank];
 
-  // Claims as they stand in the next cycle, because the table writer's ready
-  // is a register. A claim made now counts and a release made now does not.
+  // Claims as they stand now. The table writer applies them behind its
+  // ready flop, so the grid port doesn't reach it through here.
   always_comb begin
     table_claimed = 2'b00;
     for (int b = 0; b < 2; b++) begin
-      if (bank_claimed[b] && !bank_release[b] && !bank_drop[b]) begin
+      if (bank_claimed[b]) begin
         table_claimed[bank_table[b]] = 1'b1;
       end
-    end
-    if (claim) begin
-      table_claimed[table_latest] = 1'b1;
     end
   end
 
   // Last beats at least one lane occupancy apart
   timer_t occupancy_timer;
+  timer_t held_occupancy;
+
+  assign occupancy_timer = scheduled ? timer_t'(1) : held_occupancy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupancy_timer <= timer_t'(OCCUPANCY);
-    end else if (symbol_scheduled) begin
-      occupancy_timer <= timer_t'(1);
+      held_occupancy <= timer_t'(OCCUPANCY);
     end else if (occupancy_timer != timer_t'(OCCUPANCY)) begin
-      occupancy_timer <= occupancy_timer + timer_t'(1);
+      held_occupancy <= occupancy_timer + timer_t'(1);
+    end else begin
+      held_occupancy <= occupancy_timer;
     end
   end
 
@@ -393,6 +415,23 @@ module pnc_sequencer #(
     end
   end
 
+  // Events from the stream ports are counted one cycle later
+  logic grid_error_seen;
+  logic table_error_seen;
+  logic dropped_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_error_seen  <= 1'b0;
+      table_error_seen <= 1'b0;
+      dropped_seen     <= 1'b0;
+    end else begin
+      grid_error_seen  <= frame_end & ~frame_valid;
+      table_error_seen <= table_frame_error;
+      dropped_seen     <= frame_start & ~admit_live;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_grid_errors   <= 8'd0;
@@ -402,13 +441,13 @@ module pnc_sequencer #(
       status_symbols       <= 16'd0;
       status_last_fallback <= 1'b0;
     end else begin
-      if (frame_end && !frame_valid) begin
+      if (grid_error_seen) begin
         status_grid_errors <= saturating_increment(status_grid_errors);
       end
-      if (table_frame_error) begin
+      if (table_error_seen) begin
         status_table_errors <= saturating_increment(status_table_errors);
       end
-      if (frame_start && !admit_live) begin
+      if (dropped_seen) begin
         status_dropped <= saturating_increment(status_dropped);
       end
       if (solver_fallback) begin

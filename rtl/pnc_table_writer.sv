@@ -38,62 +38,95 @@ module pnc_table_writer (
   localparam int FILL_LIMIT  = 12 - FILL_BEAT;
 
   logic         ready;
+  logic         ready_next;
+  logic         ready_idle;
+  logic         ready_going;
+  logic         ready_good;
   logic         accept;
+  logic         taken;
+  logic         taken_end;
+  logic [7:0]   held_count;
+  logic         held_first;
+  logic         held_at_last;
+  logic         held_before_last;
   logic [7:0]   beat_count;
   logic [1:0]   beat_slot;
+  logic         at_first;
+  logic         at_last;
   logic         frame_last;
   logic         frame_good;
   logic [3:0]   fill;
+  logic [3:0]   fill_left;
+  logic [3:0]   fill_added;
   logic [3:0]   fill_next;
-  logic [7:0]   count_next;
   logic [6:0]   word_count;
   logic [1:0]   word_slot;
   logic         target;
-  logic         target_next;
   logic         target_start;
   logic         latest_next;
   logic         valid_next;
   logic         word_written;
-  logic         ready_next;
   logic [383:0] word_ring;
-
-  // The top gates the port with rst_n itself
-  assign s_chan_tready = ready;
-  assign accept        = s_chan_tvalid & s_chan_tready;
-  assign frame_last    = s_chan_tlast | (beat_count == 8'(LAST_BEAT));
-  assign frame_good    = s_chan_tlast & (beat_count == 8'(LAST_BEAT));
-  assign frame_error   = accept & frame_last & ~frame_good;
-  assign beat_slot     = beat_count[1:0];
 
   // --------------------------------------------------------------------------
   // Beat and word accounting
   // --------------------------------------------------------------------------
 
-  assign table_write  = (fill >= 4'(FILL_WORD));
-  assign word_written = table_write & table_write_grant;
-
-  always_comb begin
-    fill_next = fill;
-    if (accept && frame_error) begin
-      fill_next = 4'd0;
+  // The beat counter and its compares run one cycle behind the port, as in
+  // the grid writer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken            <= 1'b0;
+      taken_end        <= 1'b0;
+      held_count       <= 8'd0;
+      held_first       <= 1'b1;
+      held_at_last     <= 1'b0;
+      held_before_last <= 1'b0;
     end else begin
-      if (accept) begin
-        fill_next = fill_next + 4'(FILL_BEAT);
-      end
-      if (word_written) begin
-        fill_next = fill_next - 4'(FILL_WORD);
-      end
+      taken            <= accept;
+      taken_end        <= accept & frame_last;
+      held_count       <= beat_count;
+      held_first       <= (beat_count == 8'd0);
+      held_at_last     <= (beat_count == 8'(LAST_BEAT));
+      held_before_last <= (beat_count == 8'(LAST_BEAT - 1));
     end
   end
 
   always_comb begin
-    count_next = beat_count;
-    if (accept) begin
-      if (frame_last) begin
-        count_next = 8'd0;
-      end else begin
-        count_next = beat_count + 8'd1;
-      end
+    if (taken_end) begin
+      beat_count = 8'd0;
+    end else if (taken) begin
+      beat_count = held_count + 8'd1;
+    end else begin
+      beat_count = held_count;
+    end
+  end
+
+  assign at_first = taken_end | (~taken & held_first);
+  assign at_last  = ~taken_end & (taken ? held_before_last : held_at_last);
+
+  // The top gates the port with rst_n itself. The claim on the buffer that a
+  // new frame would take is applied behind the ready flop, so that a claim
+  // made at the grid port reaches here through flops only.
+  assign s_chan_tready = ready & ~(at_first & table_claimed[target_start]);
+  assign accept        = s_chan_tvalid & s_chan_tready;
+  assign frame_last    = s_chan_tlast | at_last;
+  assign frame_good    = s_chan_tlast & at_last;
+  assign frame_error   = accept & (s_chan_tlast ^ at_last);
+  assign beat_slot     = beat_count[1:0];
+
+  assign table_write  = (fill >= 4'(FILL_WORD));
+  assign word_written = table_write & table_write_grant;
+  assign fill_left    = word_written ? fill - 4'(FILL_WORD) : fill;
+  assign fill_added   = fill_left + 4'(FILL_BEAT);
+
+  always_comb begin
+    if (!accept) begin
+      fill_next = fill_left;
+    end else if (frame_error) begin
+      fill_next = 4'd0;
+    end else begin
+      fill_next = fill_added;
     end
   end
 
@@ -101,23 +134,30 @@ module pnc_table_writer (
   // drain within a few cycles, long before any symbol reads them.
   assign valid_next   = table_valid | (accept & frame_good);
   assign latest_next  = (accept & frame_good) ? target : table_latest;
-  assign target_next  = valid_next ? ~latest_next : 1'b0;
   assign target_start = table_valid ? ~table_latest : 1'b0;
 
-  // A frame starts only into an unclaimed buffer, and only after the last
-  // frame has drained, so a word never carries the wrong buffer address
+  // A frame starts only after the last frame has drained, so a word never
+  // carries the wrong buffer address. Each case is decoded from flops and
+  // the port drives only the final select.
+  assign ready_idle  = at_first ? config_loaded & (fill_left == 4'd0) : (fill_left <= 4'(FILL_LIMIT));
+  assign ready_going = (fill_added <= 4'(FILL_LIMIT));
+  assign ready_good  = config_loaded & (fill_added == 4'd0);
+
   always_comb begin
-    if (count_next == 8'd0) begin
-      ready_next = config_loaded & (fill_next == 4'd0) & ~table_claimed[target_next];
+    if (!accept) begin
+      ready_next = ready_idle;
+    end else if (!frame_last) begin
+      ready_next = ready_going;
+    end else if (frame_good) begin
+      ready_next = ready_good;
     end else begin
-      ready_next = (fill_next <= 4'(FILL_LIMIT));
+      ready_next = config_loaded;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready        <= 1'b0;
-      beat_count   <= 8'd0;
       fill         <= 4'd0;
       word_count   <= 7'd0;
       word_slot    <= 2'd0;
@@ -126,11 +166,10 @@ module pnc_table_writer (
       table_latest <= 1'b0;
     end else begin
       ready        <= ready_next;
-      beat_count   <= count_next;
       fill         <= fill_next;
       table_valid  <= valid_next;
       table_latest <= latest_next;
-      if (accept && beat_count == 8'd0) begin
+      if (accept && at_first) begin
         target     <= target_start;
         word_count <= 7'd0;
         word_slot  <= 2'd0;
