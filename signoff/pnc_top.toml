@@ -57,14 +57,62 @@ reason = "the chains are stitched after placement; the RTL ties scan_out low"
 # ============================================================================
 
 [vars]
+flow  = "build/flow"
 stage = "6_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/$stage.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/$stage.odb"
+gds   = "$flow/6_final.gds"
 
 # The feed points follow the floorplan and come from flow/pdn.tcl
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built     = "build/flow/power_sources.toml"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# Every APB access completes in its first access phase (interface, APB)
+[[allow]]
+what   = "constant_output"
+names  = ["pready"]
+reason = "the register bank inserts no wait states, so pready is tied high"
+
+# Register fields occupy byte lanes 0 and 1 only, and pprot is ignored
+# (interface, register map)
+[[allow]]
+what   = "unread_input"
+names  = ["pprot", "pstrb[2]", "pstrb[3]", "pwdata[2]", "pwdata[3]", "pwdata[5]", "pwdata[6]",
+          "pwdata[7]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]",
+          "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]",
+          "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]",
+          "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register bit is stored for these write-data bits, strobes and protection bits"
+
+# ============================================================================
+# Crossings between clk and pclk
+# ============================================================================
+
+# Four-phase handshake levels, each into a two-flop synchronizer, and the
+# core-ready level read by the status register
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.config_need", "u_regs.u_config_receive.acknowledge", "u_regs.u_config_send.request",
+          "u_regs.u_status_receive.acknowledge", "u_regs.u_status_send.request",
+          "u_rst_sync_core.sync_rst_n"]
+reason = "single-bit levels that change only when the other side has seen the last change"
+
+# Data held by the sending side from its request until the acknowledge returns
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_status_send.data_hold"]
+to     = ["u_regs.status_copy"]
+reason = "status words are held stable while the synchronized request loads them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_config_send.data_hold"]
+to     = ["u_regs.config_mod", "u_regs.config_offset", "u_regs.config_spacing"]
+reason = "configuration words are held stable while the synchronized request loads them"
