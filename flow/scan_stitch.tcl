@@ -108,7 +108,7 @@ proc buffered_from {net} {
 }
 
 proc trace_buffers {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         set driver [driver_iterm $net]
         if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
             return $net

@@ -72,3 +72,18 @@ Six mutants survive. Each was examined against the specification.
 With four equivalent or unreachable mutants, one that is free by the
 specification and one that no port shows, 24 of 30 is the most that a
 port-level bench can reach on this draw, below the bar of 26. The check stays open in signoff/pending.
+
+4 Run on the re-timed RTL
+=========================
+
+The same check was run again (692 s, ``-j 4``) after the timing changes of
+the refit, tap solver, factor, lane, writers, output reorder and sequencer
+(commit ``b6b31c2``). The draw moved slightly with the new expressions. It
+caught 25 of 30 over all modules (83.3%, bar 85%), one more having been proved
+equivalent by the check itself, and 17 of 20 in control logic. The survivors
+over all modules are the divider's step counter, the decision macro's read
+flag, the refit gate's SE pin, the tap solver's saturation compare (all as
+above) and a bit of the factor unit's positive saturation value, which is as
+unreachable as the negative one. The control survivors (``read_select`` of the
+grid writer, the refit's ``pilot_b`` capture cycle and the APB response data
+in the setup phase) were not examined, because that bar is met.

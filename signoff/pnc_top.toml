@@ -68,7 +68,7 @@ gds   = "$flow/6_final.gds"
 # The feed points follow the floorplan and come from flow/pdn.tcl
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built     = "build/flow/power_sources.toml"
+built     = "$flow/power_sources.toml"
 
 # ============================================================================
 # Structure
