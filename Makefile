@@ -6,7 +6,7 @@
 SHELL   := /bin/bash
 SIGNOFF := signoff run signoff/pnc_top.toml
 
-.PHONY: all ci vectors test-model bench mutants early signoff clean
+.PHONY: all ci vectors test-model bench mutants early final-checks signoff clean
 
 all: place
 
@@ -38,6 +38,21 @@ mutants:
 
 early: flow-ci
 	$(SIGNOFF) --early $(FLOW_BUILD)/3_1_global.odb
+
+# ============================================================================
+# Sign-off of the final layout
+# ============================================================================
+
+# The project's own checks on the placed and final layouts
+final-checks: $(FLOW_BUILD)/6_final.gds
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_CORES=$(FLOW_CORES) scripts/final_checks.sh
+
+# Every check runs, and the target fails if either part fails
+signoff: $(FLOW_BUILD)/6_final.gds
+	status=0; \
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_CORES=$(FLOW_CORES) scripts/final_checks.sh || status=1; \
+	$(SIGNOFF) -D flow=$(FLOW_BUILD) --out build/signoff/pnc_top || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -333,7 +333,7 @@ if {$failures == $before} {
 # Follows a net back through buffers and inverters to the port that drives it
 proc source_port {net} {
     set inversions 0
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 128} {incr depth} {
         if {$net eq "NULL"} { return "unconnected" }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
@@ -357,8 +357,19 @@ proc source_port {net} {
     return "too deep"
 }
 
+# A lockup latch of the stitched chains feeds the SI pin of a scan flop
+proc drives_scan_input {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+    }
+    return 0
+}
+
 set before $failures
 set scan_flops 0
+set lockups 0
 set gates 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -375,13 +386,15 @@ foreach inst [$block getInsts] {
         if {$source ne "scan_en"} { fail "scan flop [$inst getName] has SE from $source" }
     } elseif {[regexp {^DFFASRHQNx1_} $master_name]} {
         lappend kept [$inst getName]
+    } elseif {[regexp {^DLLx1_} $master_name] && [drives_scan_input $inst]} {
+        incr lockups
     } elseif {[$master isSequential]} {
         fail "[$inst getName] is a $master_name outside the scan chains"
     }
 }
 if {!$scan_flops} { fail "no scan flops" }
 if {$failures == $before} {
-    pass "$scan_flops scan flops and $gates clock gates take SE from scan_en"
+    pass "$scan_flops scan flops and $gates clock gates take SE from scan_en, $lockups lockup latches in the chains"
     pass "[llength $kept] reset synchronizer flops left out: [join $kept {, }]"
 }
 

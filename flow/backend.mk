@@ -1,0 +1,94 @@
+# ============================================================================
+# backend.mk
+# Physical flow of pnc_top from placement to GDS
+# ============================================================================
+
+# Shared with flow.mk, which includes this file. The defaults let it run
+# alone on a placed database too.
+ifndef FLOW_DIR
+FLOW_DIR       := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+endif
+FLOW_BUILD     ?= build/flow
+FLOW_CORES     ?= 8
+FLOW_SDC       ?= $(FLOW_DIR)/flow.sdc
+FLOW_ENV       ?= FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_CORES=$(FLOW_CORES)
+OPENROAD_STAGE ?= $(FLOW_ENV) openroad -no_splash -exit -threads $(FLOW_CORES)
+STAMP          ?= $(FLOW_DIR)/stamp.sh
+STAGE_COMMON   ?= $(FLOW_DIR)/setup.tcl $(FLOW_SDC) constraints/func.sdc
+
+.PHONY: cts route eco final cts-checks
+.PHONY: FORCE
+FORCE:
+
+cts:   $(FLOW_BUILD)/4_2_cts_repair.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+eco:   $(FLOW_BUILD)/5_3_eco.odb
+final: $(FLOW_BUILD)/6_final.gds
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+$(FLOW_BUILD)/stamps/4_1_cts.md5: $(FLOW_BUILD)/3_3_repair.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/3_3_repair.odb $(FLOW_DIR)/cts.tcl $(STAGE_COMMON)
+
+$(FLOW_BUILD)/stamps/4_2_cts_repair.md5: $(FLOW_BUILD)/4_1_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/4_1_cts.odb $(FLOW_DIR)/cts_repair.tcl $(STAGE_COMMON)
+
+$(FLOW_BUILD)/stamps/5_1_grt.md5: $(FLOW_BUILD)/4_2_cts_repair.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/4_2_cts_repair.odb $(FLOW_DIR)/route_global.tcl $(STAGE_COMMON)
+
+$(FLOW_BUILD)/stamps/5_2_route.md5: $(FLOW_BUILD)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/route_detail.tcl $(STAGE_COMMON)
+
+$(FLOW_BUILD)/stamps/5_3_eco.md5: $(FLOW_BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(STAGE_COMMON)
+
+$(FLOW_BUILD)/stamps/6_final.md5: $(FLOW_BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(STAGE_COMMON)
+
+$(FLOW_BUILD)/stamps/6_final_gds.md5: $(FLOW_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(FLOW_BUILD)/6_final.def $(FLOW_DIR)/gds.sh
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/stamps/4_1_cts.md5
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/4_1_cts.log $(FLOW_DIR)/cts.tcl
+
+# FLOW_REPAIR_TNS (default 100) passes through the environment
+$(FLOW_BUILD)/4_2_cts_repair.odb: $(FLOW_BUILD)/stamps/4_2_cts_repair.md5
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/4_2_cts_repair.log $(FLOW_DIR)/cts_repair.tcl
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/5_1_grt.md5
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/5_1_grt.log $(FLOW_DIR)/route_global.tcl
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/5_2_route.md5
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/5_2_route.log $(FLOW_DIR)/route_detail.tcl
+
+# ECO_SPEF_SLOW and ECO_SPEF_FAST (sign-off's parasitics) and ECO_REPAIR
+# pass through the environment
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/5_3_eco.md5
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/5_3_eco.log $(FLOW_DIR)/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/6_final.md5
+	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/6_final.log $(FLOW_DIR)/finish.tcl
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/6_final_gds.md5
+	$(FLOW_DIR)/gds.sh $(FLOW_BUILD)/6_final.def $@
+
+# ============================================================================
+# Clock checks
+# ============================================================================
+
+# Skew and latency by mode and corner, and clock-tree slew against the
+# SDC's limit, on placement estimates after the tree
+CLOCK_DB = $(FLOW_BUILD)/4_2_cts_repair.odb
+cts-checks: $(CLOCK_DB)
+	$(FLOW_ENV) CLOCK_ODB=$(CLOCK_DB) CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_report.rpt \
+	  openroad -no_splash -exit -threads $(FLOW_CORES) \
+	  -log $(FLOW_BUILD)/logs/clock_report.log scripts/clock_report.tcl
+	$(FLOW_ENV) CLOCK_ODB=$(CLOCK_DB) openroad -no_splash -exit -threads $(FLOW_CORES) \
+	  -log $(FLOW_BUILD)/logs/clock_slew.log scripts/clock_slew.tcl

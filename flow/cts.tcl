@@ -1,0 +1,537 @@
+# ============================================================================
+# cts.tcl
+# Clock trees and macro clock taps
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+load_stage 3_3_repair
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The platform models clock wires at 51 ohm/um, but the trunks run on M5
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# Synthesis tied the enable of a few gates high. OpenSTA passes no clock edge
+# through such a gate, which would leave its registers untimed and stop the
+# trim below, so the gate is removed and its registers take its clock.
+set bypassed_gates 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set enable_net [[$inst findITerm ENA] getNet]
+    set tie ""
+    foreach iterm [$enable_net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIEHI} [[[$iterm getInst] getMaster] getName]]} {
+            set tie [$iterm getInst]
+        }
+    }
+    if {$tie eq ""} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $clock_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $gated_net
+    if {[llength [$enable_net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $enable_net
+    }
+    incr bypassed_gates
+}
+puts "Clock gates with a tied enable removed: $bypassed_gates"
+
+# An ICGx1 drives the wire to its subtree's root buffer at up to 230 ps of
+# slew at SS. Every gate is sized up to ICGx3 before the tree is built, so
+# that the builder balances the gated branches with the gates they keep.
+set gate_master [$db findMaster ICGx3_ASAP7_75t_R]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+        incr resized
+    }
+}
+puts "Clock gates sized to ICGx3: $resized"
+detailed_placement
+
+# ============================================================================
+# Macro clock pins
+# ============================================================================
+
+# The builder would put the SRAMs on a tree of their own, clocked well before
+# the registers. Their pins are taken off the clock here and hung on the
+# register tree once it is built.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set clock_pin [$inst findITerm clk]
+        if {[[$clock_pin getNet] getName] ne "clk"} {
+            error "cts: [$inst getName] is not clocked by clk"
+        }
+        $clock_pin disconnect
+        lappend macros $inst
+    }
+}
+puts "Macro clock pins taken off the tree: [llength $macros]"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# Leaf clusters of 16 sinks within 20 um. The builder's level balancing and
+# dummy loads made the spread and the slew worse here, so both stay off and
+# the trim below balances the branches.
+clock_tree_synthesis \
+    -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 20 \
+    -dont_use_dummy_load \
+    -apply_ndr none \
+    -repair_clock_nets
+report_cts -out_file $build_dir/reports/4_1_cts_tree.rpt
+
+# The port's driving cell would see the whole wire to the root buffer, so
+# each clock port gets a buffer of its own just inside the die
+set port_offset 6.0
+set die [$block getDieArea]
+foreach port {clk pclk} {
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[$box yMin] <= [$die yMin]} {
+        set y [expr {[$die yMin] / double($dbu) + $port_offset}]
+    } else {
+        set y [expr {[$die yMax] / double($dbu) - $port_offset}]
+    }
+    insert_buffer -net $port -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name clkbuf_port_$port -net_name ${port}_port
+}
+detailed_placement
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC)
+
+# ============================================================================
+# Tree queries
+# ============================================================================
+
+# Latest rising arrival at a pin at SS, in ps. Arrivals exist only once
+# timing is updated.
+proc slow_arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    set found ""
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} continue
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {$found eq "" || $arrival > $found} { set found $arrival }
+    }
+    $paths finish
+    if {$found eq ""} { error "cts: no clk arrival at [get_full_name $pin]" }
+    return $found
+}
+
+proc iterm_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc iterm_xy {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { set box [[$iterm getInst] getBBox]; set x [$box xCenter]; set y [$box yCenter] }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc launching_register {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver_inst NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver_inst [$iterm getInst] }
+        }
+        if {$driver_inst eq "NULL"} { return NULL }
+        set master [$driver_inst getMaster]
+        if {[$master isSequential] && [$driver_inst findITerm CLK] ne "NULL"} { return $driver_inst }
+        if {![regexp {^(BUF|INV)} [$master getName]]} { return NULL }
+        set net [[$driver_inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc clock_output {inst} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $name]} { return [$inst findITerm GCLK] }
+    if {[regexp {^BUF} $name]} { return [$inst findITerm Y] }
+    return NULL
+}
+
+proc clock_input {inst} {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+    return [$inst findITerm A]
+}
+
+proc pin_slew {pin} {
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set slew [expr {max($slew, [$vertex slew_scenes_string $edge [sta::find_scene slow] max 0 3])}]
+        }
+    }
+    return $slew
+}
+
+# Tree cells of clk from the root down (cells), the cells and register
+# arrivals below each (children), and the earliest and latest register
+# arrival below each (span)
+proc walk_tree {} {
+    global block cells children span
+    set cells {}
+    array unset children
+    array unset span
+    set queue [list [list [[$block findBTerm clk] getNet] root]]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        lassign [lindex $queue $index] net parent
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[regexp {^ICG} [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            set output [clock_output $inst]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend children($parent) $inst
+                lappend queue [list [$output getNet] $inst]
+                lappend cells $inst
+            } elseif {[$master isSequential]} {
+                lappend children($parent) [list register [slow_arrival [iterm_pin $iterm]]]
+            }
+        }
+    }
+    foreach inst [lreverse $cells] {
+        if {![info exists children($inst)]} continue
+        foreach child $children($inst) {
+            if {[lindex $child 0] eq "register"} {
+                set low [lindex $child 1]
+                set high $low
+            } elseif {[info exists span($child)]} {
+                lassign $span($child) low high
+            } else {
+                continue
+            }
+            if {![info exists span($inst)]} { set span($inst) [list $low $high]; continue }
+            lassign $span($inst) span_low span_high
+            set span($inst) [list [expr {min($low, $span_low)}] [expr {max($high, $span_high)}]]
+        }
+    }
+}
+
+proc mark_subtree {inst} {
+    global children marked
+    set queue [list $inst]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set cell [lindex $queue $index]
+        dict set marked $cell 1
+        if {![info exists children($cell)]} continue
+        foreach child $children($cell) {
+            if {[lindex $child 0] ne "register"} { lappend queue $child }
+        }
+    }
+}
+
+# ============================================================================
+# Clock-pin slew
+# ============================================================================
+
+# Where a tree net spreads over the pin channels, its far register pins see
+# well over 60 ps. Each group of them within 20 um gets a buffer of its own.
+set slew_limit 60.0
+set slew_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+    set output [clock_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set slow {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [regexp {^ICG} [$master getName]]} continue
+        if {[pin_slew [iterm_pin $iterm]] > $slew_limit} {
+            lappend slow [list $iterm {*}[iterm_xy $iterm]]
+        }
+    }
+    while {[llength $slow]} {
+        lassign [lindex $slow 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach entry $slow {
+            lassign $entry iterm x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 20.0} { lappend group $entry } else { lappend rest $entry }
+        }
+        set slow $rest
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+        insert_buffer -net [$net getName] -load_pins [lmap entry $group {iterm_pin [lindex $entry 0]}] \
+            -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
+            -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
+        incr slew_buffers
+    }
+}
+puts "Buffers added for clock-pin slew: $slew_buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Latency trim
+# ============================================================================
+
+# The builder balances gated and free branches with chains of delay
+# buffers and overshoots by up to 100 ps. A buffer with a single load is
+# bypassed where every register below it stays within the window after, and
+# a buffer is added ahead of a branch that lies wholly below the window.
+walk_tree
+set registers {}
+foreach parent [array names children] {
+    foreach child $children($parent) {
+        if {[lindex $child 0] eq "register"} { lappend registers [lindex $child 1] }
+    }
+}
+set trim_target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+set trim_window 20.0
+set trim_step   20.0
+puts [format "Trim window %.1f +- %.1f ps at SS over %d registers" $trim_target $trim_window [llength $registers]]
+
+set bypassed 0
+set added    0
+for {set pass 0} {$pass < 6} {incr pass} {
+    walk_tree
+    set marked [dict create]
+    set changes 0
+    foreach inst $cells {
+        if {[dict exists $marked $inst] || ![info exists span($inst)]} continue
+        lassign $span($inst) low high
+        set input  [clock_input $inst]
+        set output [clock_output $inst]
+        set load_count 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} { incr load_count }
+        }
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && $load_count == 1 \
+                && ![llength [[$output getNet] getBTerms]]} {
+            set delay [expr {[slow_arrival [iterm_pin $output]] - [slow_arrival [iterm_pin $input]]}]
+            if {$high > $trim_target + $trim_window && $low - $delay >= $trim_target - $trim_window} {
+                set in_net  [$input getNet]
+                set out_net [$output getNet]
+                foreach iterm [$out_net getITerms] {
+                    if {[$iterm isInputSignal]} { set load $iterm }
+                }
+                mark_subtree [$load getInst]
+                $load disconnect
+                $input disconnect
+                $output disconnect
+                $load connect $in_net
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $out_net
+                incr bypassed
+                incr changes
+                continue
+            }
+        }
+        if {$low < $trim_target - $trim_window && $high + $trim_step <= $trim_target + $trim_window} {
+            mark_subtree $inst
+            set net [odb::dbNet_create $block clknet_trim_$added]
+            $net setSigType CLOCK
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_trim_$added]
+            set box [$inst getBBox]
+            $buffer setLocation [$box xMin] [$box yMin]
+            $buffer setPlacementStatus PLACED
+            set in_net [$input getNet]
+            $input disconnect
+            [$buffer findITerm A] connect $in_net
+            [$buffer findITerm Y] connect $net
+            $input connect $net
+            incr added
+            incr changes
+        }
+    }
+    if {!$changes} break
+    estimate_parasitics -placement
+}
+puts "Latency trim: $bypassed buffers bypassed, $added added"
+
+# ============================================================================
+# Macro clock taps
+# ============================================================================
+
+# Tap candidates: buffer outputs of the ungated clk tree
+set taps {}
+set queue [list [[$block findBTerm clk] getNet]]
+set seen [dict create]
+for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL"} continue
+        lappend taps [list $output [slow_arrival [iterm_pin $output]] {*}[iterm_xy $output]]
+        lappend queue [$output getNet]
+    }
+}
+puts "Tap candidates on the ungated clk tree: [llength $taps]"
+
+# Pairs that face each other share the channel between them and one buffer
+# at the top of it. Clock pins less than 20 um apart in x form a channel.
+set pins_by_x [lsort -real -index 1 [lmap inst $macros {list $inst [lindex [iterm_xy [$inst findITerm clk]] 0]}]]
+set channels {}
+set group {}
+foreach entry $pins_by_x {
+    lassign $entry inst x
+    if {[llength $group] && $x - [lindex $group 0 1] > 20.0} {
+        lappend channels [lmap item $group {lindex $item 0}]
+        set group {}
+    }
+    lappend group $entry
+}
+lappend channels [lmap item $group {lindex $item 0}]
+
+# Planned early skew of each macro against its earliest launching register,
+# at SS. With a clock-to-output of about 25 ps at FF it covers the SRAM's
+# 50 ps input hold and the 8 ps uncertainty there.
+set macro_early_skew 80.0
+set skew_tolerance   10.0
+set tap_delay        60.0
+set distance_weight  0.2
+
+# Channel buffer below the clock pins, fed by a tap buffer beside the tap
+set branches {}
+set channel_index 0
+foreach pair $channels {
+    set launch {}
+    foreach inst $pair {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set driver_inst [launching_register [$iterm getNet]]
+            if {$driver_inst ne "NULL"} {
+                lappend launch [slow_arrival [iterm_pin [$driver_inst findITerm CLK]]]
+            }
+        }
+    }
+    if {![llength $launch]} { error "cts: no register launches into [lmap inst $pair {$inst getName}]" }
+    set target [expr {[tcl::mathfunc::min {*}$launch] - $macro_early_skew}]
+
+    set xs {}
+    set ys {}
+    foreach inst $pair {
+        lassign [iterm_xy [$inst findITerm clk]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set channel_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set channel_y [expr {[tcl::mathfunc::min {*}$ys] - 1.0}]
+    set mouth_y   [expr {[[[lindex $pair 0] getBBox] yMin] / double($dbu)}]
+
+    set macro_net [odb::dbNet_create $block clk_macro_$channel_index]
+    $macro_net setSigType CLOCK
+    set channel_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] clkbuf_macro_$channel_index]
+    $channel_buffer setLocation [expr {round($channel_x * $dbu)}] [expr {round($channel_y * $dbu)}]
+    $channel_buffer setPlacementStatus PLACED
+    [$channel_buffer findITerm Y] connect $macro_net
+    foreach inst $pair {
+        [$inst findITerm clk] connect $macro_net
+    }
+
+    set feed_net [odb::dbNet_create $block clk_macro_feed_$channel_index]
+    $feed_net setSigType CLOCK
+    [$channel_buffer findITerm A] connect $feed_net
+    set tap_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_macro_tap_$channel_index]
+    $tap_buffer setPlacementStatus PLACED
+    [$tap_buffer findITerm Y] connect $feed_net
+
+    lappend branches [dict create pair $pair target $target x $channel_x y $mouth_y \
+        tap_buffer $tap_buffer delay $tap_delay done 0]
+    incr channel_index
+}
+
+# Each round picks for every channel the tap whose arrival plus the
+# branch's delay meets the target, nearest the channel mouth, then corrects
+# the branch delay from the arrival measured at the macro pins
+for {set round 0} {$round < 4} {incr round} {
+    set pending 0
+    foreach index [lsearch -all -exact [lmap branch $branches {dict get $branch done}] 0] {
+        set branch [lindex $branches $index]
+        set best ""
+        foreach tap $taps {
+            lassign $tap output arrival x y
+            set distance [expr {abs($x - [dict get $branch x]) + abs($y - [dict get $branch y])}]
+            set cost [expr {max(0.0, abs($arrival + [dict get $branch delay] - [dict get $branch target]) \
+                            - $skew_tolerance) + $distance_weight * $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap] }
+        }
+        lassign [lindex $best 1] output arrival x y
+        set tap_buffer [dict get $branch tap_buffer]
+        set input [$tap_buffer findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect [$output getNet]
+        $tap_buffer setLocation [expr {round($x * $dbu)}] [expr {round(($y + 1.0) * $dbu)}]
+        dict set branch tap $output
+        dict set branch tap_arrival $arrival
+        lset branches $index $branch
+        incr pending
+    }
+    if {!$pending} break
+
+    estimate_parasitics -placement
+    foreach index [lsearch -all -exact [lmap branch $branches {dict get $branch done}] 0] {
+        set branch [lindex $branches $index]
+        set macro_arrival [slow_arrival [iterm_pin [[lindex [dict get $branch pair] 0] findITerm clk]]]
+        dict set branch arrival $macro_arrival
+        dict set branch error [expr {$macro_arrival - [dict get $branch target]}]
+        dict set branch delay [expr {$macro_arrival - [dict get $branch tap_arrival]}]
+        if {abs([dict get $branch error]) <= $skew_tolerance} { dict set branch done 1 }
+        lset branches $index $branch
+    }
+}
+
+set report [open $build_dir/reports/4_1_cts_macro_taps.rpt w]
+puts $report [format "%-32s %9s %9s %9s %9s  %s" channel target_ps tap_ps macro_ps error_ps tap]
+foreach branch $branches {
+    set names [join [lmap inst [dict get $branch pair] {regsub {\.u_macro$} [$inst getName] {}}] +]
+    puts $report [format "%-32s %9.1f %9.1f %9.1f %9.1f  %s" $names [dict get $branch target] \
+        [dict get $branch tap_arrival] [dict get $branch arrival] [dict get $branch error] \
+        [[[dict get $branch tap] getInst] getName]]
+    if {![dict get $branch done]} {
+        puts "cts: WARNING $names clocked [format %.1f [dict get $branch error]] ps from its target"
+    }
+}
+close $report
+puts [exec cat $build_dir/reports/4_1_cts_macro_taps.rpt]
+
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1 > $build_dir/reports/4_1_cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $build_dir/reports/4_1_cts_skew.rpt
+report_clock_latency -digits 1 >> $build_dir/reports/4_1_cts_skew.rpt
+report_stage 4_1_cts
+save_stage 4_1_cts

@@ -1,0 +1,159 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database
+# ============================================================================
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+load_stage 5_2_route
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# Sign-off's extracted SPEF when it is given (ECO_SPEF_SLOW, ECO_SPEF_FAST),
+# else the global-route estimate. OpenRCX is not run here, because it drops
+# the router's patches from a database that this stage may write back.
+set spef_slow [expr {[info exists ::env(ECO_SPEF_SLOW)] ? $::env(ECO_SPEF_SLOW) : ""}]
+set spef_fast [expr {[info exists ::env(ECO_SPEF_FAST)] ? $::env(ECO_SPEF_FAST) : ""}]
+if {$spef_slow ne "" && $spef_fast ne ""} {
+    read_spef -corner slow $spef_slow
+    read_spef -corner fast $spef_fast
+    puts "Parasitics: $spef_slow (slow), $spef_fast (fast)"
+} elseif {$spef_slow ne "" || $spef_fast ne ""} {
+    error "eco: set both ECO_SPEF_SLOW and ECO_SPEF_FAST, or neither"
+} else {
+    estimate_parasitics -global_routing
+    puts "Parasitics: global-route estimate"
+}
+
+report_stage 5_3_eco_before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# ECO_REPAIR names the repairs to run, so that a hold-only round is possible
+set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "setup hold"}]
+set hold_margin 5
+
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set fix_setup [expr {"setup" in $repairs && $setup_slack < 0}]
+set fix_hold  [expr {"hold" in $repairs && $hold_slack < $hold_margin}]
+puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps, repairs: %s" \
+    $setup_slack $hold_slack [expr {$fix_setup || $fix_hold ? $repairs : "none"}]]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set fill_count [llength [lsearch -all -regexp [dict values $before] {^(DECAP|FILLER)}]]
+
+if {$fix_setup || $fix_hold} {
+    remove_fillers
+    global_route -start_incremental
+}
+
+# Small steps: sizing, Vt swaps and new buffers only. Pin swaps, cloning
+# and buffer removal would rewire nets whose cells stay unchanged.
+if {$fix_setup} {
+    repair_timing -setup -repair_tns 0 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -max_buffer_percent 1 -verbose
+}
+if {$fix_hold} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "Cells added or resized: [llength $changed]"
+
+# ============================================================================
+# Placement and routing of the changes
+# ============================================================================
+
+set fill_cells {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+}
+
+if {[llength $changed]} {
+    # Only new and resized cells may move
+    set locked {}
+    set changed_names [dict create]
+    foreach inst $changed { dict set changed_names [$inst getName] 1 }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "Nets rerouted: [dict size $touched]"
+    global_route -end_incremental -verbose
+
+    filler_placement $fill_cells
+    check_placement -verbose
+
+    set drc_report $build_dir/reports/5_3_eco_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+    set violations [detailed_route_num_drvs]
+    puts "Router violations after the last iteration: $violations"
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
+    puts "Unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
+    check_antennas -report_file $build_dir/reports/5_3_eco_antennas.rpt
+    if {$violations || [llength $unrouted]} {
+        write_db $build_dir/5_3_eco_failed.odb
+        error "eco: $violations router violations (see $drc_report), [llength $unrouted] unrouted nets"
+    }
+} elseif {$fix_setup || $fix_hold} {
+    # The repairs changed nothing, so the fill goes back as it was
+    global_route -end_incremental
+    filler_placement $fill_cells
+    set refilled [llength [lsearch -all -regexp \
+        [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^(DECAP|FILLER)}]]
+    if {$refilled != $fill_count} {
+        error "eco: fill count changed from $fill_count to $refilled with no cell changed"
+    }
+    puts "eco: the repairs changed no cell, the routed database is unchanged"
+} else {
+    puts "eco: nothing to repair, the routed database is unchanged"
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+if {$spef_slow eq ""} { estimate_parasitics -global_routing }
+report_stage 5_3_eco
+save_stage 5_3_eco

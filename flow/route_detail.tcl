@@ -1,0 +1,68 @@
+# ============================================================================
+# route_detail.tcl
+# Fill, detailed route and routing checks
+# ============================================================================
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+load_stage 5_1_grt
+
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+    error "route_detail: 5_1_grt.odb holds no global route"
+}
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Decaps and fillers go in before routing, because the decaps carry M1
+# shapes that the router has to see. A later ECO removes and replaces them.
+set fill_cells {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+}
+filler_placement $fill_cells
+check_placement -verbose
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+set drc_report $build_dir/reports/5_2_route_drc.rpt
+detailed_route \
+    -output_drc $drc_report \
+    -drc_report_iter_step 5 \
+    -droute_end_iter 64 \
+    -verbose 1
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+set violations [detailed_route_num_drvs]
+puts "Router violations after the last iteration: $violations"
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+puts "Unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
+
+set antenna_violations [check_antennas -report_file $build_dir/reports/5_2_route_antennas.rpt]
+puts "Antenna violations: $antenna_violations"
+
+report_design_area
+# ROUTE_ALLOW_DRC = 1 keeps a dirty route as the stage result, so that a
+# first pass can reach GDS and sign-off with its violations counted there
+set allow_drc [expr {[info exists ::env(ROUTE_ALLOW_DRC)] && $::env(ROUTE_ALLOW_DRC)}]
+if {($violations || [llength $unrouted]) && $allow_drc} {
+    puts "route_detail: WARNING $violations router violations and [llength $unrouted] unrouted nets kept (ROUTE_ALLOW_DRC)"
+} elseif {$violations || [llength $unrouted]} {
+    write_db $build_dir/5_2_route_failed.odb
+    error "route_detail: $violations router violations (see $drc_report), [llength $unrouted] unrouted nets"
+}
+save_stage 5_2_route
