@@ -26,8 +26,10 @@ if {$spef_slow ne "" && $spef_fast ne ""} {
 } elseif {$spef_slow ne "" || $spef_fast ne ""} {
     error "eco: set both ECO_SPEF_SLOW and ECO_SPEF_FAST, or neither"
 } else {
-    estimate_parasitics -global_routing
-    puts "Parasitics: global-route estimate"
+    # The kit has one set of extraction rules, which serves both corners
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    puts "Parasitics: extracted from the routed wires"
 }
 
 report_stage 5_3_eco_before
@@ -154,6 +156,8 @@ if {[llength $changed]} {
 # Reports
 # ============================================================================
 
-if {$spef_slow eq ""} { estimate_parasitics -global_routing }
+if {$spef_slow eq ""} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
 report_stage 5_3_eco
 save_stage 5_3_eco

@@ -31,10 +31,12 @@ check_placement -verbose
 # ============================================================================
 
 set drc_report $build_dir/reports/5_2_route_drc.rpt
+# ROUTE_ITERATIONS shortens a first pass; closure runs take the default
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 detailed_route \
     -output_drc $drc_report \
     -drc_report_iter_step 5 \
-    -droute_end_iter 64 \
+    -droute_end_iter $iterations \
     -verbose 1
 
 # ============================================================================

@@ -17,6 +17,11 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set congestion_report $build_dir/reports/5_1_grt_congestion.rpt
 file delete -force $congestion_report
 
+# GRT_QUICK = 1 leaves out the repair on route parasitics, which took over
+# an hour at 117,000 nets. Hold is then repaired by the ECO stage on
+# extracted parasitics. Without the router's pin access, global routing did
+# not clear its overflow in 32 rounds, against 19 with it.
+set quick [expr {[info exists ::env(GRT_QUICK)] && $::env(GRT_QUICK)}]
 pin_access
 if {[catch {
     global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
@@ -29,16 +34,18 @@ if {[catch {
 # Repair on route parasitics
 # ============================================================================
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -verbose
+if {!$quick} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design -verbose
 
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin -verbose
+    set hold_margin 10
+    repair_timing -hold -hold_margin $hold_margin -verbose
 
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report -verbose
-check_placement -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report -verbose
+    check_placement -verbose
+}
 
 # ============================================================================
 # Antennas

@@ -7,24 +7,27 @@ Runs
 
 Each run that decided something is listed below, oldest first. Timing is at
 the slow corner (SS, 0.63 V, 100 C) with ideal clocks and placement
-parasitics, as the flow's own stage report gives it. Overflow and DRC count
-come from routing, which no run has reached yet. Area is the design area
+parasitics (propagated clocks from the clock tree on), as the flow's own
+stage report gives it. Overflow is the global router's total after its
+extra rounds, and the DRC count is the detailed router's. Area is the design area
 with macros, in um2. Every figure rests on the typical-only SRAM view and is
 an estimate.
 
 The runs are given in the following table.
 
-=====================  ===========  =============  ========  =========  =========  ========  =====  ======
-Run                    Design       Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area
-=====================  ===========  =============  ========  =========  =========  ========  =====  ======
-scratch_floorplan_1    scratch top  floorplan      n/a       n/a        n/a        n/a       n/a    16,730
-scratch_place_1        scratch top  3_3_repair     -104.0    -1,394     -15.1      n/a       n/a    18,025
-scratch_place_2        scratch top  3_3_repair     -106.6    -1,196     -15.5      n/a       n/a    18,042
-scratch_early_1        scratch top  3_3_repair     n/a       n/a        n/a        n/a       n/a    18,042
-real_synth_1           pnc_top      synthesis      n/a       n/a        n/a        n/a       n/a    28,753
-real_synth_2           pnc_top      synthesis      n/a       n/a        n/a        n/a       n/a    25,098
-real_place_1           pnc_top      3_3_repair     -187.0    -320,349   -14.1      n/a       n/a    27,979
-=====================  ===========  =============  ========  =========  =========  ========  =====  ======
+=====================  ===========  ==============  ========  =========  =========  ========  =====  ======
+Run                    Design       Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area
+=====================  ===========  ==============  ========  =========  =========  ========  =====  ======
+scratch_floorplan_1    scratch top  floorplan       n/a       n/a        n/a        n/a       n/a    16,730
+scratch_place_1        scratch top  3_3_repair      -104.0    -1,394     -15.1      n/a       n/a    18,025
+scratch_place_2        scratch top  3_3_repair      -106.6    -1,196     -15.5      n/a       n/a    18,042
+scratch_early_1        scratch top  3_3_repair      n/a       n/a        n/a        n/a       n/a    18,042
+real_synth_1           pnc_top      synthesis       n/a       n/a        n/a        n/a       n/a    28,753
+real_synth_2           pnc_top      synthesis       n/a       n/a        n/a        n/a       n/a    25,098
+real_place_1           pnc_top      3_3_repair      -187.0    -320,349   -14.1      n/a       n/a    27,979
+real_place_2           pnc_top      3_3_repair      -50.7     -1,056     -14.2      n/a       n/a    27,193
+real_route_1           pnc_top      4_2_cts_repair  -72.4     -4,611     -76.3      0         n/a    29,189
+=====================  ===========  ==============  ========  =========  =========  ========  =====  ======
 
 2 Records
 =========
@@ -36,3 +39,8 @@ real_place_1           pnc_top      3_3_repair     -187.0    -320,349   -14.1   
 * ``real_synth_1.rst``: first synthesis of the RTL, size against the plan.
 * ``real_synth_2.rst``: synthesis at one lane and the choice of ``LANES``.
 * ``real_place_1.rst``: first placement of the real RTL, the refit accumulators.
+* ``real_place_2.rst``: placement of the re-timed RTL, ABC's relaxation to the
+  deepest cone.
+* ``real_route_1.rst``: first pass from placement to GDS and sign-off.
+* ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
+* ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.

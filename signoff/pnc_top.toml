@@ -116,3 +116,9 @@ scheme = "qualified"
 from   = ["u_regs.u_config_send.data_hold"]
 to     = ["u_regs.config_mod", "u_regs.config_offset", "u_regs.config_spacing"]
 reason = "configuration words are held stable while the synchronized request loads them"
+
+# The stitch puts a lockup latch where a chain passes from pclk to clk flops
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1) between chain segments of different clocks"

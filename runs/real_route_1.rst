@@ -1,0 +1,77 @@
+===================================================
+real_route_1: first pass from placement to GDS
+===================================================
+
+1 Run
+=====
+
+The placed database of real_place_2 (commit ``b6b31c2``) was taken through
+the back-end stages of flow/backend.mk with 8 threads, by calling each stage
+script as the make recipe does: clock tree (``4_1_cts``), repair after the
+tree (``4_2_cts_repair``), global route (``5_1_grt``), detailed route
+(``5_2_route``), the ECO stage (``5_3_eco``), fill and final views
+(``6_final``) and GDS. This was a first pass, run to reach GDS and a whole
+sign-off within the session, so three stage switches were set:
+``GRT_QUICK = 1`` (no repair on global-route parasitics), ``ROUTE_ITERATIONS
+= 20`` and ``ROUTE_ALLOW_DRC = 1`` (a dirty route is kept), and
+``ECO_REPAIR = none``. Timing in the stage reports is at SS with propagated
+clocks and placement or global-route parasitics.
+
+2 Clock tree
+============
+
+The stage figures are given in the following table.
+
+==================================  =========================================
+Figure                              Value
+==================================  =========================================
+Run time, peak memory               677 s, 2.8 GB
+Clock gates                         384 sized to ICGx3, 2 removed (enable
+                                    tied high by synthesis)
+Tree                                2,384 buffers (BUFx16f), 20,720 sinks
+Slew buffers                        24 (clock-pin slew over 60 ps)
+Latency trim                        591 +- 20 ps at SS over 20,126 registers,
+                                    12 buffers bypassed, 35 added
+Macro taps                          4 pin channels, within 8.3 ps of target
+WNS, TNS after the tree             -194.2 ps, -23.6 ns
+==================================  =========================================
+
+The worst path after the tree is the enable of the coarse gate of the group
+stage, launched by the core reset synchronizer near the leaves of the tree
+and checked at the gate, which sits near the root::
+
+   Startpoint: u_rst_sync_core.sync_rst_n$_DFF_PN0_
+   Endpoint: u_gate_group.u_icg
+                               -194.2   slack (VIOLATED)
+
+The clock reaches the coarse gates about 170 ps after the root and the
+registers about 600 ps after it, so every coarse gate's enable check loses
+about 430 ps.
+
+3 Repair after the tree
+=======================
+
+Repair at SS and FF took 1,454 s (2.7 GB). It inserted 13,017 hold buffers
+for 14,137 endpoints, most of them scan paths from a flop's QN to the next
+flop's SI. Design area rose from 27,193 um2 to 29,189 um2 (63% of the core).
+
+==================================  =========================================
+Figure                              Value
+==================================  =========================================
+WNS, TNS at SS                      -72.4 ps, -4.6 ns
+Worst hold                          -76.3 ps (u_refit.period[1] to
+                                    u_factor.stage3_dest[1])
+==================================  =========================================
+
+4 Global route
+==============
+
+The first global route, with the router's pin access, cleared its overflow
+in 19 extra rounds (8 min)::
+
+   Total          6204908       1372578           22.12%             0 /  0 /  0
+
+The repair on global-route parasitics that followed worked through about
+1,000 nets every 30 s of 117,000, so it was stopped, and the stage was run
+again without it (``GRT_QUICK``). A run without the router's pin access had
+not cleared the overflow after 32 rounds and was stopped too.
