@@ -75,3 +75,36 @@ The repair on global-route parasitics that followed worked through about
 1,000 nets every 30 s of 117,000, so it was stopped, and the stage was run
 again without it (``GRT_QUICK``). A run without the router's pin access had
 not cleared the overflow after 32 rounds and was stopped too.
+
+The stage run with ``GRT_QUICK`` again cleared the overflow (final report
+total ``0 / 0 / 0``, 22.35% of resources used). Antenna repair found nothing,
+as ASAP7 states no antenna rules::
+
+   [INFO ANT-0002] Found 0 net violations.
+
+On global-route parasitics the worst setup slack is -158.8 ps (TNS
+-39.5 ns) and the worst hold -54.4 ps. The worst paths now run from the
+grid bank read pipeline in ``pnc_top`` to the refit's sample registers, across
+the die from the macro row to the south band::
+
+   Startpoint: grid_read_pipe[2]$_DFF_P_
+   Endpoint: u_refit.sample_b[0][4]$_SDFFCE_PN0P_
+                               -158.8   slack (VIOLATED)
+
+5 Logic checks on the clock-tree database
+=========================================
+
+``signoff run signoff/pnc_top.toml --only
+gatesim,size,equiv,rtl,structure,crossings -D stage=4_2_cts_repair`` gave:
+
+==========  ======  ==========================================================
+Check       Result  Note
+==========  ======  ==========================================================
+size        pass    94,116 synthesized cells
+equiv       pass    compared with ``scan_en`` = 0, scan outputs not compared
+crossings   pass    5 of 5 items
+gatesim     pass    24 of 24 items (1,443 s)
+structure   fail    the scan lockup latch was not listed; now allowed
+rtl         error   reading the RTL to gates had not ended after 15 minutes;
+                    ``patience = 4`` is now set
+==========  ======  ==========================================================

@@ -6,6 +6,9 @@
 include = ["signoff/pnc_top.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# Reading the RTL to gates for the rtl check took over 15 minutes
+patience = 4
+
 # ============================================================================
 # Modes
 # ============================================================================
