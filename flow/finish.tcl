@@ -23,7 +23,11 @@ proc fill_count {} {
     return $count
 }
 set fill_before [fill_count]
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {}
+foreach flavour {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fill_cells
 puts "Fill cells: $fill_before from routing, [expr {[fill_count] - $fill_before}] added now"
 check_placement -verbose
 

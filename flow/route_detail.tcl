@@ -18,10 +18,12 @@ if {![grt::have_routes]} {
 
 # Decaps and fillers go in before routing, because the decaps carry M1
 # shapes that the router has to see. A later ECO removes and replaces them.
-set fill_cells {
-    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx2_ASAP7_75t_L  DECAPx1_ASAP7_75t_L
-    FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+# Every Vt flavour that the rows hold needs its own fill and decap cells
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
 }
 filler_placement $fill_cells
 check_placement -verbose
