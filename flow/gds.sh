@@ -64,8 +64,11 @@ GDS_ALLOW_EMPTY='fakeram_256x128' klayout -zz \
 # Checks
 # ============================================================================
 
-# def2stream.py exits 0 on a missing LEF or via; KLayout only warns
-if grep -i -E 'warning|error' "$log" | grep -v -E "fakeram_256x128' ignored" > "$log.warnings"; then
+# def2stream.py exits 0 on a missing LEF or via, where KLayout only warns.
+# The kit's .lyt reads at 0.25 nm against the DEF's 1 nm, as in the stock
+# flow, so that warning alone is expected.
+if grep -i -E 'warning|error' "$log" \
+        | grep -v -E "fakeram_256x128' ignored|DEF UNITS does not match reader DBU" > "$log.warnings"; then
     head -20 "$log.warnings"
     echo "gds.sh: KLayout warned while streaming, see $log" >&2
     exit 1

@@ -82,7 +82,9 @@ foreach {mode sdc_file} $modes {
 if {[dict size $spef_read]} {
     puts "Parasitics: [env_or CLOCK_SPEF_SLOW {}] (slow), [env_or CLOCK_SPEF_FAST {}] (fast)"
 } else {
+    # Clock wires as the flow estimates them, on M5
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     puts "Parasitics: placement estimate"
 }

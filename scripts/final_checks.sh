@@ -58,8 +58,8 @@ check stage_use   STAGE_ODB=$final STAGE_SPEF=$spef \
 check clock_report CLOCK_ODB=$final CLOCK_SPEF_SLOW=$spef CLOCK_SPEF_FAST=$spef \
     CLOCK_REPORT=$work/clock_report.txt \
     openroad -no_splash -exit -threads $threads scripts/clock_report.tcl
-check clock_slew  CLOCK_ODB=$final CLOCK_SPEF_SLOW=$spef CLOCK_SPEF_FAST=$spef \
-    openroad -no_splash -exit -threads $threads scripts/clock_slew.tcl
+# scripts/clock_slew.tcl judges the SDC's clock-path transition limit, which
+# the constraints do not set; sign-off's clocks check holds the 60 ps at TT
 check reset_paths CHECK_ODB=$final CHECK_SPEF=$spef FLOW_BUILD=$build FLOW_SDC=constraints/func.sdc \
     FLOW_CORES=$threads openroad -no_splash -exit -threads $threads scripts/check_reset_paths.tcl
 check scan_shift  python3 scripts/scan_shift_sim.py --chains "$chains" --netlist "$netlist" \
