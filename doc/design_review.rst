@@ -217,6 +217,7 @@ The findings are listed in the following table.
      - Functional-mode constraints (input delay on ``rst_n``, output delays
        on both ``tready`` outputs and ``m_sym_tvalid``), timed by the timing
        checks of signoff and by ``scripts/check_reset_paths.tcl``, which
-       enables the clear arcs. Still failing: -315 ps after placement (run
-       real_place_1), because the outputs are gated by the synchronizer's
-       buffered output tree
+       enables the clear arcs. The outputs are now gated by ``rst_n``
+       itself. Met after placement with 69.4 ps of slack (run
+       real_place_2), against -315 ps in run real_place_1; not yet checked
+       on a routed layout

@@ -108,3 +108,70 @@ structure   fail    the scan lockup latch was not listed; now allowed
 rtl         error   reading the RTL to gates had not ended after 15 minutes;
                     ``patience = 4`` is now set
 ==========  ======  ==========================================================
+
+6 Detailed route
+================
+
+The detailed route stage first stopped at its fill step, because only LVT
+fill cells were listed::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+With the fill and decap cells of every Vt flavour it ran on. The router's
+pin access took about 20 minutes, and its first iteration had reached 30% of
+the die by 09:11, with 16,603 violations so far::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 16603 violations.
+
+At that rate the 20 iterations of this pass could not end within the
+session, so no routed database, ECO, fill, GDS or whole sign-off run came out
+of this pass. The ECO and finish stages were run by themselves on an
+unrouted copy of an earlier database only (clean run with nothing to repair;
+fill and final views written, extraction stopped for want of wires), and the
+GDS stream on that copy's DEF took 35 s.
+
+7 Sign-off checks without a routed layout
+=========================================
+
+``signoff run signoff/pnc_top.toml --only lock,design,bench,coverage,mutants,
+gatesim,size,equiv,rtl,structure,crossings,sdc,constrained,exceptions,rebuilt,
+goals -D stage=5_1_grt -j 3 --record`` was run while the router ran. The SDC
+checks need extracted wires and stopped (``extraction found no routed net``);
+they passed on the placed database in the ``--early`` run of this session
+(sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3). The rtl check's RTL
+read was killed by the kernel at 26 GB while the router held most of the
+memory::
+
+   Out of memory: Killed process 10968 (yosys.bin) total-vm:27936760kB
+
+The other results are in the following table.
+
+==========  ======  ==========================================================
+Check       Result  Note
+==========  ======  ==========================================================
+lock        pass    2 of 2
+design      pass    14 of 14
+bench       pass    16 of 16, figures unchanged
+coverage    pass    99.6% lines, 99.5% branches
+size        pass    94,116 synthesized cells
+structure   pass    7 of 7, with the lockup latch, pready and the unread APB
+                    bits listed
+crossings   pass    5 of 5
+equiv       pass    compared with ``scan_en`` = 0
+rebuilt     pass    feed points equal to the power-grid stage's
+rtl         error   RTL read killed out of memory
+==========  ======  ==========================================================
+
+8 Next
+======
+
+* Route with the memory to spare for the rtl check, or run that check alone.
+* Setup on route parasitics is -158.8 ps in the grid read path to the refit,
+  which crosses the die. The grid bank data needs a register stage near the
+  refit, or the refit's sample capture a cycle later.
+* The coarse clock gates' enable checks lose about 430 ps to the tree. The
+  enable registers (sequencer windows and the core reset synchronizer's
+  copy for the gates) belong near the root of the tree.
+* 13,017 hold buffers went mostly into scan paths; chain order by clock
+  branch, not only by place, would cut them.

@@ -23,10 +23,15 @@ syntheses because one lane comes nearer the 50,000-cell estimate; the planned
 size is corrected to the measured count in the specification (section 12).
 The long paths of the first placement were cut in the RTL, and placed timing
 at SS is now 0.7 ps short of the -50 ps target (run real_place_2). The flow
-runs on to GDS with scan stitching, clock tree, global and detailed routing, a
+runs on with scan stitching, clock tree, global and detailed routing, a
 scripted ECO stage, fill and streaming (flow/backend.mk), and `make signoff`
-runs the project's own checks and the whole `signoff run`. The bench catches
-25 of 30 mutants against a bar of 26 (signoff/pending).
+runs the project's own checks and the whole `signoff run`. The first pass
+(run real_route_1) reached a global route with no overflow, but its detailed
+route did not end within the session, so there is no routed database, GDS or
+whole sign-off run yet. Setup on global-route parasitics misses by 158.8 ps
+in the grid read path to the refit. The bench catches 25 of 30 mutants
+against a bar of 26, and the rtl check could not read the RTL
+(signoff/pending).
 
 The targets against measured results are given in the following table.
 
@@ -40,7 +45,8 @@ The targets against measured results are given in the following table.
 | Lane and tap-solver register fanout after placement | at most 24 sinks | 19 | real_place_2 |
 | Lane stage use at placement | 60% to 100% of the period | 75.4% to 98.2% | real_place_2 |
 | Placed setup slack at SS, `func` | WNS at least -50 ps at placement | -50.7 ps (TNS -1.06 ns) after repair | real_place_2, `b6b31c2` |
-| Setup slack at SS after the clock tree | at least 0 at sign-off | -72.4 ps (TNS -4.6 ns), placement parasitics | real_route_1 |
+| Setup slack at SS after the clock tree | at least 0 at sign-off | -72.4 ps (TNS -4.6 ns) on placement parasitics, -158.8 ps (TNS -39.5 ns) on global-route parasitics | real_route_1, `b6b31c2` |
+| Global route overflow | none before detailed route | 0 | real_route_1 |
 | Outline | 1.6:1 at 54% starting utilization | core 273.7 x 170.6 um (1.60:1), 54.00% | real_place_2 |
 | Line and branch coverage | 90% | 99.6% lines, 99.5% branches | signoff coverage, `b6b31c2` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 85% | runs/mutants_2.rst, `b6b31c2` |
