@@ -124,6 +124,8 @@ the die by 09:11, with 16,603 violations so far::
    [INFO DRT-0195] Start 0th optimization iteration.
        Completing 30% with 16603 violations.
 
+By 09:44 the first iteration stood at 60% with 31,800 violations.
+
 At that rate the 20 iterations of this pass could not end within the
 session, so no routed database, ECO, fill, GDS or whole sign-off run came out
 of this pass. The ECO and finish stages were run by themselves on an
@@ -145,7 +147,10 @@ memory::
 
    Out of memory: Killed process 10968 (yosys.bin) total-vm:27936760kB
 
-The other results are in the following table.
+The run took 63 minutes and ended in SIGNOFF FAIL (rtl, sdc, constrained and
+exceptions; mutants open). Its figures were written to runs/signoff.csv by
+``--record``; no layout or timing figure is among them. The other results
+are in the following table.
 
 ==========  ======  ==========================================================
 Check       Result  Note
@@ -160,6 +165,9 @@ structure   pass    7 of 7, with the lockup latch, pready and the unread APB
 crossings   pass    5 of 5
 equiv       pass    compared with ``scan_en`` = 0
 rebuilt     pass    feed points equal to the power-grid stage's
+gatesim     pass    24 of 24 (3,440 s)
+goals       pass    3 of 3, latency margin 168 cycles, spread 0
+mutants     open    25 of 30 over all modules, 17 of 20 in control
 rtl         error   RTL read killed out of memory
 ==========  ======  ==========================================================
 
