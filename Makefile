@@ -30,7 +30,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # ============================================================================
 # Constraints on the placed database

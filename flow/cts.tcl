@@ -17,37 +17,6 @@ set_wire_rc -clock -layer M5
 # Clock gates
 # ============================================================================
 
-# Synthesis tied the enable of a few gates high. OpenSTA passes no clock edge
-# through such a gate, which would leave its registers untimed and stop the
-# trim below, so the gate is removed and its registers take its clock.
-set bypassed_gates 0
-foreach inst [$block getInsts] {
-    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
-    set enable_net [[$inst findITerm ENA] getNet]
-    set tie ""
-    foreach iterm [$enable_net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^TIEHI} [[[$iterm getInst] getMaster] getName]]} {
-            set tie [$iterm getInst]
-        }
-    }
-    if {$tie eq ""} continue
-    set clock_net [[$inst findITerm CLK] getNet]
-    set gated_net [[$inst findITerm GCLK] getNet]
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $clock_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $gated_net
-    if {[llength [$enable_net getITerms]] == 1} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $enable_net
-    }
-    incr bypassed_gates
-}
-puts "Clock gates with a tied enable removed: $bypassed_gates"
-
 # An ICGx1 drives the wire to its subtree's root buffer at up to 230 ps of
 # slew at SS. Every gate is sized up to ICGx3 before the tree is built, so
 # that the builder balances the gated branches with the gates they keep.

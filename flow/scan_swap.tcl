@@ -67,6 +67,38 @@ foreach name $kept {
 # Clock-gate test enables
 # ============================================================================
 
+# Synthesis tied the enable of a few gates high. OpenSTA passes no clock edge
+# through such a gate, which would leave its registers untimed and stop the
+# trim below, so the gate is removed and its registers take its clock. This is done
+# here, before placement, so that placement and repair time those registers.
+set bypassed_gates 0
+foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set enable_net [[$inst findITerm ENA] getNet]
+    set tie ""
+    foreach iterm [$enable_net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIEHI} [[[$iterm getInst] getMaster] getName]]} {
+            set tie [$iterm getInst]
+        }
+    }
+    if {$tie eq ""} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $clock_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $gated_net
+    if {[llength [$enable_net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $enable_net
+    }
+    incr bypassed_gates
+}
+puts "Clock gates with a tied enable removed: $bypassed_gates"
+
 # Yosys ties SE of its gates low, and a gate whose enable comes from a scan
 # flop would then drop clock edges during shift.
 set gates 0

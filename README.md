@@ -64,7 +64,7 @@ Icarus Verilog and Python 3 with NumPy. The test command, which CI runs through
     make ci
 
 It runs the model's tests, `signoff run signoff/pnc_top.toml --only
-lock,design,bench,mutants`, the flow through global placement with its gate and
+lock,design,bench,coverage,mutants`, the flow through global placement with its gate and
 floorplan checks, and `signoff run --early` on the placed database. Other
 targets are `make bench`, `make vectors` (regenerates tests/cases from
 model/gen_cases.py), `make synth`, `make floorplan`, `make place`, `make cts`,
