@@ -591,7 +591,8 @@ module pnc_grid_writer (
   logic               sum_valid;
   logic               sum_first;
   logic               sum_last;
-  logic signed [28:0] sum;
+  logic signed [28:0] sum_1;
+  logic signed [28:0] sum_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -606,7 +607,11 @@ module pnc_grid_writer (
   end
 
   // The second product of an imaginary part is subtracted, so its operand is
-  // negated here, one bit wider, and the sum stage only adds
+  // negated here, one bit wider, and the sum stage only adds. Each product
+  // is at most 2^26 in magnitude, so each sum fits 29 bits and their total
+  // fits the accumulator exactly. The two products are summed apart and
+  // joined in the accumulate stage, which keeps the sum stage at three
+  // operands.
   always_ff @(posedge clk) begin
     operand_first <= mac_first;
     operand_last  <= mac_last_op;
@@ -635,8 +640,8 @@ module pnc_grid_writer (
   always_ff @(posedge clk) begin
     sum_first <= product_first;
     sum_last  <= product_last;
-    sum       <= 29'(product_1_low) + 29'(signed'({product_1_middle, 5'd0})) + signed'({product_1_high, 10'd0})
-               + 29'(product_2_low) + 29'(signed'({product_2_middle, 5'd0})) + signed'({product_2_high, 10'd0});
+    sum_1     <= 29'(product_1_low) + 29'(signed'({product_1_middle, 5'd0})) + signed'({product_1_high, 10'd0});
+    sum_2     <= 29'(product_2_low) + 29'(signed'({product_2_middle, 5'd0})) + signed'({product_2_high, 10'd0});
   end
 
   // Accumulators rotate once per operation, so the adder always takes the
@@ -648,7 +653,7 @@ module pnc_grid_writer (
       for (int k = 0; k < 8; k++) begin
         accumulator[k] <= accumulator[k+1];
       end
-      accumulator[8] <= (sum_first ? 34'sd0 : accumulator[0]) + 34'(sum);
+      accumulator[8] <= (sum_first ? 34'sd0 : accumulator[0]) + 34'(sum_1) + 34'(sum_2);
     end
   end
 

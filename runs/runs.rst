@@ -27,6 +27,8 @@ real_synth_2           pnc_top      synthesis       n/a       n/a        n/a    
 real_place_1           pnc_top      3_3_repair      -187.0    -320,349   -14.1      n/a       n/a    27,979
 real_place_2           pnc_top      3_3_repair      -50.7     -1,056     -14.2      n/a       n/a    27,193
 real_route_1           pnc_top      4_2_cts_repair  -72.4     -4,611     -76.3      0         n/a    29,189
+real_place_3           pnc_top      3_3_repair      -89.3     -461       -15.2      n/a       n/a    27,199
+real_place_4           pnc_top      3_3_repair      -1.1      -2.4       -15.1      n/a       n/a    26,978
 =====================  ===========  ==============  ========  =========  =========  ========  =====  ======
 
 2 Records
@@ -42,5 +44,8 @@ real_route_1           pnc_top      4_2_cts_repair  -72.4     -4,611     -76.3  
 * ``real_place_2.rst``: placement of the re-timed RTL, ABC's relaxation to the
   deepest cone.
 * ``real_route_1.rst``: first pass from placement to GDS and sign-off.
+* ``real_place_3.rst``: clock gates with a tied enable removed before
+  placement; the grid writer's sum stage as the deepest cone.
+* ``real_place_4.rst``: placement with the grid writer's sum stage split.
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.

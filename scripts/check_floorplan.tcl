@@ -357,12 +357,21 @@ proc source_port {net} {
     return "too deep"
 }
 
-# A lockup latch of the stitched chains feeds the SI pin of a scan flop
+# A lockup latch of the stitched chains feeds the SI pin of a scan flop,
+# directly or through buffers that repair added on the long wire
 proc drives_scan_input {inst} {
     set net [[$inst findITerm Q] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+                set next [[$load findITerm Y] getNet]
+            }
+        }
+        set net $next
     }
     return 0
 }
