@@ -1133,9 +1133,9 @@ utilization of 0.54. The width is ``sqrt(1.6 x area)`` and the height is the
 width divided by 1.6. The planning estimate takes an average cell of
 0.14 um2, and each macro is 16.72 um x 84 um, or 1,404.5 um2. The resulting
 estimate is given in the following table. The outline of the block is computed
-by the same method from the synthesized area at one lane, 25,098 um2 with
-macros, which gives a core of 46,478 um2, about 273 um x 170 um. The floorplan
-stage sets the exact outline on the row and track grid.
+by the same method from the synthesized netlist at one lane, as section 12.4
+gives it for the frozen RTL. The floorplan stage sets the exact outline on the
+row and track grid.
 
 .. list-table::
    :header-rows: 1
@@ -1171,3 +1171,48 @@ at two lanes. The north edge carries the 90 APB and 34 test pins.
 
 The latency margin is given in section 5.4 and the spacing margin in section
 6.2.
+
+12.4 Outline of the frozen netlist
+----------------------------------
+
+The frozen RTL (section 13) synthesizes at one lane to 93,856 cells and
+13,961.4 um2 of standard cells before scan; the eight macros add 11,235.8
+um2, for 25,197.2 um2 in all (floorplan stage of run ``real_place_4``, which
+read this netlist). At the starting utilization of 0.54 the core needs
+46,661.6 um2. The core height is ``sqrt(46,661.6 / 1.6) = 170.77 um``,
+rounded to a multiple of 2.16 um (eight rows, so that the macros' M4 pins
+sit on tracks), which gives 170.640 um. The core width is the area divided
+by that height, 273.45 um, rounded to a multiple of four sites (0.216 um),
+which gives 273.456 um. The core is then 273.456 um x 170.640 um, 46,662.5
+um2, at 1.603:1 and 54.00% utilization. A margin of 4.32 um on every side
+holds the pins and the power ring, so the die outline is
+
+* width 282.096 um,
+* height 179.280 um,
+* area 50,574.2 um2.
+
+This area is the goal for the die outline of the block.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit ``4d71576``. The runs that called for the last
+changes were the placements ``real_place_1`` to ``real_place_4`` and the
+first back-end pass ``real_route_1``. The last change split the grid
+writer's sum stage, the deepest cone of the flat netlist. After it, placed
+setup at SS is -1.1 ps (TNS -2.4 ps), every lane stage uses 77.4% to 94.3%
+of the period, and no lane or tap-solver register drives more than 21 sinks
+(run ``real_place_4``). The misses that remain after the clock tree (setup
+-46.4 ps and hold -91.6 ps on placement parasitics, run ``real_route_2``)
+come from the clock tree's arrival at the clock gates and from hold repair
+of the scan links, and the detailed route's violations from the clock
+routing rule and the placement density. These are left to the flow and the
+ECO stage.
+
+Line and branch coverage of the frozen RTL are 99.6% and 99.5%, from
+``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of
+commit ``4d71576``, which also caught 25 of 30 mutants (17 of 20 in control
+logic).
+
+From the freeze on, a change to rtl/ states in its commit message the
+report, review finding or failing test that calls for it.

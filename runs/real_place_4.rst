@@ -20,7 +20,7 @@ Figure                          real_place_3            real_place_4
 ==============================  ======================  ======================
 Synthesized cells               94,124                  93,856
 Synthesized area                24,988 um2              24,969 um2
-Standard-cell area at floorplan 13,980.9 um2            13,961.4 um2
+Cell area at floorplan          13,980.9 um2            13,961.4 um2
 WNS, TNS at global placement    -123.5 ps, -31,914 ps   -37.0 ps, -917 ps
 WNS, TNS at detailed placement  -130.6 ps, -43,054 ps   -48.7 ps, -1,553 ps
 WNS, TNS after timing repair    -89.3 ps, -461 ps       -1.1 ps, -2.4 ps

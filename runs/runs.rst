@@ -15,21 +15,23 @@ an estimate.
 
 The runs are given in the following table.
 
-=====================  ===========  ==============  ========  =========  =========  ========  =====  ======
-Run                    Design       Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area
-=====================  ===========  ==============  ========  =========  =========  ========  =====  ======
-scratch_floorplan_1    scratch top  floorplan       n/a       n/a        n/a        n/a       n/a    16,730
-scratch_place_1        scratch top  3_3_repair      -104.0    -1,394     -15.1      n/a       n/a    18,025
-scratch_place_2        scratch top  3_3_repair      -106.6    -1,196     -15.5      n/a       n/a    18,042
-scratch_early_1        scratch top  3_3_repair      n/a       n/a        n/a        n/a       n/a    18,042
-real_synth_1           pnc_top      synthesis       n/a       n/a        n/a        n/a       n/a    28,753
-real_synth_2           pnc_top      synthesis       n/a       n/a        n/a        n/a       n/a    25,098
-real_place_1           pnc_top      3_3_repair      -187.0    -320,349   -14.1      n/a       n/a    27,979
-real_place_2           pnc_top      3_3_repair      -50.7     -1,056     -14.2      n/a       n/a    27,193
-real_route_1           pnc_top      4_2_cts_repair  -72.4     -4,611     -76.3      0         n/a    29,189
-real_place_3           pnc_top      3_3_repair      -89.3     -461       -15.2      n/a       n/a    27,199
-real_place_4           pnc_top      3_3_repair      -1.1      -2.4       -15.1      n/a       n/a    26,978
-=====================  ===========  ==============  ========  =========  =========  ========  =====  ======
+=====================  ===========  ==============  ========  =========  =========  ========  =======  ======
+Run                    Design       Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC      Area
+=====================  ===========  ==============  ========  =========  =========  ========  =======  ======
+scratch_floorplan_1    scratch top  floorplan       n/a       n/a        n/a        n/a       n/a      16,730
+scratch_place_1        scratch top  3_3_repair      -104.0    -1,394     -15.1      n/a       n/a      18,025
+scratch_place_2        scratch top  3_3_repair      -106.6    -1,196     -15.5      n/a       n/a      18,042
+scratch_early_1        scratch top  3_3_repair      n/a       n/a        n/a        n/a       n/a      18,042
+real_synth_1           pnc_top      synthesis       n/a       n/a        n/a        n/a       n/a      28,753
+real_synth_2           pnc_top      synthesis       n/a       n/a        n/a        n/a       n/a      25,098
+real_place_1           pnc_top      3_3_repair      -187.0    -320,349   -14.1      n/a       n/a      27,979
+real_place_2           pnc_top      3_3_repair      -50.7     -1,056     -14.2      n/a       n/a      27,193
+real_route_1           pnc_top      4_2_cts_repair  -72.4     -4,611     -76.3      0         n/a      29,189
+real_place_3           pnc_top      3_3_repair      -89.3     -461       -15.2      n/a       n/a      27,199
+real_place_4           pnc_top      3_3_repair      -1.1      -2.4       -15.1      n/a       n/a      26,978
+real_route_2_drt       pnc_top      5_2 (stopped)   n/a       n/a        n/a        0         71,162   n/a
+real_route_2_tree      pnc_top      4_2_cts_repair  -46.4     -1,080     -91.6      stopped   n/a      28,880
+=====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 2 Records
 =========
@@ -47,5 +49,8 @@ real_place_4           pnc_top      3_3_repair      -1.1      -2.4       -15.1  
 * ``real_place_3.rst``: clock gates with a tied enable removed before
   placement; the grid writer's sum stage as the deepest cone.
 * ``real_place_4.rst``: placement with the grid writer's sum stage split.
+* ``real_route_2.rst``: detailed route attempts on the pre-freeze layout
+  (``real_route_2_drt``), clock tree of the frozen RTL
+  (``real_route_2_tree``), the causes of the router's violations.
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
