@@ -5,13 +5,15 @@ real_route_2: detailed route attempts and their cause
 1 Runs
 ======
 
-Two runs are recorded here.
+Three runs are recorded here.
 
 * The detailed route of real_route_1's global route (RTL of ``b6b31c2``,
   flow of ``8861401``), with 11 threads, ``ROUTE_ITERATIONS = 24`` and
   ``ROUTE_ALLOW_DRC = 1``, then once more with ``ROUTE_ITERATIONS = 1``.
 * The clock tree, repair and global route of real_place_4 (frozen RTL,
   flow of ``df3b06f``), with 4 threads.
+* A global route of that database with other layer adjustments and a clock
+  rule of twice the spacing only (section 5), with 12 threads.
 
 2 Detailed route of real_route_1
 ================================
@@ -93,7 +95,31 @@ The violations of the first iteration fall into two groups.
   south band with empty area at its corners, and the tree and the hold
   buffers then go into the same area.
 
-5 Next steps
+5 Global route with other adjustments
+=====================================
+
+The global-route stage was run on the repaired tree of real_place_4 with a
+copy of ``flow/route_global.tcl`` (``GRT_QUICK = 1``) that set the layer
+adjustments to 0.60 on M2, 0.50 on M3, 0.25 on M4 and 0.15 on M5 to M7, and
+assigned a clock rule of the default width and twice the spacing on M5 to
+M7. The derated capacity became::
+
+   M2         Horizontal    1349591        472410          65.00%
+   M3         Vertical      1832130        903991          50.66%
+   M4         Horizontal    1402346       1043538          25.59%
+   M5         Vertical      1511321       1247996          17.42%
+
+The overflow was not cleared after 47 extra rounds. The router then dropped
+the clock rule of a root net to relieve congestion
+(``GRT-0273 Disabled NDR (to reduce congestion)``) and ran its extra rounds
+again; it had overflow after 51 more, and the run was stopped after 80
+minutes. Moving capacity from M2 and M3 to the upper layers therefore
+does not clear the overflow of this placement by itself, which points to the
+local density of the placement (section 4). The detailed route with the
+spacing-only clock rule was not reached, so its effect on the ``Rect Only``
+count is not measured.
+
+6 Next steps
 ============
 
 * Clock rule of twice the spacing and the default width on M5 to M7.

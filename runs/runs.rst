@@ -52,5 +52,7 @@ real_route_2_tree      pnc_top      4_2_cts_repair  -46.4     -1,080     -91.6  
 * ``real_route_2.rst``: detailed route attempts on the pre-freeze layout
   (``real_route_2_drt``), clock tree of the frozen RTL
   (``real_route_2_tree``), the causes of the router's violations.
+* ``rtl_check_1.rst``: the rtl check's memory, the slicer thresholds and
+  the check's result; synthesis and outline of the changed RTL.
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.

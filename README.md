@@ -40,8 +40,11 @@ minutes and left 71,162 violations, mostly
 keep-out and shorts on M2 where placement packs the logic at 70% density
 (run real_route_2). After the clock tree of the frozen RTL, setup at SS is
 -46.4 ps and hold -91.6 ps on placement parasitics. The bench catches 25 of
-30 mutants against a bar of 26, and the rtl check could not read the RTL
-(signoff/pending).
+30 mutants against a bar of 26. The rtl check's read of the RTL builds 104
+64-bit dividers from the slicer's threshold function and was stopped by the
+kernel at 42.5 GB; a trial change that computes the thresholds at
+elaboration let the check end, but its netlist placed at -102.3 ps, so it
+is not in (signoff/pending, run rtl_check_1).
 
 The targets against measured results are given in the following table.
 
