@@ -1023,8 +1023,10 @@ under its 16 um pad. The static drop must stay within 3% on each rail, with
 11.2 Clock tree and gating
 --------------------------
 
-The core clock tree is built on M5 and above with a non-default rule, and its
-slew at the clock pins stays within 60 ps at TT. Coarse clock gates
+The core clock tree is built on M5 and above, and its trunk nets (those
+that drive only tree buffers and clock gates) carry a non-default rule of
+twice the spacing at the default width on M5 to M7; leaf nets keep the
+default rule. Its slew at the clock pins stays within 60 ps at TT. Coarse clock gates
 (``ICGx1_ASAP7_75t_R`` behind ``pnc_clock_gate``) stop each unit while the
 schedule leaves it idle, and synthesis adds fine gates on enabled register
 groups. Synthesis ties the test pin of the gates that it adds low, so the scan
@@ -1037,7 +1039,10 @@ clock pin is placed on the register tree with a planned early skew, so that its
 ----------------------
 
 Full scan uses 16 chains of near-equal length, stitched after placement by a
-project Tcl script. Plain flops are swapped to ``SDFHx*`` cells, whose ``QN``
+project Tcl script. Once the clock tree is built, each chain is reordered so
+that the flops of one leaf clock net follow each other; its members, ports,
+lockup latches and length stay as stitched. A link inside one leaf sees no
+skew between tree branches and needs no hold buffer. Plain flops are swapped to ``SDFHx*`` cells, whose ``QN``
 output inverts the chain. A lockup latch (``DLLx1``) sits wherever a chain
 passes from one clock to the other. Only the flops of the reset synchronizers
 stay outside the chains. The scan ports exist in the RTL, with ``scan_out``

@@ -30,7 +30,7 @@ final: $(FLOW_BUILD)/6_final.gds
 # ============================================================================
 
 $(FLOW_BUILD)/stamps/4_1_cts.md5: $(FLOW_BUILD)/3_3_repair.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/3_3_repair.odb $(FLOW_DIR)/cts.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(FLOW_BUILD)/3_3_repair.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl $(STAGE_COMMON)
 
 $(FLOW_BUILD)/stamps/4_2_cts_repair.md5: $(FLOW_BUILD)/4_1_cts.odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/4_1_cts.odb $(FLOW_DIR)/cts_repair.tcl $(STAGE_COMMON)

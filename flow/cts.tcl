@@ -495,6 +495,13 @@ detailed_placement
 check_placement -verbose
 
 # ============================================================================
+# Scan chains along the leaves
+# ============================================================================
+
+source [file dirname [info script]]/scan_reorder.tcl
+scan_reorder::run $build_dir/reports/scan_chains.rpt
+
+# ============================================================================
 # Reports
 # ============================================================================
 

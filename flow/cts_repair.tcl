@@ -14,6 +14,28 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # ============================================================================
+# Lockup latches
+# ============================================================================
+
+# A lockup latch is a DLLx1 (specification, Scan and cell use), but the
+# timing repair after placement may size it up (run real_place_5 left
+# scan_lockup_13_1 a DLLx2). It goes back to DLLx1 here, and is kept from
+# sizing by this stage's repair and the ECO's.
+set db [ord::get_db]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set lockups 0
+foreach inst [$block getInsts] {
+    if {![regexp {^DLL} [[$inst getMaster] getName]]} continue
+    if {[$inst getMaster] ne $lockup_master} {
+        puts "Lockup latch [$inst getName] back from [[$inst getMaster] getName] to DLLx1"
+        $inst swapMaster $lockup_master
+    }
+    $inst setDoNotTouch 1
+    incr lockups
+}
+puts "Lockup latches kept at DLLx1: $lockups"
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -39,19 +61,43 @@ check_placement -verbose
 # Clock routing rule
 # ============================================================================
 
-# Twice the width and spacing on M5 to M7, where the trees are routed. The
-# pin-access layers below keep the default rule.
+# Twice the spacing on M5 to M7, where the trunks are routed, at the
+# default width. Every layer from M2 up is RECTONLY in the kit, and with
+# twice the width as well the first detailed route of real_route_2 gave
+# 15,367 'Rect Only' violations on M5 where wide wires met vias and wires of
+# the default width. The rule goes on the trunk nets only, those whose
+# loads are all tree buffers or clock gates. Leaf nets reach the register
+# pins on M1 and keep the default rule, as do the short macro clock nets.
 set tech [ord::get_db_tech]
 set rule_width   {}
 set rule_spacing {}
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
     set layer  [$tech findLayer $layer_name]
     set factor [expr {$layer_name in {M5 M6 M7} ? 2 : 1}]
-    lappend rule_width   $layer_name [expr {$factor * [$layer getWidth] / double($dbu)}]
+    lappend rule_width   $layer_name [expr {[$layer getWidth] / double($dbu)}]
     lappend rule_spacing $layer_name [expr {$factor * [$layer getSpacing] / double($dbu)}]
 }
-create_ndr -name clock_double -width $rule_width -spacing $rule_spacing
-assign_ndr -ndr clock_double -all_clocks
+create_ndr -name clock_spacing -width $rule_width -spacing $rule_spacing
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set tree_loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master_name]
+                || ([regexp {^ICG} $master_name] && [[$iterm getMTerm] getName] eq "CLK")} {
+            incr tree_loads
+        }
+    }
+    if {$loads && $loads == $tree_loads} {
+        assign_ndr -ndr clock_spacing -net [$net getName]
+        incr trunks
+    }
+}
+puts "Clock rule on $trunks trunk nets"
 
 # ============================================================================
 # Reports

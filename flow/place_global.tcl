@@ -8,10 +8,14 @@ load_stage 2_3_pdn
 
 buffer_ports
 
-# Standard cells alone fill about a third of the free core, so the target
-# density sits a fixed step above the uniform spread to keep logic compact.
+# The target density sits a small step above the uniform spread. At 0.20
+# above it (0.70) the logic packed into the middle of the south band, and
+# the tree, the hold buffers and the routes then crowded there while its
+# corners stayed empty (real_route_2). FLOW_DENSITY_STEP sets another step
+# for an experiment.
 set uniform [gpl::get_global_placement_uniform_density]
-set density [expr {min(0.70, $uniform + 0.20)}]
+set step [expr {[info exists ::env(FLOW_DENSITY_STEP)] ? $::env(FLOW_DENSITY_STEP) : 0.05}]
+set density [expr {min(0.70, $uniform + $step)}]
 puts [format "Uniform density %.3f, target %.3f" $uniform $density]
 
 global_placement \
