@@ -7,8 +7,50 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 load_stage 4_2_cts_repair
 
-# Clock nets stay on M5 to M7 under their own rule
+# Clock nets stay on M5 to M7
 set_routing_layers -signal M2-M7 -clock M5-M7
+
+# ============================================================================
+# Clock rule
+# ============================================================================
+
+# The rule of twice the spacing stays on the ungated trunk, from the clock
+# ports through buffers to the clock gates, and comes off the nets below the
+# gates. Global placement puts the fine gates beside their enable logic, up
+# to 72 of them in one 20 um square, and their subtrees' root nets then
+# crowd M5 to M7 there: the global route of real_route_3 had not cleared its
+# overflow after 50 extra rounds, and a shorter run took the rule off 94 of
+# those root nets by itself (GRT-0273) while still in overflow.
+set block [ord::get_db_block]
+set trunk [dict create]
+set queue {}
+foreach port {clk pclk} {
+    lappend queue [[$block findBTerm $port] getNet]
+}
+for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [lindex $queue $index]
+    if {[dict exists $trunk [$net getName]]} continue
+    dict set trunk [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net ne "NULL"} { lappend queue $output_net }
+    }
+}
+set kept 0
+set removed 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {[dict exists $trunk [$net getName]]} {
+        incr kept
+    } else {
+        $net setNonDefaultRule NULL
+        incr removed
+    }
+}
+puts "Clock rule kept on $kept nets of the ungated trunk, taken off $removed nets below the gates"
 
 # ============================================================================
 # Global route

@@ -1,0 +1,119 @@
+=====================================================================
+real_route_3: scan reorder, clock tree and routing of real_place_5
+=====================================================================
+
+1 Runs
+======
+
+The placed database of ``real_place_5`` (RTL ``4d71576``) was taken through
+the back-end stages of flow/backend.mk with ``make`` and 8 threads, in a
+build folder of its own. Timing in the stage reports is at SS with
+propagated clocks and placement parasitics. Changes made during the run
+are named where they took effect.
+
+2 Scan reorder, measured first on the tree of real_place_4
+==========================================================
+
+Before it became part of the clock-tree stage, ``flow/scan_reorder.tcl`` was
+run on a copy of the tree database of ``real_route_2_tree`` (the clock tree
+of ``real_place_4``), with hold counted at FF on placement parasitics as
+endpoints within 10 ps of a miss:
+
+=============================  ============  =============
+Figure                         As stitched   Reordered
+=============================  ============  =============
+Links within one leaf net      4,930         17,842
+                               of 20,345     of 20,345
+SI endpoints near a hold miss  6,099         592
+D endpoints near a hold miss   1,216         1,170
+Chain wire (Manhattan, um)     33,067        98,002
+=============================  ============  =============
+
+A first version that kept the stitched order inside a leaf group gave
+139,097 um of chain wire; taking the nearest flop left inside a group gave
+the figure above. The worst hold path before the reorder was a scan link
+from ``u_refit.pilot_index[1]`` (leaf of the refit's gated tree, 280.9 ps
+at FF) to ``u_grid_writer.pilot_store[0][6]`` (a leaf of the register tree,
+409.2 ps), -107.9 ps.
+
+3 Clock tree
+============
+
+==================================  =========================================
+Figure                              Value
+==================================  =========================================
+Run time                            20 min (``4_1_cts``)
+Tree                                2,397 buffers, 20,749 sinks, 392 roots
+Clock gates                         384 sized to ICGx3
+Slew buffers                        20
+Latency trim                        530.6 +- 20 ps at SS over 20,155
+                                    registers, 17 buffers bypassed, 30 added
+Macro taps                          within 24.9 ps of target (4 channels)
+Scan reorder                        links within one leaf net 4,848 before,
+                                    17,866 after, of 20,345
+WNS, TNS after the tree             -138.8 ps, -42.3 ns
+Worst hold after the tree           -99.9 ps
+Design area                         27,836 um2 (60%)
+==================================  =========================================
+
+The worst setup path after the tree is a lane stage,
+``u_lane0.l1_prescale_real[12]`` to ``u_lane0.l2_prescaled_real[13]``: both
+registers lie below the group stage's coarse gate, the launch on a leaf
+buffer at 536.7 ps and the capture directly on a level-four buffer of the
+same subtree at 416.1 ps. The trim works on whole branches and cannot lift
+a register that hangs on an upper buffer beside leaf buffers. An
+experiment on a copy of this database that put a buffer ahead of each such
+group of registers more than 20 ps early (13 buffers in two passes) moved
+WNS from -138.8 to -107.1 ps and TNS by 0.04 ns only, so it was not taken
+into the flow.
+
+4 Repair after the tree
+=======================
+
+The first start of the stage stopped at once::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+because the lockup latch was swapped back to DLLx1 after the parasitics had
+been estimated; the swap now comes first. The second start took 11 min:
+
+==================================  =========================================
+Figure                              Value
+==================================  =========================================
+Setup repair                        1,324 endpoints; 196 buffers, 497 cells
+                                    resized, 8 cloned (RSZ-0062: not all
+                                    repaired)
+Hold repair                         3,172 endpoints; 552 hold buffers
+                                    (RSZ-0064: not all within margin)
+WNS, TNS at SS                      -20.2 ps, -40.2 ps
+Worst hold (FF)                     -60.6 ps
+Design area                         28,260 um2 (61%)
+==================================  =========================================
+
+Against ``real_route_2_tree`` (the stitched order, the dense placement):
+14,467 hold buffers for 13,300 endpoints, WNS -46.4 ps, TNS -1.08 ns,
+28,880 um2. The worst hold paths left are register links across tree
+branches that differ by about 115 ps at FF, for instance
+``u_sram_dec.wdata_q[27]`` to ``u_refit.cycle[4]``, -49.7 ps.
+
+The same stages on ``real_place_6`` (density 0.63) gave -135.1 ps and
+-20.4 ns after the tree, and -20.9 ps, -297 ps, hold -61.0 ps, 513 hold
+buffers and 28,367 um2 after repair.
+
+5 Global route
+==============
+
+With the clock rule of the stage after the tree on 1,223 trunk nets, the
+global route had not cleared its overflow after 50 extra rounds (35 min)
+and was stopped. A shorter diagnostic run of 8 rounds per pass, without the
+router's pin access, took the rule off nets by itself before each new
+pass, 109 of them after three passes, 94 the root nets of the fine clock
+gates' subtrees::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0__084046_
+
+Global placement had put the fine gates beside their enable logic, up to 72
+of them in one 20 um square and 63 in another, so their input and output
+nets crowd M5 to M7 there. The global-route stage now keeps the rule on
+the ungated trunk only (141 nets from the ports through buffers to the
+gates) and takes it off the 1,082 nets below the gates.
