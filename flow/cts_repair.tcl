@@ -10,9 +10,6 @@ load_stage 4_1_cts
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-
 # ============================================================================
 # Lockup latches
 # ============================================================================
@@ -34,6 +31,10 @@ foreach inst [$block getInsts] {
     incr lockups
 }
 puts "Lockup latches kept at DLLx1: $lockups"
+
+# Parasitics after the swap, which they must follow
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # ============================================================================
 # Repair

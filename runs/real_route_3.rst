@@ -117,3 +117,46 @@ of them in one 20 um square and 63 in another, so their input and output
 nets crowd M5 to M7 there. The global-route stage now keeps the rule on
 the ungated trunk only (141 nets from the ports through buffers to the
 gates) and takes it off the 1,082 nets below the gates.
+
+The stage was then run again with the rule on the ungated trunk only
+(``GRT_QUICK = 1``). The router's pin access took 15 min and the overflow
+cleared in 4 extra rounds (2.5 min)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              969601        414807           42.78%             0 /  0 /  0
+   M3             1361019        494419           36.33%             0 /  0 /  0
+   M4             1043538        259214           24.84%             0 /  0 /  0
+   M5             1108263        107801            9.73%             0 /  0 /  0
+   M6              826855        132588           16.04%             0 /  0 /  0
+   M7              880264          3384            0.38%             0 /  0 /  0
+   Total          6189540       1412213           22.82%             0 /  0 /  0
+
+Antenna repair found no violation (``ANT-0002 Found 0 net violations``).
+On global-route parasitics WNS is -61.6 ps (TNS -13.4 ns) at SS, in the
+tap solver (``u_tap_solver.fit_phase[4]`` to
+``u_tap_solver.stage1_digits[19]``), and the worst hold -62.6 ps at FF
+(``u_factor.set_g[0][257]`` to ``u_sram_table.wdata_q[23]``).
+
+6 Detailed route
+================
+
+The detailed route ran with 12 threads, ``ROUTE_ITERATIONS = 0`` (the
+router's first iteration only) and ``ROUTE_ALLOW_DRC = 1``, so that the
+first pass could reach GDS and a whole sign-off run within the session.
+The fill step placed the fill and decap cells, pin access took about 12 min
+and the first iteration 22.7 min (peak 21.7 GB), against 72 min for
+``real_route_2_drt``. It left 37,224 violations and no unrouted net::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    347      0    178      0     65      0      8      0
+   EOL                  0      0   1960      0    356      0    183      0      5      0      8      0      0
+   Metal Spacing      744      0    862      0   1888      0    192      0     91      0     60      0      4
+   Recheck             36      0   6365      0   4335      0   1031      0    137      0     24      0      0
+   Short              135      2   3780    148   1000     35    324     25    119     13    138      0      1
+   eolKeepOut           0      0  10356      0   1245      0    970      0     24      0     30      0      0
+
+The ``Rect Only`` violations of ``real_route_2_drt`` (15,367 on M5) are
+gone with the clock rule of the default width. The rest lie on M2 and M3,
+which carry 209 mm and 300 mm of the 836 mm of wire, while M5 to M7 carry
+139 mm: the global route's flat adjustment of 0.25 leaves M2 and M3 to the
+short nets and M7 almost unused (0.38%).

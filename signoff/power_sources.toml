@@ -49,9 +49,13 @@ sources.VSS = [
     ["M9", 10.720, 119.640],
     ["M9", 10.720, 159.640],
     ["M9", 53.920, 39.640],
+    ["M9", 43.120, 39.640],
     ["M9", 53.920, 79.640],
+    ["M9", 43.120, 79.640],
     ["M9", 53.920, 119.640],
+    ["M9", 43.120, 119.640],
     ["M9", 53.920, 159.640],
+    ["M9", 43.120, 159.640],
     ["M9", 97.120, 39.640],
     ["M9", 86.320, 39.640],
     ["M9", 97.120, 79.640],
@@ -76,12 +80,8 @@ sources.VSS = [
     ["M9", 205.120, 119.640],
     ["M9", 215.920, 159.640],
     ["M9", 205.120, 159.640],
-    ["M9", 259.120, 39.640],
     ["M9", 248.320, 39.640],
-    ["M9", 259.120, 79.640],
     ["M9", 248.320, 79.640],
-    ["M9", 259.120, 119.640],
     ["M9", 248.320, 119.640],
-    ["M9", 259.120, 159.640],
     ["M9", 248.320, 159.640],
 ]
