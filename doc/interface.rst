@@ -213,6 +213,11 @@ latest required time from the clock edge at the port, and the earliest is 0.
      -
      - 4 ns
      - 4 fF
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
 
 ``rst_n`` is launched by a ``clk`` flop of the SoC's reset controller and
 ``presetn`` by a ``pclk`` flop, and both are timed with the input delays of

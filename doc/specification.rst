@@ -1207,12 +1207,13 @@ first back-end pass ``real_route_1``. The last change split the grid
 writer's sum stage, the deepest cone of the flat netlist. After it, placed
 setup at SS is -1.1 ps (TNS -2.4 ps), every lane stage uses 77.4% to 94.3%
 of the period, and no lane or tap-solver register drives more than 21 sinks
-(run ``real_place_4``). The misses that remain after the clock tree (setup
--46.4 ps and hold -91.6 ps on placement parasitics, run ``real_route_2``)
-come from the clock tree's arrival at the clock gates and from hold repair
-of the scan links, and the detailed route's violations from the clock
-routing rule and the placement density. These are left to the flow and the
-ECO stage.
+(run ``real_place_4``). The first layout of the frozen RTL taken to GDS (run ``real_route_3``,
+the detailed router's first iteration only) has, at sign-off, setup of
+-38.7 ps at SS and hold of -55.4 ps at FF in functional mode and -293.5 ps
+in scan shift, and its route is not clean. These misses come from the
+clock tree's skew between branches, the scan and synchronizer paths in
+shift, and the unfinished route, and are left to the flow and the ECO
+stage.
 
 Line and branch coverage of the frozen RTL are 99.6% and 99.5%, from
 ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of

@@ -16,7 +16,7 @@ OPENROAD_STAGE ?= $(FLOW_ENV) openroad -no_splash -exit -threads $(FLOW_CORES)
 STAMP          ?= $(FLOW_DIR)/stamp.sh
 STAGE_COMMON   ?= $(FLOW_DIR)/setup.tcl $(FLOW_SDC) constraints/func.sdc
 
-.PHONY: cts route eco final cts-checks
+.PHONY: cts route eco final cts-checks route-image
 .PHONY: FORCE
 FORCE:
 
@@ -92,3 +92,11 @@ cts-checks: $(CLOCK_DB)
 	  -log $(FLOW_BUILD)/logs/clock_report.log scripts/clock_report.tcl
 	$(FLOW_ENV) CLOCK_ODB=$(CLOCK_DB) openroad -no_splash -exit -threads $(FLOW_CORES) \
 	  -log $(FLOW_BUILD)/logs/clock_slew.log scripts/clock_slew.tcl
+
+# ============================================================================
+# Routed-layout picture
+# ============================================================================
+
+route-image: $(FLOW_BUILD)/6_final.odb
+	klayout -zz -r $(FLOW_DIR)/route_image.py -rd def_file=$(FLOW_BUILD)/6_final.def \
+	  -rd png_file=$(FLOW_BUILD)/reports/routed.png

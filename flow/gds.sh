@@ -66,14 +66,12 @@ GDS_ALLOW_EMPTY='fakeram_256x128' klayout -zz \
 
 # def2stream.py exits 0 on a missing LEF or via, where KLayout only warns.
 # The kit's .lyt reads at 0.25 nm against the DEF's 1 nm, as in the stock
-# flow, so that warning alone is expected. KLayout also reports where it
-# joins the parts of a wire path whose end segments are shorter than the
-# wire is wide, as the router's patches on M2 are (103 in real_route_3);
-# the joined path covers the same shapes, so that warning is expected too.
+# flow, so that warning alone is expected. Every other warning fails the
+# stream: where KLayout joins wire paths with short end segments, the GDS
+# loses shapes (real_route_3: 103 such warnings on M2, and sign-off's lvs
+# check found 63 wires and vias of the database missing from the GDS).
 if grep -i -E 'warning|error' "$log" \
-        | grep -v -E "fakeram_256x128' ignored|DEF UNITS does not match reader DBU" \
-        | grep -v -E "^Warning: Joining path \(or parts of it\) because of short-edged begin or end segments" \
-        > "$log.warnings"; then
+        | grep -v -E "fakeram_256x128' ignored|DEF UNITS does not match reader DBU" > "$log.warnings"; then
     head -20 "$log.warnings"
     echo "gds.sh: KLayout warned while streaming, see $log" >&2
     exit 1

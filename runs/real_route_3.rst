@@ -142,7 +142,7 @@ tap solver (``u_tap_solver.fit_phase[4]`` to
 
 The detailed route ran with 12 threads, ``ROUTE_ITERATIONS = 0`` (the
 router's first iteration only) and ``ROUTE_ALLOW_DRC = 1``, so that the
-first pass could reach GDS and a whole sign-off run within the session.
+first pass could reach GDS and a whole sign-off run in a few hours.
 The fill step placed the fill and decap cells, pin access took about 12 min
 and the first iteration 22.7 min (peak 21.7 GB), against 72 min for
 ``real_route_2_drt``. It left 37,224 violations and no unrouted net::
@@ -160,3 +160,153 @@ gone with the clock rule of the default width. The rest lie on M2 and M3,
 which carry 209 mm and 300 mm of the 836 mm of wire, while M5 to M7 carry
 139 mm: the global route's flat adjustment of 0.25 leaves M2 and M3 to the
 short nets and M7 almost unused (0.38%).
+
+7 ECO, fill and GDS
+===================
+
+The ECO stage ran with ``ECO_REPAIR = none``, so it only extracted the
+routed wires and saved the routed database as ``5_3_eco``. The finish stage
+found the 149,359 fill and decap cells of the routing stage and added none,
+wrote the final database, DEF, netlist and SPEF, and gave on the extracted
+parasitics at SS (func) a WNS of -38.7 ps, TNS -1.61 ns, and a worst hold of
+-55.4 ps (design area 28,260 um2, 61% of the core), the same figures that
+sign-off gives below.
+
+The GDS step first stopped because ``flow/gds.sh`` was not executable in the
+repository (``Permission denied``); it is now. It then stopped on 103
+KLayout warnings of the kind::
+
+   Warning: Joining path (or parts of it) because of short-edged begin or end segments (layer M2 (20/0), ...)
+
+For this pass the stream was let through with that warning allowed, and
+the GDS was written (149 MB). Sign-off's lvs check then found 63 wires,
+vias or pins of the database missing from the GDS, all on M2, so the
+warning marks lost shapes; ``flow/gds.sh`` fails on it again, and the GDS
+of this run is not one that the committed flow writes.
+
+An ECO round with repair (``ECO_REPAIR = setup hold``) was tried on a copy
+of the routed database: its stage timing read +60.1 ps of setup and
+-138.3 ps of hold, far from the finish stage's figures on the same wires,
+because ``flow/eco.tcl`` extracts the wires but does not write and read
+them as SPEF as ``flow/finish.tcl`` does. It resized or added 923 cells
+(1,921 hold endpoints, RSZ-0064: not all repaired) and then stopped in the
+incremental global route::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+8 Sign-off
+==========
+
+``signoff run signoff/pnc_top.toml -D flow=<build>/flow -j 7 --record`` on
+this layout, from the working tree of commit ``00a6af4``.
+It took 71 minutes and ended::
+
+   SIGNOFF FAIL pnc_top (not signed off): 20 passed; failed: routing, drc, lvs, slack, clocks, electrical, sdc; open: mutants, rtl; not applicable: frozen, antenna, levels, faults, record
+
+==============  ======  ====================================================
+Check           Result  Figure or first line
+==============  ======  ====================================================
+lock, rebuilt   pass    the feed points were committed again first
+size            pass    93,848 synthesized cells (87,331 logic, 20,364
+                        registers)
+placement       pass    102,556 placed cells, 60.56% of the core
+structure       pass    1 latch, 1 constant output, 30 unread inputs listed
+design, bench   pass    16 of 16 bench items
+crossings       pass    5 of 5
+coverage        pass    99.64% lines, 99.54% branches
+equiv           pass    with ``scan_en`` = 0, scan outputs not compared
+grid, macros    pass
+parasitics      pass
+corners         pass
+power           pass    65.6 mW on the workload (macros 46.6 mW, clock
+                        6.9 mW, leakage 1.2 mW)
+ir              pass    VSS 2.692% (18.8 mV), VDD 1.879% (13.2 mV), limit
+                        3%, at the 40 bump feed points of each rail
+exceptions      pass    3 of 3
+constrained     pass    19 of 19
+gatesim         pass    24 of 24, synthesized and final netlists
+goals           pass    3 of 3 (latency margin 168 cycles)
+rtl             open    the RTL read killed by the kernel at 32.9 GB
+mutants         open    25 of 30 (83.3%), 17 of 20 in control
+routing         fail    72,384 rule violations, 0 of 105,312 nets open
+drc             fail    30,029 violations; 63 M2 shapes of the database
+                        missing from the GDS
+lvs             fail    2,162 shorts, the 63 missing shapes
+slack           fail    see below
+clocks          fail    clock-pin slew 149.1 ps at TT on 34 pins (bar 60);
+                        port-register skew 57.4 ps on 4 of 974 (bar 50)
+electrical      fail    46 pins over 320 ps of slew at SS, worst 359.7 ps
+sdc             fail    no functional-mode budget for the scan ports in
+                        the configuration (added since)
+==============  ======  ====================================================
+
+Slack by mode and corner, in ps (worst, with the failing endpoints):
+
+=======  ======  ==================  ============================
+Mode     Corner  Setup               Hold
+=======  ======  ==================  ============================
+func     SS      -38.7 (187, -1.61   -38.9 (216 endpoints)
+                 ns)
+func     TT      +116.8              -43.6 (134)
+func     FF      +152.9              -55.4 (250)
+shift    SS      +1,748.1            -293.5 (225)
+shift    TT      +1,813.3            -233.0 (143)
+shift    FF      +1,850.2            -203.4 (259)
+=======  ======  ==================  ============================
+
+Worst paths as sign-off gives them:
+
+* setup, func, SS (-38.7 ps): ``grid_read_pipe[2]`` to
+  ``u_refit.sample_b[0][17]``, from the grid bank's read pipeline beside the
+  macro row to the refit in the south band;
+* hold, func, FF (-55.4 ps): ``u_factor.set_g[0][257]`` to the scan input of
+  ``u_sram_table.wdata_q[23]``, a scan link across tree branches that hold
+  repair left (RSZ-0064);
+* hold, func, SS (-38.9 ps): the port ``scan_in[10]`` to the scan input of
+  ``u_sram_grid_a0.rdata[5]``;
+* hold, shift, SS (-293.5 ps): ``u_regs.u_config_send.request`` (``pclk``)
+  to the D pin of ``u_regs.u_config_receive.u_sync_request.sync_stage1``
+  (``clk``). In scan shift both clocks run at 10 ns and the synchronizers'
+  functional D paths are timed between them.
+
+Clock latency at the registers (``scripts/clock_report.tcl`` on the final
+database and SPEF): ``clk`` 446.4 to 598.3 ps at SS (mean 507.1, spread
+151.9 ps) and 277.2 to 393.5 ps at FF (spread 116.3 ps); the macros 405.6
+to 436.8 ps at SS; ``pclk`` 187.0 to 248.9 ps at SS.
+
+9 The project's checks on the final layout
+==========================================
+
+``scripts/final_checks.sh`` on the same build: fanout (at most 19 sinks),
+floorplan (every target met on ``6_final.odb``, the lockup latch a DLLx1),
+utilization (60.56%), SLVT (6.77% of 102,556 cells), stage use (every lane
+stage 75.1% to 96.5% of the period at SS on the extracted wires), clock
+report, reset paths (``s_grid_tready``, ``s_chan_tready`` +53.0 ps,
+``m_sym_tvalid`` +74.7 ps) and the scan shift simulation (16 chains, 1,321
+bits shifted through each, length and inversion as the chain report says)
+passed. The four-state reset simulation failed::
+
+   XSIM FAIL scan_out is 1x1xxxxxxx1x1xxx at 32.0 ns
+   reset_xsim: FAIL a control output is unknown after reset
+
+Each chain ends on a register without reset, so in functional mode
+``scan_out`` shows its unknown state after reset. The check stays as it is
+and the miss is listed in signoff/pending.
+
+10 Global route with other adjustments
+======================================
+
+On a copy of the repaired tree, the global-route stage with layer
+adjustments of 0.55 on M2, 0.45 on M3, 0.30 on M4 and 0.15 on M5 to M7
+(in place of 0.25 on every layer) also cleared its overflow in 4 extra
+rounds and moved wire from M2 to the upper layers::
+
+   M2              538459        277754           51.58%             0 /  0 /  0
+   M3              927411        398377           42.96%             0 /  0 /  0
+   M4              932530        346382           37.14%             0 /  0 /  0
+   M5             1247996        202151           16.20%             0 /  0 /  0
+   M6              944597        177203           18.76%             0 /  0 /  0
+   M7             1011343         14372            1.42%             0 /  0 /  0
+
+M2 demand fell from 414,807 to 277,754 and M5 rose from 107,801 to
+202,151.

@@ -31,6 +31,10 @@ real_place_3           pnc_top      3_3_repair      -89.3     -461       -15.2  
 real_place_4           pnc_top      3_3_repair      -1.1      -2.4       -15.1      n/a       n/a      26,978
 real_route_2_drt       pnc_top      5_2 (stopped)   n/a       n/a        n/a        0         71,162   n/a
 real_route_2_tree      pnc_top      4_2_cts_repair  -46.4     -1,080     -91.6      stopped   n/a      28,880
+real_place_5           pnc_top      3_3_repair      -0.06     -0.06      -15.5      n/a       n/a      26,994
+real_place_6           pnc_top      3_3_repair      -0.48     -0.94      -15.4      n/a       n/a      26,991
+real_route_3_tree      pnc_top      4_2_cts_repair  -20.2     -40.2      -60.6      n/a       n/a      28,260
+real_route_3           pnc_top      6_final, GDS    -38.7     -1,608     -55.4      0         37,224   n/a
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 2 Records
@@ -52,6 +56,11 @@ real_route_2_tree      pnc_top      4_2_cts_repair  -46.4     -1,080     -91.6  
 * ``real_route_2.rst``: detailed route attempts on the pre-freeze layout
   (``real_route_2_drt``), clock tree of the frozen RTL
   (``real_route_2_tree``), the causes of the router's violations.
+* ``real_place_5.rst``: placement at a target density near the uniform one
+  (``real_place_5``) and at 0.63 (``real_place_6``).
+* ``real_route_3.rst``: scan chains reordered along the clock leaves, the
+  clock tree, repair, global and detailed route of ``real_place_5``, GDS and
+  the first whole sign-off run (``real_route_3_tree``, ``real_route_3``).
 * ``rtl_check_1.rst``: the rtl check's memory, the slicer thresholds and
   the check's result; synthesis and outline of the changed RTL.
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.

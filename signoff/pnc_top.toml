@@ -49,6 +49,17 @@ input_ns = [0.0, 4.0]
 # Scan
 # ============================================================================
 
+# In functional mode the chains carry no data, but once stitched scan_in
+# feeds the first flop of a chain and scan_out is driven by the last one,
+# so both are timed like the stream ports (interface, Port timing)
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -9,11 +9,12 @@ ASAP7 at 1.0 GHz with eight `fakeram_256x128` macros. The design is described in
 doc/specification.rst, its ports and registers in doc/interface.rst, and the
 review of the plan in doc/design_review.rst.
 
-![Placement of pnc_top, run real_place_4](runs/real_place_4.png)
+![Routed layout of pnc_top, run real_route_3](runs/real_route_3.png)
 
-The picture shows the placed block of run real_place_4: the eight macros in
-four facing pairs along the north edge, their wrapper registers in the pin
-channels, and the logic in the south band.
+The picture shows the first routed layout (run real_route_3, wires on M2 to
+M7 by layer, the power mesh left out): the eight macros in four facing pairs
+along the north edge, M6 across them, and the logic in the south band and
+the corners.
 
 ## Status
 
@@ -28,23 +29,24 @@ report, review finding or failing test that calls for it. The die outline
 that 54% starting utilization gives for the frozen netlist at 1.6:1 is
 282.096 um x 179.280 um, 50,574.2 um2 (specification, section 12.4).
 
-Placed timing of the frozen RTL at SS is -1.1 ps (TNS -2.4 ps) after
-repair, within the -50 ps target (run real_place_4). The flow runs on with
-scan stitching, clock tree, global and detailed routing, a scripted ECO
-stage, fill and streaming (flow/backend.mk), and `make signoff` runs the
-project's own checks and the whole `signoff run`. No run has yet reached a
-routed database, so there is no GDS or whole sign-off run: on the global
-route of the pre-freeze layout the detailed router's first iteration took 72
-minutes and left 71,162 violations, mostly
-`Rect Only` on M5 under the clock rule of twice the width, and end-of-line
-keep-out and shorts on M2 where placement packs the logic at 70% density
-(run real_route_2). After the clock tree of the frozen RTL, setup at SS is
--46.4 ps and hold -91.6 ps on placement parasitics. The bench catches 25 of
-30 mutants against a bar of 26. The rtl check's read of the RTL builds 104
-64-bit dividers from the slicer's threshold function and was stopped by the
-kernel at 42.5 GB; a trial change that computes the thresholds at
-elaboration let the check end, but its netlist placed at -102.3 ps, so it
-is not in (signoff/pending, run rtl_check_1).
+The frozen RTL has been taken through every stage to GDS once, and a whole
+`signoff run` has judged it (run real_route_3, runs/real_route_3.rst). This
+was a first pass: global route without repair on its parasitics
+(`GRT_QUICK = 1`), the detailed router's first iteration only
+(`ROUTE_ITERATIONS = 0`, `ROUTE_ALLOW_DRC = 1`), no ECO repair
+(`ECO_REPAIR = none`), and a GDS streamed with a KLayout warning let
+through that `flow/gds.sh` now fails on. `make signoff` from a clean
+checkout, with the flow's defaults, has not been run. The sign-off ended
+in SIGNOFF FAIL with 20 checks passed; routing, drc, lvs, slack, clocks,
+electrical and sdc fail, mutants and rtl stay open, and each is listed with
+its figure in signoff/pending. The route's 37,224 router violations
+(72,384 in sign-off's routing check, 30,029 in the DRC deck) lie mostly on
+M2 and M3, which carry 60% of the wire; a global route with more capacity
+kept on M2 and M3 moved a third of M2's wire upward (runs/real_route_3.rst,
+section 10). The four-state reset simulation fails because `scan_out` is
+unknown after reset. The rtl check's read of the RTL builds 104 64-bit
+dividers from the slicer's threshold function and is stopped by the kernel
+(signoff/pending, run rtl_check_1).
 
 The targets against measured results are given in the following table.
 
@@ -52,18 +54,24 @@ The targets against measured results are given in the following table.
 |---|---|---|---|
 | Latency, last input RE to first output RE | constant, at most 4,568 cycles at one lane | 4,400 in every symbol of every run | bench, `4d71576` |
 | Symbol spacing, input back to back | at most 8,928 cycles | 7,024 | bench `back_to_back`, `4d71576` |
-| Output against the reference model | bit for bit | every beat of 12 runs | bench, `4d71576` |
-| Synthesized cells (estimate about 50,000) | size check: 150,000 | 93,856 at one lane | real_place_4, `4d71576` |
-| SLVT share | at most 28% of cells | 6.96% of 94,086 after placement | real_place_4 |
-| Lane and tap-solver register fanout after placement | at most 24 sinks | 21 | real_place_4 |
-| Lane stage use at placement | 60% to 100% of the period | 77.4% to 94.3% | real_place_4 |
-| Placed setup slack at SS, `func` | WNS at least -50 ps at placement | -1.1 ps (TNS -2.4 ps) after repair | real_place_4, `4d71576` |
-| Setup slack at SS after the clock tree | at least 0 at sign-off | -46.4 ps (TNS -1.08 ns), hold -91.6 ps, on placement parasitics | real_route_2 (tree of real_place_4), `4d71576` |
-| Global route overflow | none before detailed route | 0 on the pre-freeze tree (real_route_1); not cleared after 45 extra rounds on the frozen RTL's tree | real_route_1, real_route_2 |
-| Detailed route violations | none | 71,162 after the first iteration, pre-freeze layout; no routed database yet | real_route_2, `b6b31c2` |
-| Outline | 1.6:1 at 54% starting utilization | core 273.456 x 170.640 um (1.60:1), 54.00%; die 282.096 x 179.280 um, 50,574.2 um2 | real_place_4, `4d71576` |
-| Line and branch coverage | 90% | 99.6% lines, 99.5% branches | signoff coverage, `4d71576` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 85% | signoff mutants, `4d71576`; survivors in runs/mutants_2.rst |
+| Output against the reference model | bit for bit | every beat of 12 runs; gate level 24 of 24 items | bench and gatesim, real_route_3 |
+| Synthesized cells (estimate about 50,000) | size check: 150,000 | 93,848 at one lane; 102,556 placed | real_route_3, `4d71576` |
+| SLVT share | at most 28% of cells | 6.77% of 102,556 | real_route_3 |
+| Lane and tap-solver register fanout after placement | at most 24 sinks | 19 | real_place_5 |
+| Lane stage use after routing | 60% to 100% of the period | 75.1% to 96.5% at SS, extracted | real_route_3 |
+| Placed setup slack at SS, `func` | WNS at least -50 ps at placement | -0.06 ps (TNS -0.06 ps) after repair | real_place_5, `a21f70e` |
+| Setup slack, `func` | at least 0 at every corner | -38.7 ps at SS (187 endpoints, TNS -1.61 ns); +116.8 ps at TT, +152.9 ps at FF | signoff, real_route_3 |
+| Hold slack, `func` | at least 0 at every corner | -38.9 ps at SS, -43.6 ps at TT, -55.4 ps at FF | signoff, real_route_3 |
+| Setup and hold slack, `shift` | at least 0 | setup +1,748 ps at SS; hold -293.5 ps at SS, -203.4 ps at FF | signoff, real_route_3 |
+| Global route overflow | none before detailed route | 0 after 4 extra rounds | real_route_3 |
+| Detailed route violations | none | 37,224 after the router's first iteration; 72,384 in sign-off's routing check, 0 nets open | real_route_3 |
+| DRC and LVS of the GDS | clean | 30,029 DRC violations; 2,162 shorts, 63 M2 shapes lost in the stream | signoff, real_route_3 |
+| Static IR drop | at most 3% on each rail | VSS 2.69%, VDD 1.88%, 40 bump feed points a rail | signoff, real_route_3 |
+| Power on the workload | not specified | 65.6 mW (macros 46.6 mW) | signoff, real_route_3 |
+| Clock-pin slew at TT | at most 60 ps | 149.1 ps on 34 of 20,365 pins | signoff, real_route_3 |
+| Outline | 1.6:1 at 54% starting utilization | core 273.456 x 170.640 um (1.60:1), 54.00%; die 282.096 x 179.280 um, 50,574.2 um2 | real_route_3, `4d71576` |
+| Line and branch coverage | 90% | 99.6% lines, 99.5% branches | signoff coverage, real_route_3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 85% | signoff mutants, real_route_3; survivors in runs/mutants_2.rst |
 | EVM after pass two (model, workload case) | not specified | -21.1 dB (pass one -16.8 dB, uncorrected +4.6 dB) | `python3 model/pnc_model.py --evm tests/cases/workload` |
 
 Open items are listed in signoff/pending and in the run records under runs/.
@@ -82,7 +90,8 @@ lock,design,bench,coverage,mutants`, the flow through global placement with its 
 floorplan checks, and `signoff run --early` on the placed database. Other
 targets are `make bench`, `make vectors` (regenerates tests/cases from
 model/gen_cases.py), `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final` (through 6_final.gds), `make final-checks` (the
+`make route`, `make final` (through 6_final.gds), `make route-image` (the
+routed-layout picture), `make final-checks` (the
 project's own checks on the final layout, scripts/final_checks.sh) and
 `make signoff`, which rebuilds everything to GDS, runs those checks and the
 whole `signoff run signoff/pnc_top.toml`, and fails if either fails.
