@@ -15,8 +15,10 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # ============================================================================
 
 # Sign-off's extracted SPEF when it is given (ECO_SPEF_SLOW, ECO_SPEF_FAST),
-# else the global-route estimate. OpenRCX is not run here, because it drops
-# the router's patches from a database that this stage may write back.
+# else the routed wires extracted in a session of their own. OpenRCX drops
+# the router's patches from the database that it runs on: when this stage
+# ran it itself, 5_3_eco.odb kept 347 of the 210,497 patches of
+# 5_2_route.odb (real_route_3), and every later view lost them.
 set spef_slow [expr {[info exists ::env(ECO_SPEF_SLOW)] ? $::env(ECO_SPEF_SLOW) : ""}]
 set spef_fast [expr {[info exists ::env(ECO_SPEF_FAST)] ? $::env(ECO_SPEF_FAST) : ""}]
 if {$spef_slow ne "" && $spef_fast ne ""} {
@@ -27,9 +29,21 @@ if {$spef_slow ne "" && $spef_fast ne ""} {
     error "eco: set both ECO_SPEF_SLOW and ECO_SPEF_FAST, or neither"
 } else {
     # The kit has one set of extraction rules, which serves both corners
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    puts "Parasitics: extracted from the routed wires"
+    set spef_slow $build_dir/5_2_route.spef
+    set spef_fast $spef_slow
+    file mkdir $build_dir/logs
+    set extract_script $build_dir/5_3_eco_extract.tcl
+    set script [open $extract_script w]
+    puts $script "read_db $build_dir/5_2_route.odb"
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+    puts $script "write_spef $spef_slow"
+    close $script
+    exec openroad -no_splash -exit -threads $flow_cores $extract_script \
+        > $build_dir/logs/5_3_eco_extract.log 2>@1
+    read_spef -corner slow $spef_slow
+    read_spef -corner fast $spef_fast
+    puts "Parasitics: routed wires extracted in a session of their own ($spef_slow)"
 }
 
 report_stage 5_3_eco_before
@@ -158,8 +172,8 @@ if {[llength $changed]} {
 # Reports
 # ============================================================================
 
-if {$spef_slow eq ""} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-}
+# The report reads the parasitics of the routed database; nets that the
+# repair changed keep their old wires' figures until the finish stage
+# extracts the final wires
 report_stage 5_3_eco
 save_stage 5_3_eco

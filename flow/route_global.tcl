@@ -64,6 +64,17 @@ file delete -force $congestion_report
 # extracted parasitics. Without the router's pin access, global routing did
 # not clear its overflow in 32 rounds, against 19 with it.
 set quick [expr {[info exists ::env(GRT_QUICK)] && $::env(GRT_QUICK)}]
+
+# More capacity is held back on M2 and M3, where the cells' pins are reached,
+# and less above. With the flat 0.25 of placement, M2 and M3 carried 60% of
+# the wire and nearly all of the detailed router's 37,224 first-iteration
+# violations, and M7 0.38% of its capacity. With these adjustments M2's
+# demand fell by a third and the first iteration left 28,677 violations
+# (real_route_3, section 10). Placement keeps the flat 0.25 of setup.tcl.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.15
 pin_access
 if {[catch {
     global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose

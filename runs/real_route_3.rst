@@ -310,3 +310,47 @@ rounds and moved wire from M2 to the upper layers::
 
 M2 demand fell from 414,807 to 277,754 and M5 rose from 107,801 to
 202,151.
+
+The detailed router's first iteration on that global route (8 threads,
+29.2 min, peak 20.8 GB) left 28,677 violations against 37,224, with M2
+shorts down from 3,780 to 1,612 and M2 end-of-line keep-out from 10,356 to
+7,623; M2 carried 150 mm of wire against 209 mm and M5 112 mm against
+61 mm::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    276      0    307      0     91      0     15      0
+   EOL                  0      0   1104      0    139      0    126      0     15      0     15      0      1
+   Metal Spacing      784      0    519      0   1237      0    172      0    119      0     68      0      4
+   Recheck             29      0   6217      0   4156      0   1068      0    151      0     24      0      0
+   Short              148      1   1612     58    383     23    306     25    271     17    186      1      5
+   eolKeepOut           0      0   7623      0    479      0    767      0     72      0     57      0      6
+
+These adjustments are now in the global-route stage (``flow/route_global.tcl``).
+
+11 Router patches lost in the ECO stage
+=======================================
+
+The DEF of the routed database (``5_2_route``) holds 210,497 patch
+rectangles of the router; the final DEF of this run holds 347. The ECO stage
+ran OpenRCX in the session that then saved ``5_3_eco.odb``, and OpenRCX
+drops the router's patches from the database that it runs on (the finish
+stage already wrote its views before extracting for that reason). Every view
+after the ECO stage, and so the GDS that sign-off judged, lacks those
+patches. How much of the routing, drc and lvs counts above comes from that
+loss rather than from the router was not measured. ``flow/eco.tcl`` now extracts the routed
+wires in a separate OpenROAD session and reads them as SPEF, so that its
+timing is also the finish stage's.
+
+12 Next steps
+=============
+
+* Route to the end with the new global-route adjustments and the corrected
+  ECO stage, then judge routing, drc and lvs again.
+* The scan ports and the handshake synchronizers in scan shift: hold of
+  -293.5 ps between ``pclk`` and ``clk`` on the synchronizers' D pins.
+* Skew between tree branches (151.9 ps at SS across the ``clk``
+  registers): registers hang on upper buffers beside leaf buffers.
+* ``scan_out`` unknown after reset in functional mode.
+* The breadth-first walk of the ungated clock tree appears in both
+  ``flow/cts.tcl`` and ``flow/route_global.tcl``; it belongs in one
+  procedure of ``flow/setup.tcl``, a change that reruns every stage.
