@@ -35,7 +35,9 @@ was a first pass: global route without repair on its parasitics
 (`GRT_QUICK = 1`), the detailed router's first iteration only
 (`ROUTE_ITERATIONS = 0`, `ROUTE_ALLOW_DRC = 1`), no ECO repair
 (`ECO_REPAIR = none`), and a GDS streamed with a KLayout warning let
-through that `flow/gds.sh` now fails on. `make signoff` from a clean
+through that `flow/gds.sh` now fails on. The ECO stage's extraction also
+dropped the router's patches (347 of 210,497 were left in the final views),
+which `flow/eco.tcl` no longer does. `make signoff` from a clean
 checkout, with the flow's defaults, has not been run. The sign-off ended
 in SIGNOFF FAIL with 20 checks passed; routing, drc, lvs, slack, clocks,
 electrical and sdc fail, mutants and rtl stay open, and each is listed with
