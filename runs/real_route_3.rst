@@ -341,6 +341,13 @@ loss rather than from the router was not measured. ``flow/eco.tcl`` now extracts
 wires in a separate OpenROAD session and reads them as SPEF, so that its
 timing is also the finish stage's.
 
+The corrected stage was run with ``ECO_REPAIR = none`` on a copy of the
+routed database, followed by the finish stage and ``flow/gds.sh`` (run
+``real_route_3_eco``). Its ``5_3_eco.odb`` and final DEF keep all 210,497
+patches, its timing reads -38.7 ps of setup (TNS -1.61 ns) and -55.4 ps of
+hold, and the GDS streamed with no KLayout warning, so the 103 path-join
+warnings of section 7 came from the wires that had lost their patches.
+
 12 Next steps
 =============
 

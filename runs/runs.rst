@@ -11,7 +11,9 @@ parasitics (propagated clocks from the clock tree on), as the flow's own
 stage report gives it. Overflow is the global router's total after its
 extra rounds, and the DRC count is the detailed router's. Area is the design area
 with macros, in um2. Every figure rests on the typical-only SRAM view and is
-an estimate.
+an estimate. The routed runs (``real_route_3`` and after) give timing on
+extracted parasitics, setup at SS and hold at FF in ``func``, and the DRC
+count of the detailed router's last iteration.
 
 The runs are given in the following table.
 
@@ -34,7 +36,8 @@ real_route_2_tree      pnc_top      4_2_cts_repair  -46.4     -1,080     -91.6  
 real_place_5           pnc_top      3_3_repair      -0.06     -0.06      -15.5      n/a       n/a      26,994
 real_place_6           pnc_top      3_3_repair      -0.48     -0.94      -15.4      n/a       n/a      26,991
 real_route_3_tree      pnc_top      4_2_cts_repair  -20.2     -40.2      -60.6      n/a       n/a      28,260
-real_route_3           pnc_top      6_final, GDS    -38.7     -1,608     -55.4      0         37,224   n/a
+real_route_3           pnc_top      6_final, GDS    -38.7     -1,608     -55.4      0         37,224   28,260
+real_route_3_eco       pnc_top      6_final, GDS    -38.7     -1,606     -55.4      0         37,224   28,260
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 2 Records
