@@ -37,7 +37,10 @@ was a first pass: global route without repair on its parasitics
 (`ECO_REPAIR = none`), and a GDS streamed with a KLayout warning let
 through that `flow/gds.sh` now fails on. The ECO stage's extraction also
 dropped the router's patches (347 of 210,497 were left in the final views),
-which `flow/eco.tcl` no longer does. `make signoff` from a clean
+which `flow/eco.tcl` no longer does: with the corrected stage on a copy of
+the same route (run real_route_3_eco) the GDS streams without warning, lvs
+finds every shape of the database in it, and the DRC deck finds 626
+violations instead of 30,029. `make signoff` from a clean
 checkout, with the flow's defaults, has not been run. The sign-off ended
 in SIGNOFF FAIL with 20 checks passed; routing, drc, lvs, slack, clocks,
 electrical and sdc fail, mutants and rtl stay open, and each is listed with
@@ -67,7 +70,7 @@ The targets against measured results are given in the following table.
 | Setup and hold slack, `shift` | at least 0 | setup +1,748 ps at SS; hold -293.5 ps at SS, -203.4 ps at FF | signoff, real_route_3 |
 | Global route overflow | none before detailed route | 0 after 4 extra rounds | real_route_3 |
 | Detailed route violations | none | 37,224 after the router's first iteration; 72,384 in sign-off's routing check, 0 nets open | real_route_3 |
-| DRC and LVS of the GDS | clean | 30,029 DRC violations; 2,162 shorts, 63 M2 shapes lost in the stream | signoff, real_route_3 |
+| DRC and LVS of the GDS | clean | 30,029 DRC violations; 2,162 shorts, 63 M2 shapes lost in the stream (real_route_3). With the router's patches kept: 626 DRC violations, 2,334 shorts, no shape lost (real_route_3_eco, `--only drc` and `--only routing,lvs`) | signoff |
 | Static IR drop | at most 3% on each rail | VSS 2.69%, VDD 1.88%, 40 bump feed points a rail | signoff, real_route_3 |
 | Power on the workload | not specified | 65.6 mW (macros 46.6 mW) | signoff, real_route_3 |
 | Clock-pin slew at TT | at most 60 ps | 149.1 ps on 34 of 20,365 pins | signoff, real_route_3 |
