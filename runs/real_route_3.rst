@@ -237,7 +237,8 @@ clocks          fail    clock-pin slew 149.1 ps at TT on 34 pins (bar 60);
                         port-register skew 57.4 ps on 4 of 974 (bar 50)
 electrical      fail    46 pins over 320 ps of slew at SS, worst 359.7 ps
 sdc             fail    no functional-mode budget for the scan ports in
-                        the configuration (added since)
+                        the configuration; with the entry added,
+                        ``--only sdc`` on this layout passes 21 of 21
 ==============  ======  ====================================================
 
 Slack by mode and corner, in ps (worst, with the failing endpoints):
