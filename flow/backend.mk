@@ -98,5 +98,5 @@ cts-checks: $(CLOCK_DB)
 # ============================================================================
 
 route-image: $(FLOW_BUILD)/6_final.odb
-	klayout -zz -r $(FLOW_DIR)/route_image.py -rd def_file=$(FLOW_BUILD)/6_final.def \
+	klayout -zz -r $(FLOW_DIR)/image.py -rd picture=route -rd def_file=$(FLOW_BUILD)/6_final.def \
 	  -rd png_file=$(FLOW_BUILD)/reports/routed.png
