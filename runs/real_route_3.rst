@@ -351,8 +351,8 @@ warnings of section 7 came from the wires that had lost their patches.
 ``signoff run --only routing,lvs`` on ``real_route_3_eco`` then found every
 wire, via and pin of the database in the GDS (gds/wires passes, lvs 6 of 7
 items) and 2,334 shorts, which come from the router's unfinished first
-iteration; the routing item of that run had not ended when this record was
-written. ``signoff run --only drc`` on the same GDS found 626 deck
+iteration; the routing item of that run was stopped before it ended, so
+its count is not known. ``signoff run --only drc`` on the same GDS found 626 deck
 violations against 30,029 (M4 bends 204, M4 spacing 297, vias 71, M1 width
 25), so nearly all of the DRC count of section 8 came from the lost
 patches.
