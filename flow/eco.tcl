@@ -150,7 +150,12 @@ if {[llength $changed]} {
     }
     puts "Unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
     check_antennas -report_file $build_dir/reports/5_3_eco_antennas.rpt
-    if {$violations || [llength $unrouted]} {
+    # As in the route stage: kept with a warning for sign-off to count,
+    # unless ROUTE_STRICT = 1
+    set strict [expr {[info exists ::env(ROUTE_STRICT)] && $::env(ROUTE_STRICT)}]
+    if {($violations || [llength $unrouted]) && !$strict} {
+        puts "eco: WARNING $violations router violations and [llength $unrouted] unrouted nets kept"
+    } elseif {$violations || [llength $unrouted]} {
         write_db $build_dir/5_3_eco_failed.odb
         error "eco: $violations router violations (see $drc_report), [llength $unrouted] unrouted nets"
     }

@@ -60,11 +60,13 @@ set antenna_violations [check_antennas -report_file $build_dir/reports/5_2_route
 puts "Antenna violations: $antenna_violations"
 
 report_design_area
-# ROUTE_ALLOW_DRC = 1 keeps a dirty route as the stage result, so that a
-# first pass can reach GDS and sign-off with its violations counted there
-set allow_drc [expr {[info exists ::env(ROUTE_ALLOW_DRC)] && $::env(ROUTE_ALLOW_DRC)}]
-if {($violations || [llength $unrouted]) && $allow_drc} {
-    puts "route_detail: WARNING $violations router violations and [llength $unrouted] unrouted nets kept (ROUTE_ALLOW_DRC)"
+# A route that keeps violations or open nets is saved as the stage result
+# with a warning, so that the GDS and sign-off's routing, drc and lvs
+# checks count them and `make signoff` fails there. ROUTE_STRICT = 1 stops
+# the stage instead.
+set strict [expr {[info exists ::env(ROUTE_STRICT)] && $::env(ROUTE_STRICT)}]
+if {($violations || [llength $unrouted]) && !$strict} {
+    puts "route_detail: WARNING $violations router violations and [llength $unrouted] unrouted nets kept"
 } elseif {$violations || [llength $unrouted]} {
     write_db $build_dir/5_2_route_failed.odb
     error "route_detail: $violations router violations (see $drc_report), [llength $unrouted] unrouted nets"
