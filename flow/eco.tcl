@@ -52,16 +52,40 @@ report_stage 5_3_eco_before
 # Repair
 # ============================================================================
 
-# ECO_REPAIR names the repairs to run, so that a hold-only round is possible
-set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "setup hold"}]
+# ECO_REPAIR names the repairs to run, so that a hold-only round is possible.
+# "design" mends slew and capacitance against Liberty's limits on the
+# extracted wires: on real_route_3 sign-off found 46 pins over the 320 ps
+# slew limit at SS, where the placement estimate had found 4.
+# "clock" gives clock sinks whose slew is over clock_slew_slow a buffer of
+# their own beside them (below).
+set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "clock design setup hold"}]
 set hold_margin 5
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set fix_setup [expr {"setup" in $repairs && $setup_slack < 0}]
 set fix_hold  [expr {"hold" in $repairs && $hold_slack < $hold_margin}]
-puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps, repairs: %s" \
-    $setup_slack $hold_slack [expr {$fix_setup || $fix_hold ? $repairs : "none"}]]
+set fix_design [expr {"design" in $repairs}]
+
+# Clock sinks over the slew bar. The specification holds clock-pin slew to
+# 60 ps at TT; this stage has the slow and fast corners, and 50 ps at SS
+# leaves room for the difference. On real_route_3 the pins over it hung on
+# leaf nets routed on M2 and M3 up to 40 um from their BUFx16f, or on an
+# upper net of the tree 100 um from its driver (153 ps at SS).
+set clock_slew_slow 50.0
+set clock_groups [dict create]
+if {"clock" in $repairs} {
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $clock_slew_slow} continue
+        set net [get_full_name [get_nets -of_objects $pin]]
+        dict lappend clock_groups $net $pin
+    }
+}
+set fix_clock [expr {[dict size $clock_groups] > 0}]
+puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps, clock nets with sinks over %.0f ps: %d, repairs: %s" \
+    $setup_slack $hold_slack $clock_slew_slow [dict size $clock_groups] \
+    [expr {$fix_setup || $fix_hold || $fix_design || $fix_clock ? $repairs : "none"}]]
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -69,15 +93,44 @@ foreach inst [$block getInsts] {
 }
 set fill_count [llength [lsearch -all -regexp [dict values $before] {^(DECAP|FILLER)}]]
 
-if {$fix_setup || $fix_hold} {
+if {$fix_setup || $fix_hold || $fix_design || $fix_clock} {
     remove_fillers
     global_route -start_incremental
+}
+
+# One BUFx16f for each net's slow sinks, at their centre. The sinks gain
+# the buffer's delay, which the timing repairs below see.
+set clock_buffers 0
+dict for {net pins} $clock_groups {
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set count [llength $pins]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]]
+    # The tool appends a number to the names that it is given
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+        -net [get_nets $net] -load_pins $pins -location $location \
+        -buffer_name eco_clkbuf_ -net_name eco_clknet_]]
+    lassign [$buffer getLocation] bx by
+    puts [format "  %s on %s: %d sinks, asked at %.2f %.2f um, placed at %.2f %.2f um" \
+        [$buffer getName] $net $count {*}$location [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
+    incr clock_buffers
+}
+puts "Clock sink buffers inserted: $clock_buffers"
+
+if {$fix_design} {
+    repair_design -verbose
 }
 
 # Small steps: sizing, Vt swaps and new buffers only. Pin swaps, cloning
 # and buffer removal would rewire nets whose cells stay unchanged.
 if {$fix_setup} {
-    repair_timing -setup -repair_tns 0 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+    repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -max_buffer_percent 1 -verbose
 }
 if {$fix_hold} {
@@ -159,7 +212,7 @@ if {[llength $changed]} {
         write_db $build_dir/5_3_eco_failed.odb
         error "eco: $violations router violations (see $drc_report), [llength $unrouted] unrouted nets"
     }
-} elseif {$fix_setup || $fix_hold} {
+} elseif {$fix_setup || $fix_hold || $fix_design || $fix_clock} {
     # The repairs changed nothing, so the fill goes back as it was
     global_route -end_incremental
     filler_placement $fill_cells
