@@ -32,6 +32,19 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # ============================================================================
+# Crossings between pclk and clk
+# ============================================================================
+
+# Both clocks come from the one shift clock here, so the scan links that
+# change tree through a lockup latch are timed like any other, on SI pins.
+# The functional crossings from pclk end on D pins of clk's scan flops (the
+# synchronizers' first stages and the handshakes' data registers). With
+# scan_en held at 1 no scan flop samples D in this mode, and in function the
+# same paths are asynchronous, bounded by set_max_delay with their hold
+# removed (func.sdc). Their hold is removed here too; setup keeps the period.
+set_false_path -hold -from [get_clocks pclk] -through [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && name == D"] -to [get_clocks clk]
+
+# ============================================================================
 # Derates
 # ============================================================================
 

@@ -764,7 +764,12 @@ The block has two clocks, listed in the following table.
      - APB clock, asynchronous to ``clk``.
 
 In scan shift both clocks run at 100 MHz (10 ns) from one shift clock and are
-timed together. Timing uses 5% on-chip variation at every corner.
+timed together. The scan links that pass from one clock's tree to the other
+go through a lockup latch and keep their hold check. The functional crossings
+from ``pclk`` to ``clk`` end on D pins of scan flops, which sample their scan
+input while ``scan_en`` is 1: their hold is not checked in shift, as in
+functional mode, where the two clocks are asynchronous. Their setup keeps the
+10 ns period. Timing uses 5% on-chip variation at every corner.
 
 8.2 Resets
 ----------
