@@ -47,11 +47,15 @@ early: flow-ci
 final-checks: $(FLOW_BUILD)/6_final.gds
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_CORES=$(FLOW_CORES) scripts/final_checks.sh
 
-# Every check runs, and the target fails if either part fails
+# Every check runs, and the target fails if either part fails.
+# SIGNOFF_CORES sets sign-off's -j; SIGNOFF_ARGS passes more, such as --record.
+SIGNOFF_CORES ?= 7
+SIGNOFF_ARGS  ?=
 signoff: $(FLOW_BUILD)/6_final.gds
 	status=0; \
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_CORES=$(FLOW_CORES) scripts/final_checks.sh || status=1; \
-	$(SIGNOFF) -D flow=$(FLOW_BUILD) --out build/signoff/pnc_top || status=1; \
+	$(SIGNOFF) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	  --out build/signoff/pnc_top || status=1; \
 	exit $$status
 
 # ============================================================================
