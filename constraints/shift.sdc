@@ -42,7 +42,7 @@ set_case_analysis 1 [get_ports scan_en]
 # scan_en held at 1 no scan flop samples D in this mode, and in function the
 # same paths are asynchronous, bounded by set_max_delay with their hold
 # removed (func.sdc). Their hold is removed here too; setup keeps the period.
-set_false_path -hold -from [get_clocks pclk] -through [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && name == D"] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
 
 # ============================================================================
 # Derates
