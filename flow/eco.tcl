@@ -88,8 +88,13 @@ puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps, clock nets wi
     [expr {$fix_setup || $fix_hold || $fix_design || $fix_clock ? $repairs : "none"}]]
 
 set before [dict create]
+set fill_before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+    set master [[$inst getMaster] getName]
+    dict set before [$inst getName] $master
+    if {[regexp {^(DECAP|FILLER)} $master]} {
+        dict set fill_before "[$inst getLocation] $master" 1
+    }
 }
 set fill_count [llength [lsearch -all -regexp [dict values $before] {^(DECAP|FILLER)}]]
 
@@ -190,8 +195,88 @@ if {[llength $changed]} {
     filler_placement $fill_cells
     check_placement -verbose
 
+    # A pin beside a new or moved cell, or beside fill that changed, can be
+    # left without an access point while its old wire stays, and the router
+    # then stops (DRT-1231; on real_route_4 at the FAx1 pin CON and a scan
+    # flop's SE, neither of them changed). The nets of every cell beside
+    # such a site are routed again on their guides. A second or third start
+    # widens the neighbourhood and adds the nets of the pins that the
+    # router named in the log.
+    set sites {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DECAP|FILLER)} $master]} {
+            set new [expr {![dict exists $fill_before "[$inst getLocation] $master"]}]
+        } else {
+            set new [expr {[dict exists $changed_names $name]}]
+        }
+        if {$new} {
+            set box [$inst getBBox]
+            lappend sites [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set log_file $build_dir/logs/5_3_eco.log
     set drc_report $build_dir/reports/5_3_eco_drc.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    set attempt 0
+    set rerouted [dict create]
+    while 1 {
+        # Same row within 0.5 um, then rows above and below within 2 and 4 um
+        set margin [expr {int([lindex {0.5 2.0 4.0} $attempt] * $dbu)}]
+        set reach [expr {$attempt ? 1 : 0}]
+        set neighbours [dict create]
+        foreach site $sites {
+            lassign $site x0 y0 x1 y1
+            set height [expr {$y1 - $y0}]
+            for {set k -$reach} {$k <= $reach} {incr k} {
+                set y [expr {$y0 + $k * $height}]
+                if {![dict exists $rows $y]} continue
+                foreach entry [dict get $rows $y] {
+                    lassign $entry a b top inst
+                    if {$b >= $x0 - $margin && $a <= $x1 + $margin} {
+                        dict set neighbours [$inst getName] $inst
+                    }
+                }
+            }
+        }
+        # Pins that the router named on the last start
+        if {$attempt && [file exists $log_file]} {
+            set log [open $log_file]
+            foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+                set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL"} { dict set neighbours $inst_name $inst }
+            }
+            close $log
+        }
+        set count 0
+        dict for {name inst} $neighbours {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    dict set rerouted [$net getName] 1
+                    incr count
+                }
+            }
+        }
+        puts "Start [expr {$attempt + 1}]: [llength $sites] changed sites, [dict size $neighbours] cells beside them, $count more nets to route"
+        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
+        incr attempt
+        if {$attempt > 2 || ![string match *DRT-1231* $message]} {
+            error "eco: detailed route stopped: $message"
+        }
+        puts "eco: detailed route stopped ($message), starting again"
+    }
 
     set violations [detailed_route_num_drvs]
     puts "Router violations after the last iteration: $violations"
