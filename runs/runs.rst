@@ -38,6 +38,7 @@ real_place_6           pnc_top      3_3_repair      -0.48     -0.94      -15.4  
 real_route_3_tree      pnc_top      4_2_cts_repair  -20.2     -40.2      -60.6      n/a       n/a      28,260
 real_route_3           pnc_top      6_final, GDS    -38.7     -1,608     -55.4      0         37,224   28,260
 real_route_3_eco       pnc_top      6_final, GDS    -38.7     -1,606     -55.4      0         37,224   28,260
+real_route_4           pnc_top      6_final, GDS    -9.0      -85        -14.7      0         0        28,340
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 2 Records
@@ -64,6 +65,9 @@ real_route_3_eco       pnc_top      6_final, GDS    -38.7     -1,606     -55.4  
 * ``real_route_3.rst``: scan chains reordered along the clock leaves, the
   clock tree, repair, global and detailed route of ``real_place_5``, GDS and
   the first whole sign-off run (``real_route_3_tree``, ``real_route_3``).
+* ``real_route_4.rst``: ``make signoff`` from a clean checkout with the
+  flow's defaults: global route with repair, the router to no violation,
+  the ECO stage's repairs, GDS and the whole sign-off run.
 * ``rtl_check_1.rst``: the rtl check's memory, the slicer thresholds and
   the check's result; synthesis and outline of the changed RTL.
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
