@@ -1218,7 +1218,12 @@ the detailed router's first iteration only) has, at sign-off, setup of
 in scan shift, and its route is not clean. These misses come from the
 clock tree's skew between branches, the scan and synchronizer paths in
 shift, and the unfinished route, and are left to the flow and the ECO
-stage.
+stage. Built again by ``make signoff`` from a clean checkout with the flow's
+defaults (run ``real_route_4``), the layout routes with no violation and
+passes sign-off's routing, drc, lvs and electrical checks; setup is
+-9.0 ps at SS on 23 endpoints and hold -14.7 ps at FF on 9, and the
+functional crossings from ``pclk`` to ``clk`` are no longer held to a hold
+check in scan shift (section 8.1).
 
 Line and branch coverage of the frozen RTL are 99.6% and 99.5%, from
 ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of
