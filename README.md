@@ -36,7 +36,10 @@ the databases of run real_route_3 through the repaired clock tree, whose
 content stamps matched the clone's inputs, so make started at the global
 route. The global route repaired slew and hold on its own parasitics, the
 detailed router ran to no violation in seven iterations (28,833 after the
-first), and the ECO stage gave 31 clock sinks buffers of their own, mended 4 slew nets, resized 27 cells for setup and added 379 hold buffers, and routed them to no violation at its third start. Sign-off ended in SIGNOFF FAIL with 21 checks passed. Routing (0
+first), and the ECO stage gave the slow sinks of 31 clock nets buffers of their
+own, mended 4 slew nets, resized 27 cells for setup, added 379 hold
+buffers and routed the changes to no violation. Sign-off ended in SIGNOFF
+FAIL with 21 checks passed. Routing (0
 violations, 0 shorts), drc (0 violations on the windows that the deck ran
 on), lvs (0 shorts, 0 opens) and electrical now pass, and failed only on
 their stale pending rows, which are removed. Slack (setup -9.0 ps at SS on
@@ -49,10 +52,11 @@ hold (specification, section 8.1); on real_route_3 they had failed it by
 293.5 ps at SS. The four-state reset simulation fails because `scan_out`
 is unknown after reset. The rtl check's read of the RTL builds 104 64-bit
 dividers from the slicer's threshold function and is stopped by the kernel
-(signoff/pending, run rtl_check_1). The ECO stage's router stopped on a pin
-without an access point (DRT-1231) twice before it routed; the stage now
-reroutes the nets around changed sites and starts the router again
-(runs/real_route_4.rst, section 4).
+(signoff/pending, run rtl_check_1). In the ECO stage the router stopped
+twice on a pin without an access point (DRT-1231) on two cells that had not
+changed, and routed at the stage's third start, each start taking the
+wires off the nets of more cells around the changed sites; the cause is not
+known (runs/real_route_4.rst, section 4).
 
 The targets against measured results are given in the following table.
 
