@@ -112,3 +112,8 @@ min    = 0
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# frozen outline: 282.096 um x 179.280 um at 1.6:1 and 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 50574.2
