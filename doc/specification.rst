@@ -1232,3 +1232,12 @@ logic).
 
 From the freeze on, a change to rtl/ states in its commit message the
 report, review finding or failing test that calls for it.
+
+One change has been made since the freeze. The sign-off rtl check reads the
+RTL to gates without folding constant function calls, and the slicer's
+threshold function built 104 dividers of 64 bits there, so that the check
+was killed for memory (runs ``rtl_check_1``, ``real_route_3`` and
+``real_route_4``). The slicer now indexes a table of thresholds that one
+constant function builds at elaboration. The thresholds and the slicer's
+decisions are unchanged, and the bench gives the same latency (4,400
+cycles) and spacing (7,024 cycles).

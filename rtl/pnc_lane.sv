@@ -969,6 +969,8 @@ module pnc_lane (
   // specification's floor(e K / 2^24) + L/2 with its clamp, without a multiplier.
   // Every threshold lies within +-2200, inside the 14-bit range, so the sum
   // before saturation gives the same index and the saturation is skipped.
+  // The thresholds are built once at elaboration, so that no reader of the
+  // RTL has to fold the 64-bit division of each call.
   function automatic logic signed [14:0] slice_threshold(int mod, int index);
     longint levels;
     longint scale;
@@ -989,16 +991,30 @@ module pnc_lane (
     return 15'(-((-numerator) / scale));
   endfunction
 
+  typedef logic signed [3:0][15:0][14:0] threshold_table_t;
+
+  function automatic threshold_table_t slice_thresholds();
+    threshold_table_t thresholds;
+    for (int mod = 0; mod < 4; mod++) begin
+      for (int level = 0; level < 16; level++) begin
+        thresholds[mod][level] = slice_threshold(mod, level);
+      end
+    end
+    return thresholds;
+  endfunction
+
+  localparam threshold_table_t THRESHOLDS = slice_thresholds();
+
   function automatic logic [3:0] slice_axis(logic signed [18:0] value, logic [1:0] mod);
     logic [15:0] above;
     logic [3:0]  index;
     above = '0;
     for (int level = 1; level < 16; level++) begin
       case (mod)
-        2'd0:    above[level] = (level < 2)  && (value >= 19'(slice_threshold(0, level)));
-        2'd1:    above[level] = (level < 4)  && (value >= 19'(slice_threshold(1, level)));
-        2'd2:    above[level] = (level < 8)  && (value >= 19'(slice_threshold(2, level)));
-        default: above[level] = (value >= 19'(slice_threshold(3, level)));
+        2'd0:    above[level] = (level < 2)  && (value >= 19'($signed(THRESHOLDS[0][level])));
+        2'd1:    above[level] = (level < 4)  && (value >= 19'($signed(THRESHOLDS[1][level])));
+        2'd2:    above[level] = (level < 8)  && (value >= 19'($signed(THRESHOLDS[2][level])));
+        default: above[level] = (value >= 19'($signed(THRESHOLDS[3][level])));
       endcase
     end
     // Thermometer to binary
