@@ -47,14 +47,15 @@ early: flow-ci
 final-checks: $(FLOW_BUILD)/6_final.gds
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_CORES=$(FLOW_CORES) scripts/final_checks.sh
 
-# Every check runs, and the target fails if either part fails.
+# Every check runs, and the target fails if any part fails.
 # SIGNOFF_CORES sets sign-off's -j; SIGNOFF_ARGS passes more, such as --record.
 SIGNOFF_CORES ?= 7
 SIGNOFF_ARGS  ?=
-signoff: $(FLOW_BUILD)/6_final.gds
+signoff: $(FLOW_BUILD)/6_final.gds views
 	status=0; \
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_CORES=$(FLOW_CORES) scripts/final_checks.sh || status=1; \
-	$(SIGNOFF) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	$(VIEWS_CHECK) || status=1; \
+	$(SIGNOFF) -D flow=$(FLOW_BUILD) -D views=$(VIEWS_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 	  --out build/signoff/pnc_top || status=1; \
 	exit $$status
 
