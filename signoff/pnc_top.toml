@@ -72,6 +72,7 @@ reason = "the chains are stitched after placement; the RTL ties scan_out low"
 
 [vars]
 flow  = "build/flow"
+views = "build/views"
 stage = "6_final"
 
 [files]
@@ -83,6 +84,23 @@ gds   = "$flow/6_final.gds"
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built     = "$flow/power_sources.toml"
+
+# Hand-off views of the block, written by make views from the final database
+[[rebuilt]]
+committed = "views/pnc_top.lef"
+built     = "$views/pnc_top.lef"
+
+[[rebuilt]]
+committed = "views/pnc_top_pins.txt"
+built     = "$views/pnc_top_pins.txt"
+
+[[rebuilt]]
+committed = "views/pnc_top_ss.lib"
+built     = "$views/pnc_top_ss.lib"
+
+[[rebuilt]]
+committed = "views/pnc_top_ff.lib"
+built     = "$views/pnc_top_ff.lib"
 
 # ============================================================================
 # Structure
