@@ -7,9 +7,9 @@
 
 # The models are measured from the pins, so this file sets no port budget
 # and no driving cell. write_timing_model adds a port's driving cell into
-# every arc that starts there (about 25 ps on the clock ports), and the top
-# level times its own drivers into these pins. Clocks, mode, derates and
-# loads follow constraints/func.sdc and must change with it.
+# every arc that starts there, the clock port's included, and the top level
+# times its own drivers into these pins. Clocks, mode, derates and loads
+# follow constraints/func.sdc and must change with it.
 
 # ============================================================================
 # Clocks

@@ -88,7 +88,6 @@ foreach pin $pins {
 # On a pin layer the blocked band stops short of the pin edges by the pin
 # depth and one pitch, so that the pins stay open from outside the die, and
 # the block's own shapes in those edge strips are listed one by one.
-set edge_strip [expr {$pin_depth + 0.096}]
 set obstruction_lines {}
 for {set level 1} {$level <= 7} {incr level} {
     set layer M$level
@@ -109,8 +108,10 @@ for {set level 1} {$level <= 7} {incr level} {
         lappend obstruction_lines [rect_line $x_low $y_low $x_high $y_high]
         continue
     }
-    set band_low  [expr {max($y_low, $edge_strip)}]
-    set band_high [expr {min($y_high, $die_height - $edge_strip)}]
+    set pitch      [expr {[[[ord::get_db_tech] findLayer $layer] getPitch] / double($dbu)}]
+    set edge_strip [expr {$pin_depth + $pitch}]
+    set band_low   [expr {max($y_low, $edge_strip)}]
+    set band_high  [expr {min($y_high, $die_height - $edge_strip)}]
     lappend obstruction_lines [rect_line $x_low $band_low $x_high $band_high]
     foreach shape $shapes {
         lassign $shape shape_x_low shape_y_low shape_x_high shape_y_high
