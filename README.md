@@ -103,9 +103,23 @@ model/gen_cases.py), `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (through 6_final.gds), `make route-image` (the
 routed-layout picture), `make final-checks` (the
 project's own checks on the final layout, scripts/final_checks.sh) and
-`make signoff`, which rebuilds everything to GDS, runs those checks and the
-whole `signoff run signoff/pnc_top.toml`, and fails if either fails. Its sign-off
+`make signoff`, which rebuilds everything to GDS and the hand-off views, runs
+those checks, the views check and the whole `signoff run
+signoff/pnc_top.toml`, and fails if any of them fails. Its sign-off
 run takes `-j` from `SIGNOFF_CORES` (7) and more arguments from
 `SIGNOFF_ARGS`, such as `--record`. The detailed-route and ECO stages keep a
 route that still has violations, so that sign-off counts them;
 `ROUTE_STRICT=1` stops them instead.
+
+`make views` writes the hand-off views of the block into build/views from
+the final database: the GDS, the final netlist, the extracted SPEF under the
+SS, TT and FF names (the kit has one RC rule set), each mode's SDC as read on
+the layout, the abstract LEF, the placed pin list and Liberty timing models
+at SS and FF in `func`. The views check (`make check-views`, also run by
+`make signoff`) times the stream and symbol ports through each Liberty model
+and through the extracted layout, and fails if setup, hold or
+clock-to-output differ by more than 5 ps and 5%. The LEF, the pin list and
+the two Liberty files are committed under views/, and sign-off's rebuilt
+check holds them equal to the ones just built. After a new final database,
+`make views-update` rebuilds them and copies them there. The committed
+views come from run real_route_4 (runs/views_1.rst).
