@@ -177,7 +177,10 @@ byte for byte.
   The check shows the earliest too without judging it: it lies within 5%
   except at ``s_chan_tready``, whose earliest path is 201.3 ps shorter at
   SS (710.3 ps against the model's 911.7 ps, derated early) and 101.6 ps
-  at FF. A top level that checks hold on ``s_chan_tready`` from these
+  at FF. At SS its latest path starts at ``u_sequencer.bank_table[0]``
+  and passes the table-claim logic (1,007.8 ps at the port), and its
+  earliest starts at ``u_table_writer.ready`` (708.1 ps), both through the
+  reset gate. A top level that checks hold on ``s_chan_tready`` from these
   models is optimistic by that much. The block's own hold on the port
   (budget 0) is judged by sign-off.
 * Setup and hold are single values at the pin with no input slew (the
@@ -185,7 +188,8 @@ byte for byte.
   2 fF only.
 * The APB, scan, reset and clock ports were not compared, and no TT model
   was written.
-* The LEF was read back by OpenROAD only. It was not compared with the
+* Yosys and sta read both Liberty files. The LEF was read back by
+  OpenROAD only. It was not compared with the
   GDS by any tool, and no top level has been placed or routed with it.
 * The views of ``real_route_4`` are not signed off: sign-off's own result
   for that layout is in runs/real_route_4.rst.
