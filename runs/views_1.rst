@@ -80,7 +80,9 @@ M1 to M7.
 
 The pin list gives each port with its edge, the offset of its centre from
 the west end of that edge and its layer, in edge order. It is the result
-of the order that flow/pin_order.cfg gives.
+of the order that flow/pin_order.cfg gives, and the floorplan check of
+``make signoff`` (scripts/check_floorplan.tcl) holds the same database's
+ports to that file's edges and order (passed on ``real_route_4``).
 
 3 Timing models
 ===============
