@@ -1,6 +1,6 @@
 # ============================================================================
 # views_sdc.tcl
-# Constraints of one mode as read on the final layout
+# Mode constraints as read on the final layout
 # ============================================================================
 
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 # ============================================================================
 # port_timing.tcl
-# Stream port timing of the final netlist at one corner
+# Stream port timing at one corner
 # ============================================================================
 
 # Run in sta. Environment: PORT_CORNER (SS or FF), PORT_SDC, PORT_LOAD (fF on
