@@ -188,8 +188,9 @@ byte for byte.
 * Setup and hold are single values at the pin with no input slew (the
   views SDC has no driver). The clock-to-output tables were compared at
   2 fF only.
-* The APB, scan, reset and clock ports were not compared, and no TT model
-  was written.
+* The APB, scan, reset and clock ports were not compared, nor were the
+  models' pin capacitances and output transitions. No TT model was
+  written.
 * Yosys and sta read both Liberty files. The LEF was read back by
   OpenROAD only. It was not compared with the
   GDS by any tool, and no top level has been placed or routed with it.
