@@ -15,6 +15,14 @@ an estimate. The routed runs (``real_route_3`` and after) give timing on
 extracted parasitics, setup at SS and hold at FF in ``func``, and the DRC
 count of the detailed router's last iteration.
 
+The scratch-top runs (``scratch_floorplan_1``, ``scratch_place_1``,
+``scratch_place_2`` and ``scratch_early_1``) were made on a flow bring-up
+netlist that the repository does not hold. That netlist had two multiply-add
+lanes, a tap-solver stub, the APB registers and the eight macro wrappers,
+and it is not ``pnc_top``. These runs cannot be repeated from the
+repository, and their figures say nothing about the block. They are kept for
+the flow faults that they found, which the records describe.
+
 The runs are given in the following table.
 
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
