@@ -16,7 +16,7 @@ OPENROAD_STAGE ?= $(FLOW_ENV) openroad -no_splash -exit -threads $(FLOW_CORES)
 STAMP          ?= $(FLOW_DIR)/stamp.sh
 STAGE_COMMON   ?= $(FLOW_DIR)/setup.tcl $(FLOW_SDC) constraints/func.sdc
 
-.PHONY: cts route eco final cts-checks route-image
+.PHONY: cts route eco final cts-checks clock-corners route-image
 .PHONY: FORCE
 FORCE:
 
@@ -92,6 +92,25 @@ cts-checks: $(CLOCK_DB)
 	  -log $(FLOW_BUILD)/logs/clock_report.log scripts/clock_report.tcl
 	$(FLOW_ENV) CLOCK_ODB=$(CLOCK_DB) openroad -no_splash -exit -threads $(FLOW_CORES) \
 	  -log $(FLOW_BUILD)/logs/clock_slew.log scripts/clock_slew.tcl
+
+# Insertion delay and skew of the final layout at SS, TT and FF on sign-off's
+# parasitics, for the integration datasheet. Each corner gets a session of
+# its own, so only one SPEF is loaded at a time. The target names no
+# prerequisite and writes only to CLOCK_WORK, so that it can read a finished
+# build that must not be touched.
+CLOCK_FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
+CLOCK_SPEF_DIR ?= build/signoff/pnc_top/parasitics
+CLOCK_WORK     ?= build/checks/clock_corners
+clock-corners:
+	mkdir -p $(CLOCK_WORK)
+	set -e; for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%:*}; process=$${pair#*:}; \
+	  env CLOCK_ODB=$(CLOCK_FINAL_DB) CLOCK_CORNERS="$$corner $$process" \
+	    CLOCK_SPEF_$$(echo $$corner | tr a-z A-Z)=$(CLOCK_SPEF_DIR)/$$process.spef \
+	    CLOCK_REPORT=$(CLOCK_WORK)/clock_$$process.rpt \
+	    openroad -no_splash -exit -threads 1 -log $(CLOCK_WORK)/clock_$$process.log \
+	    scripts/clock_report.tcl; \
+	done
 
 # ============================================================================
 # Routed-layout picture

@@ -102,7 +102,9 @@ targets are `make bench`, `make vectors` (regenerates tests/cases from
 model/gen_cases.py), `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (through 6_final.gds), `make route-image` (the
 routed-layout picture), `make final-checks` (the
-project's own checks on the final layout, scripts/final_checks.sh) and
+project's own checks on the final layout, scripts/final_checks.sh),
+`make clock-corners` (insertion delay and skew of the final layout at SS, TT
+and FF, one openroad session a corner, on sign-off's parasitics) and
 `make signoff`, which rebuilds everything to GDS, runs those checks and the
 whole `signoff run signoff/pnc_top.toml`, and fails if either fails. Its sign-off
 run takes `-j` from `SIGNOFF_CORES` (7) and more arguments from
