@@ -1,0 +1,749 @@
+===================================
+Buttercup-PNC integration datasheet
+===================================
+
+1 Design
+========
+
+``pnc_top`` is the phase-noise ICI equalizer of one uplink layer of one 400
+MHz FR2 carrier. The SoC carries it as a hard block, hardened flat on ASAP7 at
+1.0 GHz with eight ``fakeram_256x128`` macros inside. Its three streams face
+the abutting channel-estimation partition on the south edge, and the APB4
+slave and the test ports leave from the north edge. The function, ports and
+registers are specified in the Buttercup-PNC specification and the
+Buttercup-PNC interface specification.
+
+The block is not signed off. Every measured figure below comes from run |run|,
+the best routed layout so far, which ``make signoff`` built from a clean
+checkout and the whole sign-off then judged (its run record gives the
+details). Each figure stands once, in a table whose introduction names the
+run. Figures on paths through the SRAMs rest on the macro's typical-only
+Liberty view and are estimates. The misses that still stand are listed in
+section 10.
+
+2 Outline and layers
+====================
+
+2.1 Outline
+-----------
+
+The outline follows from the frozen netlist at 54% starting utilization and
+1.6:1 (Buttercup-PNC specification, section 12.4). Its sizes are given in the
+following table, in um, with the origin at the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Value
+   * - Die
+     - 282.096 x 179.280 (50,574.2 um2)
+   * - Core
+     - 273.456 x 170.640, from (4.320, 4.320) to (277.776, 174.960)
+   * - Standard-cell rows
+     - 632 rows of 0.270, site 0.054
+   * - Macro row
+     - y = 90.720 to 174.720, x = 46.170 to 236.014, against the north core
+       edge
+
+The block must be placed unrotated and unmirrored (R0). Any other orientation
+takes the streams off the edge that faces the partition or reverses their
+order. Every position below is given from the die origin, which the SoC sets
+so that the M5 pins fall on its M5 tracks and the M9 straps on its mesh.
+
+The eight macros (16.72 um x 84 um each) stand in four facing pairs, the west
+macro of each pair mirrored (MY) and the east one unmirrored (R0), so that
+their M4 pins face a 14.006 um channel. The pairs are listed in the following
+table from west to east, with the lower-left x of each macro in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - West macro (MY)
+     - x
+     - East macro (R0)
+     - x
+   * - ``u_sram_dec``
+     - 46.170
+     - ``u_sram_table``
+     - 76.896
+   * - ``u_sram_grid_a0``
+     - 93.636
+     - ``u_sram_grid_b0``
+     - 124.362
+   * - ``u_sram_grid_a1``
+     - 141.102
+     - ``u_sram_grid_b1``
+     - 171.828
+   * - ``u_sram_grid_a2``
+     - 188.568
+     - ``u_sram_grid_b2``
+     - 219.294
+
+2.2 Layers
+----------
+
+Signals use M1 to M7 and power alone uses M8 and M9. The use of each layer
+inside the block is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Layer
+     - Direction
+     - Use inside the block
+   * - M1, M2
+     - V, H
+     - Cell pins and the VDD and VSS rails (M1 and M2 on every row)
+   * - M2 to M4
+     - H, V, H
+     - Signal routing. The macros block M1 to M4 over their own area, and
+       their pins are on M4.
+   * - M5
+     - V
+     - Signal routing, clock nets, every signal pin of the block, and power
+       straps at a pitch of 5.4 um
+   * - M6
+     - H
+     - Signal routing, clock nets, and power straps at a pitch of 5.4 um
+   * - M7
+     - V
+     - Signal routing, clock nets, and sparse power straps (0.544 um at a
+       pitch of 21.6 um) that carry M6 up to M8
+   * - M8
+     - H
+     - Power mesh only
+   * - M9
+     - V
+     - Power mesh only, and the supply pins of the block
+
+No SoC signal may cross the block. M1 to M7 belong to the block's own wiring,
+and M8 and M9 over the block belong to its power mesh, which the SoC extends
+(section 4). Clock nets are routed on M5 to M7, and the nets of the ungated
+trunk carry a rule of twice the spacing (Buttercup-PNC specification, section
+11.2).
+
+The routed wire of run |run| is given by layer in the following table, in mm,
+as sign-off's routing check measured it.
+
+=====  =====  =====  =====  =====  =====  ======  ======  =========
+M2     M3     M4     M5     M6     M7     M8, M9  Total   Vias
+=====  =====  =====  =====  =====  =====  ======  ======  =========
+147.7  244.5  217.0  108.6  103.0  9.0    0       829.8   1,156,124
+=====  =====  =====  =====  =====  =====  ======  ======  =========
+
+3 Pins
+======
+
+3.1 Edges and order
+-------------------
+
+Every signal pin sits on the south or the north edge, in the order of
+``flow/pin_order.cfg``. The three streams take the south edge in the pin order
+of the abutting channel-estimation partition, from west to east ``s_chan_*``,
+``s_grid_*`` and ``m_sym_*``, each bus in ascending bit order and each group
+led by its handshake. ``clk`` and ``rst_n`` sit between the grid input and the
+soft-symbol output. The test ports take the west part of the north edge and
+the APB4 ports its east part, above the register bank.
+
+The pins of run |run| are given by group in the following table, with the x of
+the first and the last pin centre and the mean pitch in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 43 9 13 13 13
+
+   * - Edge
+     - Ports, west to east
+     - Pins
+     - First x
+     - Last x
+     - Pitch
+   * - south
+     - ``s_chan_tvalid``, ``s_chan_tready``, ``s_chan_tdata[0:95]``,
+       ``s_chan_tlast``
+     - 99
+     - 5.628
+     - 84.636
+     - 0.806
+   * - south
+     - ``s_grid_tvalid``, ``s_grid_tready``, ``s_grid_tdata[0:47]``,
+       ``s_grid_tuser[0:3]``, ``s_grid_tlast``
+     - 55
+     - 87.468
+     - 135.420
+     - 0.888
+   * - south
+     - ``clk``, ``rst_n``
+     - 2
+     - 139.644
+     - 142.476
+     - 2.832
+   * - south
+     - ``m_sym_tvalid``, ``m_sym_tdata[0:55]``, ``m_sym_tlast``
+     - 58
+     - 146.700
+     - 276.444
+     - 2.276
+   * - north
+     - ``test_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - 34
+     - 14.124
+     - 112.860
+     - 2.992
+   * - north
+     - ``pclk``, ``presetn``, ``paddr[0:11]``, ``psel``, ``penable``,
+       ``pwrite``, ``pwdata[0:31]``, ``pstrb[0:3]``, ``pprot[0:2]``,
+       ``prdata[0:31]``, ``pready``, ``pslverr``
+     - 124
+     - 126.924
+     - 267.996
+     - 1.147
+
+The placed pin list of the hand-off (section 9) gives every pin's position.
+
+3.2 Pin shapes
+--------------
+
+Every signal pin is a rectangle of 0.024 um x 0.480 um on M5, on an M5 track
+(pitch 0.048 um, first track at 0.012 um), reaching the die edge. The centre
+of a south pin lies at y = 0.240 um and that of a north pin at y = 179.040 um.
+No two pins share a track.
+
+4 Power
+=======
+
+4.1 Grid and feed
+-----------------
+
+The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to a
+mesh on M8 and M9 (Buttercup-PNC specification, section 11.1). The mesh is the
+block's supply connection to the SoC, and the grid has no ring. Its straps are
+given in the following table, in um from the die origin. ``n`` counts the
+straps of one rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 40 28
+
+   * - Layer
+     - Rail
+     - Width
+     - Centres
+     - Extent
+   * - M9
+     - VDD
+     - 1.6
+     - x = 5.32 + 10.8 n, n = 0 to 25
+     - y = 4.311 to 174.969
+   * - M9
+     - VSS
+     - 1.6
+     - x = 10.72 + 10.8 n, n = 0 to 24
+     - y = 4.311 to 174.969
+   * - M8
+     - VDD
+     - 1.6
+     - y = 5.32 + 10.8 n, n = 0 to 15
+     - x = 4.52 to 276.12
+   * - M8
+     - VSS
+     - 1.6
+     - y = 10.72 + 10.8 n, n = 0 to 15
+     - x = 4.52 to 276.12
+
+The M9 straps are the block's supply pins. The SoC feeds them from its
+flip-chip bumps, either by placing bump pads on them or by an M9 mesh of its
+own at the same pitch and offsets. Any other feed changes the current paths
+and needs a new drop analysis.
+
+4.2 Bumps
+---------
+
+The drop analysis models the SoC's bump array as it is placed over the block.
+Each rail's bumps stand 40 um apart in x and y. The two arrays sit a quarter
+pitch either side of the die centre, so they are offset from each other by 20
+um in both directions. A bump feeds every M9 strap of its rail under its 16 um
+pad, at the bump's height. This gives 40 feed points on each rail.
+``flow/pdn.tcl`` computes them from the outline and writes them for sign-off,
+and ``signoff/power_sources.toml`` holds the committed copy. A bump array on
+another pitch, or shifted against the block, needs the same analysis again.
+
+4.3 Drop and its share
+----------------------
+
+The static drop limit of 3% on each rail covers the whole path from the bumps
+to the cells, and it is shared between the levels, because their drops add.
+The block's own drop is measured from ideal sources at the feed points of
+section 4.2, so the SoC's share (package, bumps and any SoC grid above the
+feed points) is what the block leaves. The shares in run |run| are given in
+the following table, as sign-off's ir check measured them on the workload.
+
+=====  =====  ===================  ===================
+Rail   Limit  Block (worst cell)   Left for the SoC
+=====  =====  ===================  ===================
+VDD    3%     1.882% (13.2 mV)     1.118% (7.8 mV)
+VSS    3%     2.864% (20.1 mV)     0.136% (1.0 mV)
+=====  =====  ===================  ===================
+
+Note that the block leaves the SoC about 1 mV on VSS. The worst VSS point is a
+clock leaf buffer (``clkbuf_leaf_7_clk_group``) just south of
+``u_sram_grid_b0``, at (138.996, 89.640), and the worst VDD point a hold
+buffer in the pin channel of grid slot 0, at (121.797, 154.710).
+
+4.4 Power
+---------
+
+The power of run |run| on the testbench's workload at TT, from sign-off's
+power check with the final parasitics, is given in the following table, in mW.
+
+======  ======  ==========  ==========  =============  =======
+Total   Macros  Clock tree  Registers   Combinational  Leakage
+======  ======  ==========  ==========  =============  =======
+65.5    46.6    6.9         5.9         6.1            1.2
+======  ======  ==========  ==========  =============  =======
+
+The macros, clock tree, registers and combinational logic add up to the total,
+and the leakage is part of them. Note that the macros' figure is well above
+the 8 x 3 mW that the specification takes for the SRAMs in the drop analysis.
+Which of the two the ir check used was not examined, so the drop near the
+macro row may be optimistic.
+
+5 Clocks
+========
+
+5.1 Clocks and modes
+--------------------
+
+The block has two clock inputs with no relation between them (Buttercup-PNC
+specification, section 8.1). They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - Core clock. Setup uncertainty 30 ps, hold 8 ps. Timed at SS, TT and
+       FF.
+   * - ``pclk``
+     - 100 MHz, asynchronous
+     - 100 MHz, from the same shift clock as ``clk``
+     - APB clock. The same uncertainties.
+
+The corners are the kit's SS, TT and FF Liberty views, and the 1 ns period
+closes at SS (0.63 V, 100 C). In ``func`` the clocks cross only through
+synchronizers and four-phase handshakes, so the SoC may drive them from any
+sources. In ``shift`` the tester drives both from one shift clock, and the
+shift constraints time the two ports as if driven at the same instant. The one
+scan link from the ``pclk`` tree to the ``clk`` tree passes through a lockup
+latch (section 8.2), which gives it half a shift period of hold margin against
+skew between the two ports.
+
+5.2 Insertion delay and skew
+----------------------------
+
+Clock latency was measured on the final database of run |run| with sign-off's
+parasitics, by ``make clock-corners`` (``scripts/clock_report.tcl`` in one
+openroad session for each corner, with only that corner's Liberty and SPEF
+loaded). The figure is the late arrival of the rising edge at each sink from a
+rising edge at the clock port, behind the constraints' driving cell
+(``BUFx4_ASAP7_75t_R``) and with their 5% late derate, so a nominal figure is
+about 1/1.05 of it. The results are given in the following table, in ps.
+
+======  ======  ===========  ======  =====  =====  =====  =====
+Corner  Clock   Sinks        Count   Min    Mean   Max    Skew
+======  ======  ===========  ======  =====  =====  =====  =====
+SS      clk     registers    20,155  457.8  513.2  585.4  127.6
+SS      clk     macros       8       405.6  422.4  440.0  34.4
+SS      pclk    registers    209     187.6  229.2  243.5  55.9
+TT      clk     registers    20,155  346.1  389.6  454.5  108.3
+TT      clk     macros       8       314.2  323.3  337.2  23.0
+TT      pclk    registers    209     142.9  174.9  190.0  47.2
+FF      clk     registers    20,155  283.7  321.2  380.9  97.1
+FF      clk     macros       8       262.7  267.9  279.5  16.9
+FF      pclk    registers    209     118.6  145.0  160.7  42.1
+======  ======  ===========  ======  =====  =====  =====  =====
+
+The macros' clock pins are placed on the register tree about 90 ps early at
+SS, on purpose, so that their 50 ps input hold is met without rows of hold
+buffers. In ``shift`` the tree is the same. There the session times only the
+1,733 registers that no clock gate feeds, since OpenSTA passes no edge through
+a gate whose test pin is held at 1, and their arrivals lie inside the ``func``
+range.
+
+Sign-off's clocks check computes its own mean arrival at the registers, which
+is the reference of every port budget (section 7.3). Its means in run |run|
+are given in the following table, in ps. They are about 2.5% below the nominal
+means of the table above, and the difference in method was not examined.
+
+======  ======  ======
+Corner  clk     pclk
+======  ======  ======
+SS      476.4   212.6
+TT      361.9   162.4
+FF      298.5   134.8
+======  ======  ======
+
+5.3 Clock-pin slew
+------------------
+
+The clock-pin slew must stay within 60 ps at TT. In run |run| 14 of the 20,365
+clock pins miss it, the worst at 70.9 ps on ``u_out_reorder.store[0][73]``.
+This miss is listed in section 10.
+
+6 Resets
+========
+
+6.1 Reset ports
+---------------
+
+Each reset is active low and is asserted and released synchronously to its own
+clock at the boundary, from a flop of the SoC's reset controller. Inside the
+block each passes through a two-stage reset synchronizer. The reset ports are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 22 34
+
+   * - Reset
+     - Clock
+     - Input delay (``func``)
+     - Minimum low time
+     - Release inside the block
+   * - ``rst_n``
+     - ``clk``
+     - 300 ps
+     - 32 ``clk`` cycles
+     - two ``clk`` edges after ``rst_n`` rises
+   * - ``presetn``
+     - ``pclk``
+     - 4 ns
+     - 4 ``pclk`` cycles
+     - two ``pclk`` edges after ``presetn`` rises
+
+The minimum lengths are derived in the Buttercup-PNC specification, section
+8.3. The length of ``rst_n`` is set by the APB side, which must see a core
+reset at any phase of ``pclk``.
+
+``s_grid_tready``, ``s_chan_tready`` and ``m_sym_tvalid`` are gated by the
+``rst_n`` port itself, so no beat moves in the cycle in which ``rst_n`` falls.
+The path from ``rst_n`` to these three outputs is timed against the 400 ps
+output delay. Its setup slack at SS in run |run|, from
+``scripts/check_reset_paths.tcl`` on the final layout and its SPEF, is given
+in the following table.
+
+==================  ===========
+Output              Slack (ps)
+==================  ===========
+``s_grid_tready``   +101.9
+``s_chan_tready``   +62.0
+``m_sym_tvalid``    +90.1
+==================  ===========
+
+6.2 One domain in reset
+-----------------------
+
+Each reset acts on its own domain only, and the other domain keeps running.
+While a domain is in reset, no port of that domain accepts a transfer. The
+outcome at the ports is given in the following table, and the state that each
+reset clears in the Buttercup-PNC specification, section 8.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - Stream inputs
+     - Not ready from the cycle in which ``rst_n`` falls until the
+       configuration has been loaded again after the release
+     - Unaffected
+   * - Soft-symbol output
+     - Stops at once, and a symbol in progress ends without
+       ``m_sym_tlast``
+     - Symbols in flight are processed and sent
+   * - APB
+     - ID and CONFIG complete as usual, and reads of 0x008 to 0x01C end
+       with ``pslverr`` while the core is in reset as seen in ``pclk``
+     - Every access is refused until the APB synchronizer releases, and
+       CONFIG then reads 0 until it is written again
+   * - Configuration
+     - Reloaded from CONFIG through the handshake after the release
+     - The core keeps the configuration that it had
+
+After a core reset a stream that resumes mid-frame is dropped up to its next
+``tlast`` and counted, and symbols are dropped until a channel table has been
+sent again. Software must write CONFIG again after an APB reset. The access in
+the first cycle after each reset is specified in the Buttercup-PNC interface
+specification, section 6.3.
+
+7 Port timing
+=============
+
+7.1 Functional mode
+-------------------
+
+The port budgets of ``func`` are the specification's limits, held by
+``constraints/func.sdc``, ``signoff/pnc_top.limits.toml`` and
+``signoff/pnc_top.toml``. They are given in the following table. The input
+delay is the latest arrival after the clock edge and the output delay the time
+that the outside path takes after the block's output, and the earliest of each
+is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 13 13 28
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver or load
+   * - ``s_grid_*``, ``s_chan_*`` inputs
+     - ``clk``
+     - 380 ps
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``s_grid_tready``, ``s_chan_tready``, ``m_sym_*``
+     - ``clk``
+     -
+     - 400 ps
+     - 2 fF
+   * - ``rst_n``
+     - ``clk``
+     - 300 ps
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - APB inputs and ``presetn``
+     - ``pclk``
+     - 4 ns
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     -
+     - 4 ns
+     - 4 fF
+
+``pready`` is tied high, since the register bank inserts no wait states.
+``test_mode`` and ``scan_en`` are held at 0 in this mode, and ``scan_out``
+carries the last flop of each chain, so its value has no functional meaning.
+
+7.2 Scan shift
+--------------
+
+In ``shift`` (``constraints/shift.sdc``) both clocks run at 10 ns, every input
+has 4 ns of input delay and every output 4 ns of output delay against its own
+clock, and every output carries 4 fF. ``test_mode`` and ``scan_en`` are held
+at 1.
+
+7.3 Reference of the budgets
+----------------------------
+
+Every port budget counts from the mean clock arrival at the block's registers,
+at every corner, and not from the clock port (``at_mean_arrival`` in both
+constraint files). The SoC's clock tree must therefore deliver ``clk`` to the
+block's registers at the same time as to the registers of the
+channel-estimation partition, which means feeding the ``clk`` port earlier by
+the block's insertion delay (section 5.2). The same holds for ``pclk`` and the
+APB master.
+
+The registers on port paths must lie close to that mean. The port-register
+skew of run |run|, from sign-off's clocks check, is given in the following
+table, in ps, against a limit of 5% of the period (50 ps for ``clk`` and 500
+ps for ``pclk``).
+
+======  ===========  ============
+Corner  ``clk``      ``pclk``
+======  ===========  ============
+SS      45.6         37.8
+TT      45.8         29.2
+FF      46.9         24.2
+======  ===========  ============
+
+7.4 Slack
+---------
+
+The worst slack of run |run| at sign-off, on extracted parasitics with 5%
+on-chip variation, is given in the following table, in ps.
+
+=====  ======  ========  =======
+Mode   Corner  Setup     Hold
+=====  ======  ========  =======
+func   SS      -9.0      +1.5
+func   TT      +124.1    -7.5
+func   FF      +159.0    -14.7
+shift  SS      +1,757.0  +1.5
+shift  TT      +1,820.6  -7.5
+shift  FF      +1,856.3  -14.7
+=====  ======  ========  =======
+
+Setup misses on 23 endpoints at SS, the worst inside the refit. Hold misses on
+2 endpoints at TT and 9 at FF, the worst on the scan link from
+``u_sram_grid_b0.rdata[68]`` to ``u_grid_writer.read_pilot[0]``. No worst path
+involves a port.
+
+8 Test
+======
+
+8.1 Test ports
+--------------
+
+The block has full scan in 16 chains and two static test controls, whose
+settings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - ``func``
+     - 0
+     - 0
+     - Functional operation
+   * - ``shift``
+     - 1
+     - 1
+     - Every scan flop takes its scan input, every clock gate is open and
+       every SRAM is held disabled
+
+Only these two settings are constrained and signed off. A capture cycle
+(``scan_en`` at 0 with ``test_mode`` at 1) is not timed, and at-speed capture
+is not covered.
+
+8.2 Chains
+----------
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Its flops are
+``SDFHx*`` cells, whose ``QN`` output feeds the next scan input, so each flop
+inverts the chain and a chain of odd length inverts from input to output. Each
+chain is reordered after the clock tree so that the flops of one leaf net
+follow each other. Only the four flops of the two reset synchronizers stay
+outside the chains. One lockup latch (``DLLx1``) sits in chain 13, where it
+passes from ``pclk`` flops to ``clk`` flops.
+
+The chains of run |run|, from the chain report that the reorder after the
+clock tree writes (``reports/scan_chains.rpt`` in the build folder), are given
+in the following table. The chain report of the final build is the reference
+for pattern generation, because the chains follow placement.
+
+=======  ======  =========  ==========
+Chain    Flops   Clocks     Inverting
+=======  ======  =========  ==========
+0        1,272   clk        no
+1        1,272   clk        no
+2        1,272   clk        no
+3        1,273   clk        yes
+4        1,273   clk        yes
+5        1,272   clk        no
+6        1,272   clk        no
+7        1,273   clk        yes
+8        1,273   clk        yes
+9        1,273   clk        yes
+10       1,272   clk        no
+11       1,273   clk        yes
+12       1,273   clk        yes
+13       1,272   pclk, clk  no
+14       1,273   clk        yes
+15       1,272   clk        no
+=======  ======  =========  ==========
+
+A gate-level shift of every chain passed on the final netlist of run |run|
+(``scripts/scan_shift_sim.py``). After a functional reset ``scan_out`` is
+unknown, because each chain ends on a flop without reset (section 10).
+
+9 Hand-off views
+================
+
+``make views`` writes the views from the final layout. They are listed in the
+following table, with what each rests on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - View
+     - Modes and corners
+     - Rests on
+   * - Abstract LEF
+     - none
+     - The final layout's outline, signal pins (section 3) and M9 supply
+       straps (section 4.1)
+   * - Liberty
+     - ``func`` at SS and FF
+     - The final netlist, its extracted parasitics and ``func.sdc``. Arcs
+       that pass through an SRAM are estimates, because the macro has a
+       typical view only, derated by 10% in the constraints. There is no TT
+       view and no ``shift`` view.
+   * - Netlist
+     - none
+     - The final netlist, with the scan chains and the clock tree
+   * - SPEF
+     - SS, TT and FF
+     - One extraction with the kit's single rule set, so the three files
+       carry the same values and only the Liberty differs between corners
+       (sign-off's three files of run |run| are identical byte for byte)
+   * - SDC
+     - ``func``, ``shift``
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` as committed.
+       They source the sign-off helper (``/opt/signoff/sdc.tcl``) for
+       ``at_mean_arrival``, which a top-level session must provide.
+   * - GDS
+     - none
+     - The final layout, streamed with the platform's layer map. DRC was
+       run on 105 of 522 windows, and LVS traces metal and vias to the
+       cells' pins, because the kit has no device-level deck.
+   * - Placed pin list
+     - none
+     - Each pin's name, edge, layer and position from the final database
+
+10 Misses that stand
+====================
+
+The block is not signed off. The misses of run |run| that stand, as
+``signoff/pending`` lists them, are given in the following table. Work on the
+first three will change the layout, and with it the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Miss
+     - State
+   * - Slack
+     - Setup at SS and hold at TT and FF in both modes (section 7.4). A
+       second ECO round on sign-off's parasitics is the next step.
+   * - Clock-pin slew
+     - 14 clock pins over 60 ps at TT (section 5.3)
+   * - Four-state reset simulation
+     - ``scan_out`` is unknown after reset (section 8.2)
+   * - Mutants
+     - 25 of 30 caught (83.3%) against a bar of 85%, and 17 of 20 in
+       control logic
+   * - RTL check
+     - Sign-off's read of the RTL is stopped by the kernel at about 31 GB
+   * - Placement floorplan check
+     - Placement repair sizes the lockup latch to ``DLLx2``, and the stage
+       after the clock tree restores ``DLLx1``, so the check fails on the
+       placed database and passes on the final one
+
+.. |run| replace:: real_route_4

@@ -6,8 +6,10 @@ It fits three ICI taps to the PTRS, solves the tridiagonal system of every
 resource block in a deconvolution lane, slices, refits the taps from virtual
 pilots and equalizes a second time. The block `pnc_top` is hardened flat on
 ASAP7 at 1.0 GHz with eight `fakeram_256x128` macros. The design is described in
-doc/specification.rst, its ports and registers in doc/interface.rst, and the
-review of the plan in doc/design_review.rst.
+doc/specification.rst, its ports and registers in doc/interface.rst, the
+review of the plan in doc/design_review.rst, and what chip integration needs
+(outline, pins, power feed, clocks, resets, port budgets, scan and hand-off
+views) in the Buttercup-PNC integration datasheet, doc/integration.rst.
 
 ![Routed layout of pnc_top, run real_route_4](runs/real_route_4.png)
 
