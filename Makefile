@@ -29,15 +29,18 @@ test-model:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
+MUTANTS_CORES ?= 6
 mutants:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(MUTANTS_CORES) \
+	  --out build/signoff/mutants
 
 # ============================================================================
 # Constraints on the placed database
 # ============================================================================
 
-early: flow-ci
-	$(SIGNOFF) --early $(FLOW_BUILD)/3_1_global.odb
+EARLY_CORES ?= 4
+early: $(FLOW_BUILD)/3_1_global.odb
+	$(SIGNOFF) --early $(FLOW_BUILD)/3_1_global.odb -j $(EARLY_CORES)
 
 # ============================================================================
 # Sign-off of the final layout
@@ -62,7 +65,10 @@ signoff: $(FLOW_BUILD)/6_final.gds
 # Continuous integration
 # ============================================================================
 
-ci: test-model mutants early
+# .ci/run calls make -k -j 4 ci. The function checks then run beside
+# synthesis and placement, and the gate beside the early check, and every
+# target still runs when another fails.
+ci: test-model mutants flow-ci early
 
 clean:
 	rm -rf build/*

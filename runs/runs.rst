@@ -80,3 +80,4 @@ real_route_4           pnc_top      6_final, GDS    -9.0      -85        -14.7  
   the check's result; synthesis and outline of the changed RTL.
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
+* ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.

@@ -99,7 +99,9 @@ Icarus Verilog and Python 3 with NumPy. The test command, which CI runs through
 
 It runs the model's tests, `signoff run signoff/pnc_top.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its gate and
-floorplan checks, and `signoff run --early` on the placed database. Other
+floorplan checks, and `signoff run --early` on the placed database.
+`.ci/run` calls it as `make -k -j 4 --output-sync=target ci`, so that the
+function checks run beside synthesis and placement (runs/ci_time_1.rst). Other
 targets are `make bench`, `make vectors` (regenerates tests/cases from
 model/gen_cases.py), `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (through 6_final.gds), `make route-image` (the
