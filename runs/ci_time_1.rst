@@ -73,8 +73,8 @@ given.
    * - ``signoff run --early``, ``-j 2``
      - 2
      - 7.3
-     - Measured (435 s, 134% CPU, 5 checks passed). Earlier early runs
-       took 2.7 to 7.5 minutes.
+     - Measured (435 s, 134% CPU, 5 checks passed; 627 s at ``-j 1``).
+       Earlier early runs took 2.7 to 7.5 minutes.
 
 The flow's own steps set the floor. Synthesis runs on one thread in Yosys,
 and global placement takes about the same time at 4, 8 and 10 threads, so
@@ -93,6 +93,18 @@ counts are pinned: the flow keeps its 8 (``FLOW_CORES``), the function checks
 take 6 (``MUTANTS_CORES``) and the early check 4 (``EARLY_CORES``), which with
 synthesis and the tests stays within the 15 cores while they overlap. No
 check is dropped, and CI still starts empty.
+
+The new order was tried without synthesis or placement. The databases of
+``real_route_4``'s build through global placement were copied with their
+content stamps into an empty build folder, where the stamps matched the
+checkout, and ``make -k -j 3 --output-sync=target test-model flow-ci early
+FLOW_CORES=1 EARLY_CORES=1`` rebuilt nothing, ran the three targets side by
+side and passed in 10.5 minutes, the time of the early check at ``-j 1``::
+
+   10 passed in 22.12s
+   flow_gate: passed on build/flow/3_1_global.odb
+   check_floorplan: all targets met in build/flow/3_1_global.odb
+   SIGNOFF PARTIAL pnc_top (not signed off): 5 passed; not run: design, ...
 
 The expected effect is given in the following table. The step times
 measured here add up to more than the 63 minutes of the last landing, so the
