@@ -97,7 +97,9 @@ cts-checks: $(CLOCK_DB)
 # parasitics, for the integration datasheet. Each corner gets a session of
 # its own, so only one SPEF is loaded at a time. The target names no
 # prerequisite and writes only to CLOCK_WORK, so that it can read a finished
-# build that must not be touched.
+# build that must not be touched. The worst slack that each session prints is
+# not sign-off's: there the port budgets count from the bare clock edge, so an
+# output path shows about -444 ps at SS on real_route_4.
 CLOCK_FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
 CLOCK_SPEF_DIR ?= build/signoff/pnc_top/parasitics
 CLOCK_WORK     ?= build/checks/clock_corners
