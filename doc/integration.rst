@@ -339,14 +339,14 @@ specification, section 8.1). They are given in the following table.
      - 100 MHz, from the same shift clock as ``clk``
      - APB clock. The same uncertainties.
 
-The corners are the kit's SS, TT and FF Liberty views, and the 1 ns period
-closes at SS (0.63 V, 100 C). In ``func`` the clocks cross only through
-synchronizers and four-phase handshakes, so the SoC may drive them from any
-sources. In ``shift`` the tester drives both from one shift clock, and the
-shift constraints time the two ports as if driven at the same instant. The one
-scan link from the ``pclk`` tree to the ``clk`` tree passes through a lockup
-latch (section 8.2), which gives it half a shift period of hold margin against
-skew between the two ports.
+The corners are the kit's SS, TT and FF Liberty views, and the core clock's
+1.0 GHz is required at SS (0.63 V, 100 C). In ``func`` the clocks cross only
+through synchronizers and four-phase handshakes, so the SoC may drive them
+from any sources. In ``shift`` the tester drives both from one shift clock,
+and the shift constraints time the two ports as if driven at the same instant.
+The one scan link from the ``pclk`` tree to the ``clk`` tree passes through a
+lockup latch (section 8.2), which gives it half a shift period of hold margin
+against skew between the two ports.
 
 5.2 Insertion delay and skew
 ----------------------------
