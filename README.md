@@ -6,8 +6,10 @@ It fits three ICI taps to the PTRS, solves the tridiagonal system of every
 resource block in a deconvolution lane, slices, refits the taps from virtual
 pilots and equalizes a second time. The block `pnc_top` is hardened flat on
 ASAP7 at 1.0 GHz with eight `fakeram_256x128` macros. The design is described in
-doc/specification.rst, its ports and registers in doc/interface.rst, and the
-review of the plan in doc/design_review.rst.
+doc/specification.rst, its ports and registers in doc/interface.rst, the
+review of the plan in doc/design_review.rst, and what chip integration needs
+(outline, pins, power feed, clocks, resets, port budgets, scan and hand-off
+views) in the Buttercup-PNC integration datasheet, doc/integration.rst.
 
 ![Routed layout of pnc_top, run real_route_4](runs/real_route_4.png)
 
@@ -97,12 +99,16 @@ Icarus Verilog and Python 3 with NumPy. The test command, which CI runs through
 
 It runs the model's tests, `signoff run signoff/pnc_top.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its gate and
-floorplan checks, and `signoff run --early` on the placed database. Other
+floorplan checks, and `signoff run --early` on the placed database.
+`.ci/run` calls it as `make -k -j 4 --output-sync=target ci`, so that the
+function checks run beside synthesis and placement (runs/ci_time_1.rst). Other
 targets are `make bench`, `make vectors` (regenerates tests/cases from
 model/gen_cases.py), `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (through 6_final.gds), `make route-image` (the
 routed-layout picture), `make final-checks` (the
-project's own checks on the final layout, scripts/final_checks.sh) and
+project's own checks on the final layout, scripts/final_checks.sh),
+`make clock-corners` (insertion delay and skew of the final layout at SS, TT
+and FF, one openroad session a corner, on sign-off's parasitics) and
 `make signoff`, which rebuilds everything to GDS and the hand-off views, runs
 those checks, the views check and the whole `signoff run
 signoff/pnc_top.toml`, and fails if any of them fails. Its sign-off
