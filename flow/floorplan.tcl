@@ -13,10 +13,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # ============================================================================
 
-set target_utilization 0.54
-set aspect_ratio       1.6
-set site_width         0.054
-set core_margin        4.32
+set site_width  0.054
+set core_margin 4.32
+set height_step 2.16
 
 set cell_area  0.0
 set macro_area 0.0
@@ -30,22 +29,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Height in steps of 2.16 um (8 rows, 45 M4 tracks), so that a macro whose
-# bottom sits on a row boundary also has its M4 pins on tracks. The width,
-# in steps of four sites, then restores the utilization.
-set height_step 2.16
-set width_step  [expr {4 * $site_width}]
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
-set core_width  [expr {round($core_area / $core_height / $width_step) * $width_step}]
+# The outline is frozen (specification, Outline of the frozen netlist): 54%
+# starting utilization at 1.6:1 for the netlist of the RTL freeze, the height
+# in steps of 2.16 um (8 rows, 45 M4 tracks) so that a macro whose bottom
+# sits on a row boundary has its M4 pins on tracks, the width in steps of
+# four sites.
+set core_width  273.456
+set core_height 170.640
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-puts "Outline arithmetic"
+puts "Outline"
 puts [format "  standard cells     %10.1f um2" $cell_area]
 puts [format "  macros             %10.1f um2" $macro_area]
-puts [format "  core at %.0f%%        %10.1f um2" [expr {100 * $target_utilization}] $core_area]
 puts [format "  core               %7.3f x %7.3f um (%.3f:1)" $core_width $core_height \
     [expr {$core_width / $core_height}]]
 puts [format "  die                %7.3f x %7.3f um" $die_width $die_height]

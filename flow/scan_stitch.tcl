@@ -62,6 +62,25 @@ proc trace_clock {net} {
     error "scan_stitch: clock net $start does not reach a port"
 }
 
+# A flop behind a clock gate of synthesis misses its reset while the gate
+# is shut. The unit gates of the RTL (u_gate_*) open while rst_n is low.
+proc reset_clocked {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[input_port $net] ne ""} { return 1 }
+        set inst [[driver_iterm $net] getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master_name] && [regexp {^u_gate_\w+\.u_icg$} [$inst getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return 0
+        }
+    }
+    return 0
+}
+
 # ============================================================================
 # Scan flops and their clocks
 # ============================================================================
@@ -342,6 +361,64 @@ foreach chain $chains {
     lappend checked $chain
 }
 set chains $checked
+
+# ============================================================================
+# Chain ends
+# ============================================================================
+
+# scan_out shows the last flop of its chain in functional mode, so every
+# chain ends on a flop that reset defines and that stays defined while the
+# block is idle: a valid, active or busy flag with a synchronous reset to
+# rst_n and no enable ($_SDFF_PN0_ or $_SDFF_PN1_ in the name that synthesis
+# gives each flop), on a clock that reset does not stop. A chain that ends
+# elsewhere trades its last flop for the nearest such flag of the same
+# clock, which may sit in another chain.
+set flag_pattern {(valid|active|busy)\$_SDFF_PN[01]_$}
+set flags {}
+set place [dict create]
+for {set k 0} {$k < [llength $chains]} {incr k} {
+    set chain [lindex $chains $k]
+    set size [llength $chain]
+    for {set index 0} {$index < $size} {incr index} {
+        set inst [lindex $chain $index]
+        dict set place $inst [list $k $index]
+        set segment_end [expr {$index == $size - 1
+                               || $domain([lindex $chain $index+1]) ne $domain($inst)}]
+        if {!$segment_end && ![info exists receiver($inst)]
+                && [regexp $flag_pattern [$inst getName]] && [reset_clocked $inst]} {
+            lappend flags $inst
+        }
+    }
+}
+set traded 0
+for {set k 0} {$k < [llength $chains]} {incr k} {
+    set last [lindex $chains $k end]
+    if {[regexp $flag_pattern [$last getName]] && ![info exists receiver($last)]
+            && [reset_clocked $last]} continue
+    set best ""
+    foreach inst $flags {
+        if {$domain($inst) ne $domain($last)} continue
+        set distance [expr {abs($position_x($inst) - $position_x($last))
+                            + abs($position_y($inst) - $position_y($last))}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "scan_stitch: no free flag of clock $domain($last) to end chain $k"
+    }
+    set flags [lsearch -all -inline -not -exact $flags $best]
+    lassign [dict get $place $best] other index
+    lset chains $other $index $last
+    lset chains $k end $best
+    dict set place $last [list $other $index]
+    dict set place $best [list $k [expr {[llength [lindex $chains $k]] - 1}]]
+    puts [format "Chain %d ends on %s in place of %s (%.1f um away)" $k [$best getName] \
+        [$last getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    incr traded
+}
+puts "Chain ends traded for a reset flag: $traded"
 
 # Chains to port pairs in order of x, so each chain's ends lie toward its
 # own ports
