@@ -1241,3 +1241,135 @@ was killed for memory (runs ``rtl_check_1``, ``real_route_3`` and
 constant function builds at elaboration. The thresholds and the slicer's
 decisions are unchanged, and the bench gives the same latency (4,400
 cycles) and spacing (7,024 cycles).
+
+14 Test plan
+============
+
+14.1 Runs
+---------
+
+The self-checking testbench (``tb/pnc_tb.sv``) drives both streams and the
+APB bus from the case vectors of the reference model (``tests/cases``). It
+compares every output beat with the model, measures the latency of every
+symbol, reads the registers back and judges the ports in every cycle. Its runs
+are given in the following table. The first twelve are the design's bench. The
+three reset runs stand in the sign-off configuration as an extra bench of the
+same top, because the design's bench holds at most twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - One slot of 14 symbols at the air rate, the table at the slot start.
+       Gives the activity for power.
+   * - ``back_to_back``
+     - Input offered back to back. Constant latency, symbol spacing
+       (``symbol_cycles``) and BUSY.
+   * - ``orders``
+     - QPSK to 256-QAM, then outputs, decisions and side taps driven into
+       saturation
+   * - ``ptrs``, ``random_pilots``
+     - PTRS spacings and offsets, random pilot values, idle beats in the
+       input
+   * - ``config_change``
+     - CONFIG writes in the cycle of a first beat and between symbols
+   * - ``tables``
+     - Tables back to back, during a symbol, against both protected buffers,
+       and a last table beat that meets a first beat
+   * - ``fallback``
+     - Tap fallbacks, LAST_FALLBACK and ERRORS[31:24] past 16
+   * - ``framing``
+     - Frames of the wrong length, symbols with no table, counters that
+       saturate
+   * - ``apb``
+     - Register map, strobes, refused accesses, accesses back to back, and
+       presetn in an access phase
+   * - ``resets``
+     - Each reset alone in mid-traffic, a core reset at chosen beats of both
+       streams, both resets from random traffic
+   * - ``reset_sweep``
+     - Each reset, and both, in each cycle of a CONFIG transfer
+   * - ``reset_access``
+     - The first access after each reset, for each row of the interface
+       specification's table in section 6.3
+   * - ``reset_random``
+     - Both resets at their minimum lengths from a random value in every
+       register, then each alone from random traffic
+   * - ``reset_crossings``
+     - Each reset, and both, in each cycle of the status transfer and of the
+       reload after a core reset
+
+14.2 Ports in every cycle
+-------------------------
+
+Every run judges the ports in every cycle, not only in valid beats, as listed
+below.
+
+- Both ``tready`` outputs and ``m_sym_tvalid`` are low while ``rst_n`` is low
+  and in the two cycles after it rises, and both ``tready`` outputs rise in
+  the same cycle once the configuration is loaded.
+- ``s_grid_tready`` is high inside a frame, at a first beat while a grid bank
+  is free, and at a last beat once the spacing has been reached. The bench's
+  view of releases and spacing leaves two cycles of slack.
+- ``m_sym_tvalid`` is high exactly in the output cycles of the schedule.
+- ``pready`` is 1.
+
+``m_sym_tdata`` and ``m_sym_tlast`` are judged in valid beats, and ``prdata``
+and ``pslverr`` in access phases, where the interface specification fixes
+them. ``scan_out`` is not judged, because the bench also runs on the
+stitched netlist, where the chains drive it.
+
+14.3 Reset cases
+----------------
+
+The reset cases are covered by the runs in the following table. Unless a
+case needs a longer reset, ``rst_n`` lasts its minimum of 32 ``clk`` cycles
+and ``presetn`` its minimum of 4 ``pclk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Case
+     - Runs
+   * - ``rst_n`` alone in mid-traffic
+     - ``resets`` (during input, output, a held last beat and a table),
+       ``reset_access``
+   * - ``presetn`` alone in mid-traffic
+     - ``resets``, ``reset_access`` (during input, a table and output),
+       ``apb`` (in an access phase)
+   * - Stream beat in the first cycle after ``rst_n``
+     - ``reset_access``, ``resets``, ``framing``
+   * - Read of 0x008 to 0x01C in the first cycle after ``rst_n``
+     - ``reset_access`` (each register), ``reset_crossings``
+   * - ID and CONFIG access in the first cycle after ``rst_n``
+     - ``reset_access`` (ID and CONFIG reads, a CONFIG write that meets the
+       reload)
+   * - Any APB access in the first cycle after ``presetn``
+     - ``reset_access`` (a CONFIG write that must start no transfer, and
+       reads), ``resets``, ``reset_sweep``. The access right behind it,
+       set up after the synchronizer has released, completes.
+   * - Stream beat in the first cycle after ``presetn``
+     - ``reset_access``, ``resets`` (``s_grid_tready`` judged in every
+       cycle)
+   * - Both resets together
+     - Power-on of every run, ``resets``, ``reset_sweep``,
+       ``reset_crossings``
+   * - Random start
+     - ``reset_random`` (every register, both resets from time zero; then
+       ``rst_n`` alone and ``presetn`` alone from random traffic),
+       ``resets`` (both from random traffic)
+   * - Each cycle of a CONFIG transfer
+     - ``reset_sweep``: ``rst_n`` from 8 cycles before to 63 after the
+       write, ``presetn`` and both in each of 8 ``pclk`` cycles
+   * - Each cycle of the reload after a core reset
+     - ``reset_crossings``: ``rst_n`` in each of 124 cycles, ``presetn`` and
+       both in each of 13 ``pclk`` cycles
+   * - Each cycle of a status transfer
+     - ``reset_crossings``: ``rst_n`` in each of 64 cycles, ``presetn`` and
+       both in each of 8 ``pclk`` cycles
+
+The runs take about 35 s of processor time together.

@@ -81,5 +81,7 @@ real_route_4           pnc_top      6_final, GDS    -9.0      -85        -14.7  
 * ``rtl_check_1.rst``: the rtl check's memory, the slicer thresholds and
   the check's result; synthesis and outline of the changed RTL.
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
+* ``mutants_3.rst``: every survivor examined again, the ports judged in every
+  cycle, and the reset runs (25 of 30, 17 of 20).
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.

@@ -30,6 +30,22 @@ name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
 # ============================================================================
+# Bench
+# ============================================================================
+
+# The reset runs of the test plan beyond the design's twelve: the first
+# access after each reset, both resets from a random start of every
+# register, and each reset in each cycle of the transfers between the clocks
+[[extra_bench]]
+top   = "pnc_tb"
+files = ["tb/pnc_tb.sv"]
+
+[extra_bench.plusargs]
+reset_access    = "+test=reset_access"
+reset_random    = "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"
+reset_crossings = "+test=reset_crossings"
+
+# ============================================================================
 # Resets at the boundary
 # ============================================================================
 

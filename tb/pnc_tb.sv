@@ -26,6 +26,10 @@ module pnc_tb;
   localparam int  APB_RESET_LONG  = 24;
   localparam int  CORE_RESET_LONG = 120;
   localparam int  RELOAD_LIMIT    = 400;
+  localparam int  STATUS_CYCLES   = 64;
+  localparam int  STATUS_PCLK     = 8;
+  localparam int  RELOAD_CYCLES   = 124;
+  localparam int  RELOAD_PCLK     = 13;
   localparam int  CONFIG_SETTLE   = 20;
   localparam int  STATUS_SETTLE   = 24;
   localparam int  STALL_LIMIT     = 20000;
@@ -540,7 +544,12 @@ module pnc_tb;
   // Monitors
   // ==========================================================================
 
-  longint sample_edge = 0;
+  longint sample_edge    = 0;
+  int     grid_count     = 0;
+  int     chan_count     = 0;
+  longint frame_end_edge = -SYMBOL_CYCLES;
+  longint bank_release [$];
+  bit     reload_watch   = 1'b0;
 
   task automatic grid_accept(input longint stamp);
     realtime accept_time;
@@ -661,8 +670,40 @@ module pnc_tb;
       // the configuration until presetn rises
       if (config_blocked && (s_grid_tready || s_chan_tready)) fail("tready high before the APB side could send the configuration");
 
+      // both streams wait for the same configuration load
+      if (reload_watch && rst_n && (s_grid_tready || s_chan_tready)) begin
+        if (!(s_grid_tready && s_chan_tready)) fail($sformatf("after a core reset s_grid_tready rose as %0b and s_chan_tready as %0b, not together", s_grid_tready, s_chan_tready));
+        reload_watch = 1'b0;
+      end
+
+      // s_grid_tready in every cycle: no rule holds a beat inside a frame,
+      // and a first or last beat is held only while its rule holds. The
+      // bench's view of banks and spacing leaves two cycles of slack.
+      while (bank_release.size() != 0 && bank_release[0] + 2 <= sample_edge) void'(bank_release.pop_front());
+      if (rst_n && sample_edge > core_release_edge + 2 && !s_grid_tready) begin
+        if (grid_count != 0 && grid_count != GRID_BEATS - 1) fail($sformatf("s_grid_tready low at beat %0d of a frame", grid_count));
+        if (grid_count == 0 && !reload_watch && !config_blocked && bank_release.size() < 2 && sample_edge >= frame_end_edge + 2) begin
+          fail($sformatf("s_grid_tready low at a first beat with %0d of 2 grid banks in use", bank_release.size()));
+        end
+        if (grid_count == GRID_BEATS - 1 && sample_edge >= frame_end_edge + SYMBOL_CYCLES + 2) begin
+          fail($sformatf("s_grid_tready low at a last beat %0d cycles after the last frame ended", sample_edge - frame_end_edge));
+        end
+      end
+      if (!rst_n) begin
+        grid_count     = 0;
+        frame_end_edge = -SYMBOL_CYCLES;
+        bank_release.delete();
+      end
+
       grid_fire = s_grid_tvalid && s_grid_tready;
       chan_fire = s_chan_tvalid && s_chan_tready;
+      if (grid_fire && (s_grid_tlast || grid_count == GRID_BEATS - 1)) begin
+        frame_end_edge = sample_edge;
+        if (s_grid_tlast && grid_count == GRID_BEATS - 1) bank_release.push_back(sample_edge + RELEASE_CYCLES);
+      end
+      if (grid_fire) grid_count = (s_grid_tlast || grid_count == GRID_BEATS - 1) ? 0 : grid_count + 1;
+      if (chan_fire) chan_count = (s_chan_tlast || chan_count == TABLE_BEATS - 1) ? 0 : chan_count + 1;
+      if (!rst_n) chan_count = 0;
       if (grid_fire) grid_accept(sample_edge);
       if (chan_fire) chan_accept(sample_edge);
       output_check(sample_edge);
@@ -701,11 +742,12 @@ module pnc_tb;
   event         apb_progress;
   bit           apb_judging   = 1'b0;
   realtime      apb_done_time = 0.0;
-  logic [31:0]  apb_read_data [int];
-  logic         apb_error     [int];
+  logic [31:0]  apb_read_data  [int];
+  logic         apb_error      [int];
+  realtime      apb_setup_time [int];
 
   always @(negedge pclk) begin
-    if (apb_judging && presetn && psel && penable && !pready && !failed) fail("pready low in an APB access phase");
+    if (apb_judging && pready !== 1'b1 && !failed) fail("pready low");
   end
 
   // One process drives the bus. Requests queued together go out back to
@@ -740,6 +782,7 @@ module pnc_tb;
         pwdata  = pwrite ? request.data : noise;
         pstrb   = pwrite ? request.strobe : 4'b0000;
         pprot   = noise[2:0];
+        apb_setup_time[apb_served + 1] = $realtime;
 
         @(posedge pclk);
         #(APB_DELAY);
@@ -858,6 +901,7 @@ module pnc_tb;
     while (edge_count < reset_fall_edge + cycles) next_cycle();
     rst_n             = 1'b1;
     core_release_edge = edge_count;
+    reload_watch      = 1'b1;
     engine_reset      = 1'b0;
     core_config       = apb_config;
     core_config_known = 1'b1;
@@ -1811,7 +1855,7 @@ module pnc_tb;
     int          ticket;
     load_case("config_change");
     pick_reset_symbols();
-    cycle_limit = 50000 + 86 * TURN_CYCLES;
+    cycle_limit = 50000 + 88 * TURN_CYCLES;
     power_on(1'b0, 0);
     send_symbol(reset_symbols[0], 0, id);
     wait_outputs();
@@ -1832,8 +1876,8 @@ module pnc_tb;
       wait_outputs();
     end
 
-    // both resets from 0 to 5 pclk cycles after the write completes
-    for (int offset = 0; offset < 6; offset++) begin
+    // both resets from 0 to 7 pclk cycles after the write completes
+    for (int offset = 0; offset < 8; offset++) begin
       target = (offset % 2 == 0) ? reset_symbols[1] : reset_symbols[0];
       apb_write(ADDRESS_CONFIG, symbol_config(target));
       repeat (offset) @(posedge pclk);
@@ -1846,13 +1890,361 @@ module pnc_tb;
   endtask
 
   // ==========================================================================
+  // Runs: the first access after each reset, random starts, crossings
+  // ==========================================================================
+
+  task automatic wait_apb_idle();
+    while (apb_served != apb_posted) @(apb_progress);
+  endtask
+
+  // The clocks repeat every pclk period, so a step taken just after a pclk
+  // edge finds both clocks in the same phase every time.
+  task automatic align_pclk();
+    @(posedge pclk);
+    next_cycle();
+  endtask
+
+  task automatic wait_reload(input longint start_edge);
+    while (!(s_grid_tready && s_chan_tready)) begin
+      if (edge_count > start_edge + RELOAD_LIMIT) fail($sformatf("tready still low %0d cycles after a reset", RELOAD_LIMIT));
+      next_cycle();
+    end
+  endtask
+
+  // rst_n at its minimum length, then an APB access set up in the first pclk
+  // cycle after it rises
+  task automatic core_reset_access(input int kind, input logic [11:0] address, input logic [31:0] data,
+                                   output logic [31:0] read_data, output logic error);
+    int      ticket;
+    realtime release_time;
+    wait_apb_idle();
+    core_reset(CORE_RESET_MIN, 1'b0);
+    release_time = $realtime;
+    apb_post(kind, address, data, (kind == APB_WRITE) ? 4'b0011 : 4'b0000, 1'b0, 0, ticket);
+    apb_wait(ticket, read_data, error);
+    if (apb_setup_time[ticket] - release_time > PCLK_PERIOD + APB_DELAY) fail("APB access after rst_n not set up in the first pclk cycle");
+  endtask
+
+  task automatic core_reset_refused(input logic [11:0] address);
+    logic [31:0] data;
+    logic        error;
+    core_reset_access(APB_READ, address, '0, data, error);
+    if (!error || data !== '0) fail($sformatf("read of %03h in the first pclk cycle after rst_n gave %08h with pslverr %0b, expected a refusal", address, data, error));
+  endtask
+
+  // presetn at its minimum length, then an access in the first pclk cycle
+  // after it rises, which is refused, and one right behind it, which is set
+  // up after the synchronizer has released and completes
+  task automatic apb_reset_access(input int kind, input logic [11:0] address, input logic [31:0] data);
+    int          first;
+    int          second;
+    int          unused;
+    logic [31:0] read_data;
+    logic        error;
+    wait_apb_idle();
+    apb_post_reset(0, APB_RESET_MIN, unused);
+    apb_post(kind, address, data, (kind == APB_WRITE) ? 4'b0011 : 4'b0000, 1'b0, 0, first);
+    apb_post(APB_READ, ADDRESS_ID, '0, 4'b0000, 1'b0, 0, second);
+    apb_wait(first, read_data, error);
+    if (!error || read_data !== '0) fail($sformatf("access to %03h in the first pclk cycle after presetn gave %08h with pslverr %0b, expected a refusal", address, read_data, error));
+    apb_wait(second, read_data, error);
+    if (error || read_data !== ID_VALUE) fail($sformatf("ID read after the APB reset synchronizer released gave %08h with pslverr %0b", read_data, error));
+    apb_config = '0;
+  endtask
+
+  task automatic expect_errors(input string when);
+    logic [31:0] data;
+    wait_pclk(STATUS_SETTLE);
+    apb_read(ADDRESS_ERRORS, data);
+    if (data[23:0] !== {8'(saturate(dropped_no_table)), 8'(saturate(table_errors)), 8'(saturate(grid_errors))}) begin
+      fail($sformatf("ERRORS reads %08h %s, expected %06h", data, when, {8'(saturate(dropped_no_table)), 8'(saturate(table_errors)), 8'(saturate(grid_errors))}));
+    end
+  endtask
+
+  task automatic short_table_frames(input int count);
+    repeat (count) queue_bad_table(SOURCE_NOISE, 0, 0, 1, 0);
+    table_errors = table_errors + count;
+    wait_chan_idle();
+  endtask
+
+  // Random traffic can stop inside a frame. Noise beats up to the frame's
+  // full length end it as a valid frame.
+  task automatic close_frames();
+    wait_grid_idle();
+    if (grid_count != 0) queue_bad_grid(SOURCE_NOISE, 0, 0, GRID_BEATS - grid_count, GRID_BEATS - grid_count - 1);
+    wait_grid_idle();
+    wait_chan_idle();
+    if (chan_count != 0) queue_bad_table(SOURCE_NOISE, 0, 0, TABLE_BEATS - chan_count, TABLE_BEATS - chan_count - 1);
+    wait_chan_idle();
+  endtask
+
+  // Each row of the interface's table of first accesses, after each reset
+  // alone in mid-traffic
+  task automatic run_reset_access();
+    int          a;
+    int          b;
+    int          id;
+    int          unused;
+    logic [31:0] data;
+    logic        error;
+    logic [11:0] core_registers [6];
+    load_case("config_change");
+    pick_reset_symbols();
+    a = reset_symbols[0];
+    b = reset_symbols[1];
+    cycle_limit = 40000 + 8 * TURN_CYCLES;
+    core_registers = '{ADDRESS_STATUS, ADDRESS_ERRORS, ADDRESS_SYMBOLS, ADDRESS_TAP_J0, ADDRESS_TAP_JP, ADDRESS_TAP_JM};
+    power_on(1'b0, 0);
+    write_config(symbol_config(a));
+
+    // rst_n in mid-symbol; a table and a symbol are offered from the first
+    // cycle after it, and start together once the configuration is loaded,
+    // so the symbol finds no complete table
+    send_symbol(a, 0, id);
+    wait_grid_beat(id, 400);
+    fork
+      core_reset(CORE_RESET_MIN, 1'b0);
+      begin
+        wait_cycles(4);
+        queue_table(symbol_table(a), 0, unused);
+        queue_bad_grid(SOURCE_SYMBOL, a, 0, GRID_BEATS, GRID_BEATS - 1);
+      end
+    join
+    apb_transfer(1'b0, ADDRESS_STATUS, '0, 4'b0000, data, error);
+    if (!error || data !== '0) fail($sformatf("STATUS read right after rst_n gave %08h with pslverr %0b, expected a refusal", data, error));
+    wait_grid_idle();
+    wait_chan_idle();
+    dropped_no_table = 1;
+    send_symbol(a, 0, id);
+    wait_outputs();
+    check_counters();
+
+    // every core register is refused in the first cycle after rst_n, in
+    // mid-output
+    foreach (core_registers[index]) begin
+      if (index == 0) begin
+        send_symbol(a, 0, id);
+        wait_output_beats(500);
+      end
+      core_reset_refused(core_registers[index]);
+      wait_reload(core_release_edge);
+    end
+
+    // ID and CONFIG complete as usual in the first cycle after rst_n
+    core_reset_access(APB_READ, ADDRESS_ID, '0, data, error);
+    if (error || data !== ID_VALUE) fail($sformatf("ID read in the first pclk cycle after rst_n gave %08h with pslverr %0b", data, error));
+    core_reset_access(APB_READ, ADDRESS_CONFIG, '0, data, error);
+    if (error || data !== apb_config) fail($sformatf("CONFIG read in the first pclk cycle after rst_n gave %08h with pslverr %0b", data, error));
+
+    // a CONFIG write in the first cycle after rst_n meets the reload, and
+    // the core must end with the written value
+    core_reset_access(APB_WRITE, ADDRESS_CONFIG, symbol_config(b), data, error);
+    if (error) fail("CONFIG write in the first pclk cycle after rst_n refused");
+    apb_config  = symbol_config(b) & CONFIG_MASK;
+    core_config = apb_config;
+    wait_pclk(CONFIG_SETTLE);
+    send_symbol(b, 0, id);
+    wait_outputs();
+    check_counters();
+
+    // presetn in mid-symbol and mid-table, with a CONFIG write in the first
+    // cycle after it: refused, CONFIG stays 0 and the core keeps b
+    send_symbol(b, 0, id);
+    wait_grid_beat(id, 300);
+    queue_table(symbol_table(b), 0, unused);
+    apb_reset_access(APB_WRITE, ADDRESS_CONFIG, symbol_config(a));
+    wait_outputs();
+    expect_register(ADDRESS_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after a refused write behind presetn");
+    send_symbol(b, 0, id);
+    wait_outputs();
+    check_counters();
+
+    // reads in the first cycle after presetn, in mid-output
+    write_config(symbol_config(a));
+    send_symbol(a, 0, id);
+    wait_output_beats(200);
+    apb_reset_access(APB_READ, ADDRESS_ID, '0);
+    apb_reset_access(APB_READ, ADDRESS_STATUS, '0);
+    apb_reset_access(APB_READ, ADDRESS_CONFIG, '0);
+    expect_register(ADDRESS_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS.CONFIG_LOADED after an APB reset");
+    write_config(symbol_config(b));
+    send_symbol(b, 0, id);
+    check_end_state();
+  endtask
+
+  // Both resets held from time zero for their minimum lengths
+  task automatic power_on_at_zero();
+    judging = 1'b1;
+    reset_flush(1'b0);
+    fork
+      begin
+        repeat (APB_RESET_MIN) @(posedge pclk);
+        #(APB_DELAY);
+        presetn = 1'b1;
+      end
+      core_reset(CORE_RESET_MIN, 1'b1);
+    join
+    apb_judging = 1'b1;
+    core_config = '0;
+    apb_config  = '0;
+    wait_pclk(3);
+  endtask
+
+  // Both resets at their minimum from a random start, then each alone at its
+  // minimum from a state left by random traffic
+  task automatic run_reset_random();
+    int          a;
+    int          b;
+    int          c;
+    int          id;
+    logic [31:0] errors;
+    logic [31:0] symbols;
+    load_case("config_change");
+    pick_reset_symbols();
+    a = reset_symbols[0];
+    b = reset_symbols[1];
+    c = reset_symbols[2];
+    cycle_limit = 60000 + 8 * TURN_CYCLES;
+
+    power_on_at_zero();
+    wait_reload(core_release_edge);
+    wait_pclk(STATUS_SETTLE);
+    expect_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after power-on");
+    expect_register(ADDRESS_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after power-on");
+    expect_register(ADDRESS_STATUS, 32'h4, STATUS_MASK, "STATUS after power-on");
+    expect_register(ADDRESS_ERRORS, 32'h0, 32'hFFFF_FFFF, "ERRORS after power-on");
+    expect_register(ADDRESS_SYMBOLS, 32'h0, 32'h0000_FFFF, "SYMBOLS after power-on");
+    send_symbol(a, 0, id);
+    wait_outputs();
+    check_counters();
+
+    // rst_n alone; the reload must carry the last value written
+    random_traffic(2000 + random_below(2000));
+    apb_write(ADDRESS_CONFIG, symbol_config(b));
+    apb_config = symbol_config(b) & CONFIG_MASK;
+    core_reset_refused(ADDRESS_STATUS);
+    wait_reload(core_release_edge);
+    check_counters();
+    check_idle_status();
+    expect_register(ADDRESS_CONFIG, apb_config, 32'hFFFF_FFFF, "CONFIG after a core reset");
+    send_symbol(b, 0, id);
+    wait_outputs();
+    check_counters();
+
+    // presetn alone; the traffic in flight goes on, and its outputs are not
+    // compared
+    random_traffic(2000 + random_below(2000));
+    apb_reset_access(APB_READ, ADDRESS_CONFIG, '0);
+    expect_register(ADDRESS_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS.CONFIG_LOADED after an APB reset");
+    expect_register(ADDRESS_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after an APB reset");
+    close_frames();
+    wait_cycles(TURN_CYCLES);
+    ignore_outputs = 1'b0;
+    wait_pclk(STATUS_SETTLE);
+    apb_read(ADDRESS_ERRORS, errors);
+    apb_read(ADDRESS_SYMBOLS, symbols);
+    core_config_known = 1'b0;
+    core_table        = -1;
+    send_symbol(c, 0, id);
+    wait_outputs();
+    wait_pclk(STATUS_SETTLE);
+    expect_register(ADDRESS_ERRORS, errors, 32'hFFFF_FFFF, "ERRORS after a symbol that followed an APB reset");
+    expect_register(ADDRESS_SYMBOLS, symbols + 1, 32'h0000_FFFF, "SYMBOLS after a symbol that followed an APB reset");
+  endtask
+
+  // Resets in each cycle of the transfers between the clocks: the status
+  // loop from clk to pclk, and the configuration reload from pclk to clk
+  task automatic run_reset_crossings();
+    int          id;
+    int          b;
+    load_case("config_change");
+    pick_reset_symbols();
+    b = reset_symbols[1];
+    cycle_limit = 200000;
+    power_on(1'b0, 0);
+    write_config(symbol_config(b));
+
+    // rst_n in each clk cycle of a status transfer that carries a new count;
+    // the reset before it is aligned to pclk, so the offset alone moves it
+    for (int offset = 0; offset < STATUS_CYCLES; offset++) begin
+      align_pclk();
+      core_reset(CORE_RESET_MIN, 1'b0);
+      wait_reload(core_release_edge);
+      short_table_frames(1 + offset % 3);
+      expect_errors("before a core reset");
+      align_pclk();
+      wait_cycles(offset);
+      core_reset_refused(ADDRESS_ERRORS);
+      wait_reload(core_release_edge);
+      expect_errors($sformatf("after a core reset %0d cycles into the status loop", offset));
+    end
+
+    // presetn, and both resets, in each pclk cycle of a status transfer;
+    // snapshots must go on
+    for (int offset = 0; offset < 2 * STATUS_PCLK; offset++) begin
+      align_pclk();
+      core_reset(CORE_RESET_MIN, 1'b0);
+      wait_reload(core_release_edge);
+      short_table_frames(1 + offset % 3);
+      expect_errors("before an APB reset");
+      align_pclk();
+      repeat (offset % STATUS_PCLK) @(posedge pclk);
+      if (offset < STATUS_PCLK) begin
+        apb_reset_access(APB_READ, ADDRESS_ERRORS, '0);
+      end else begin
+        both_resets(APB_RESET_MIN);
+        wait_reload(core_release_edge);
+      end
+      short_table_frames(1);
+      expect_errors($sformatf("after %s %0d pclk cycles into the status loop", (offset < STATUS_PCLK) ? "an APB reset" : "both resets", offset % STATUS_PCLK));
+    end
+
+    // rst_n in each clk cycle of the reload that follows a core reset
+    for (int offset = 0; offset < RELOAD_CYCLES; offset++) begin
+      if (offset % 8 == 0) write_config(symbol_config(reset_symbols[offset / 8 % 3]));
+      align_pclk();
+      core_reset(CORE_RESET_MIN, 1'b0);
+      wait_cycles(offset);
+      core_reset_refused(offset[0] ? ADDRESS_STATUS : ADDRESS_SYMBOLS);
+      wait_reload(core_release_edge);
+    end
+    send_symbol(reset_symbols[(RELOAD_CYCLES - 1) / 8 % 3], 0, id);
+    wait_outputs();
+
+    // presetn, and both resets, in each pclk cycle of that reload
+    for (int offset = 0; offset < 2 * RELOAD_PCLK; offset++) begin
+      align_pclk();
+      core_reset(CORE_RESET_MIN, 1'b0);
+      repeat (offset % RELOAD_PCLK) @(posedge pclk);
+      next_cycle();
+      if (offset < RELOAD_PCLK) begin
+        apb_reset_access(APB_READ, ADDRESS_CONFIG, '0);
+        wait_reload(edge_count);
+      end else begin
+        both_resets(APB_RESET_MIN);
+        wait_reload(core_release_edge);
+      end
+      core_config_known = 1'b0;
+      expect_register(ADDRESS_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG after an APB reset during the reload");
+      wait_pclk(STATUS_SETTLE);
+      expect_register(ADDRESS_STATUS, 32'h4, STATUS_MASK, "STATUS after a reset during the reload");
+    end
+
+    // the configuration still goes through
+    write_config(symbol_config(b));
+    send_symbol(b, 0, id);
+    check_end_state();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
-  localparam int RUN_COUNT = 12;
+  localparam int RUN_COUNT = 15;
 
   string run_names [RUN_COUNT] = '{"workload", "back_to_back", "orders", "ptrs", "random_pilots", "config_change",
-                                   "tables", "fallback", "framing", "apb", "resets", "reset_sweep"};
+                                   "tables", "fallback", "framing", "apb", "resets", "reset_sweep",
+                                   "reset_access", "reset_random", "reset_crossings"};
   int    run_number = -1;
 
   initial begin
@@ -1863,6 +2255,12 @@ module pnc_tb;
       if (run_names[index] == test_name) run_number = index;
     end
     if (run_number < 0) fail($sformatf("unknown test %s", test_name));
+
+    // both resets from time zero, so that no assertion judges a random start
+    if (test_name == "reset_random") begin
+      rst_n   = 1'b0;
+      presetn = 1'b0;
+    end
   end
 
   task automatic finish_run();
@@ -1892,5 +2290,8 @@ module pnc_tb;
   initial begin next_cycle(); if (run_number == 9)  begin run_apb();                                  finish_run(); end end
   initial begin next_cycle(); if (run_number == 10) begin run_resets();                               finish_run(); end end
   initial begin next_cycle(); if (run_number == 11) begin run_reset_sweep();                          finish_run(); end end
+  initial begin next_cycle(); if (run_number == 12) begin run_reset_access();                         finish_run(); end end
+  initial begin next_cycle(); if (run_number == 13) begin run_reset_random();                         finish_run(); end end
+  initial begin next_cycle(); if (run_number == 14) begin run_reset_crossings();                      finish_run(); end end
 
 endmodule
