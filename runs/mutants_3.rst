@@ -47,10 +47,13 @@ runs show them::
 
 Their logs are empty for every survivor but two, because ABC was stopped at
 its limit before it printed. For 96 the second analysis found a difference
-at once, and for 18 the proof did. ``patience`` therefore stays at 4.
+at once, and for 18 the proof did.
 
-The check was not changed or driven in any other way to give the analyses
-more time.
+The check was run once more with ``patience = 16`` on the bench of this
+record (out folder ``build/signoff/mutants_p16``, ``-j 3``, 1,284 s). The
+proofs' command files still give ``prlimit --cpu=20`` and ``--cpu=32``, the
+same eight survivors remained, and the score was again 25 of 30 (17 of 20
+in control). ``patience`` therefore stays at 4.
 
 3 Survivors
 ===========
