@@ -52,7 +52,8 @@ at once, and for 18 the proof did.
 The check was run once more with ``patience = 16`` on the bench of this
 record (out folder ``build/signoff/mutants_p16``, ``-j 3``, 1,284 s). The
 proofs' command files still give ``prlimit --cpu=20`` and ``--cpu=32``, the
-same eight survivors remained, and the score was again 25 of 30 (17 of 20
+same eight survivors remained (the first two numbered 9 and 10 in that
+run, since the draw there counts the RTL of the slicer table), and the score was again 25 of 30 (17 of 20
 in control). ``patience`` therefore stays at 4.
 
 3 Survivors
