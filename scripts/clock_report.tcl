@@ -11,6 +11,7 @@ set odb_file $::env(CLOCK_ODB)
 set report   [env_or CLOCK_REPORT ""]
 set modes    [env_or CLOCK_MODES {func constraints/func.sdc shift constraints/shift.sdc}]
 set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corners  [env_or CLOCK_CORNERS {slow SS fast FF}]
 
 # ============================================================================
 # Libraries, database and modes
@@ -18,7 +19,7 @@ set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 suppress_message STA 1212
 suppress_message STA 1111
-foreach process {SS FF} {
+foreach {corner process} $corners {
     set libraries($process) {}
     foreach vt {LVT RVT SLVT} {
         foreach file [list AO_${vt}_${process}_nldm_211120.lib.gz OA_${vt}_${process}_nldm_211120.lib.gz \
@@ -63,7 +64,7 @@ foreach net [$block getNets] {
 set scenes {}
 set spef_read [dict create]
 foreach {mode sdc_file} $modes {
-    foreach corner {slow fast} process {SS FF} {
+    foreach {corner process} $corners {
         set spef [env_or CLOCK_SPEF_[string toupper $corner] ""]
         if {$spef ne ""} {
             if {![dict exists $spef_read $corner]} {
@@ -80,7 +81,7 @@ foreach {mode sdc_file} $modes {
     }
 }
 if {[dict size $spef_read]} {
-    puts "Parasitics: [env_or CLOCK_SPEF_SLOW {}] (slow), [env_or CLOCK_SPEF_FAST {}] (fast)"
+    puts "Parasitics: [join [lmap corner [dict keys $spef_read] {format "%s (%s)" [env_or CLOCK_SPEF_[string toupper $corner] {}] $corner}] {, }]"
 } else {
     # Clock wires as the flow estimates them, on M5
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -10,6 +10,7 @@ if {![info exists ::env(CLOCK_ODB)]} { error "clock_slew: set CLOCK_ODB to the d
 set odb_file $::env(CLOCK_ODB)
 set modes    [env_or CLOCK_MODES {func constraints/func.sdc shift constraints/shift.sdc}]
 set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corners  [env_or CLOCK_CORNERS {slow SS fast FF}]
 
 # ============================================================================
 # Libraries, database and modes
@@ -17,7 +18,7 @@ set lib_dir  $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 suppress_message STA 1212
 suppress_message STA 1111
-foreach process {SS FF} {
+foreach {corner process} $corners {
     set libraries($process) {}
     foreach vt {LVT RVT SLVT} {
         foreach file [list AO_${vt}_${process}_nldm_211120.lib.gz OA_${vt}_${process}_nldm_211120.lib.gz \
@@ -83,7 +84,7 @@ foreach net [$block getNets] {
 set scenes {}
 set spef_read [dict create]
 foreach {mode sdc_file} $modes {
-    foreach corner {slow fast} process {SS FF} {
+    foreach {corner process} $corners {
         set spef [env_or CLOCK_SPEF_[string toupper $corner] ""]
         if {$spef ne ""} {
             if {![dict exists $spef_read $corner]} {
@@ -100,7 +101,7 @@ foreach {mode sdc_file} $modes {
     }
 }
 if {[dict size $spef_read]} {
-    puts "Parasitics: [env_or CLOCK_SPEF_SLOW {}] (slow), [env_or CLOCK_SPEF_FAST {}] (fast)"
+    puts "Parasitics: [join [lmap corner [dict keys $spef_read] {format "%s (%s)" [env_or CLOCK_SPEF_[string toupper $corner] {}] $corner}] {, }]"
 } else {
     # Clock wires as the flow estimates them, on M5
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -116,6 +117,7 @@ if {[dict size $spef_read]} {
 # From each clock port through buffers, inverters, gates and muxes to the
 # clock pins of registers, latches and macros
 set tree_pins {}
+set sink_pins [dict create]
 foreach root {clk pclk} {
     set queue [list [get_nets [[[$block findBTerm $root] getNet] getName]]]
     set seen [dict create]
@@ -128,8 +130,10 @@ foreach root {clk pclk} {
             dict lappend tree_pins $root $pin
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             set master [$inst getMaster]
-            if {[$master isBlock]} continue
-            if {[$master isSequential] && ![regexp {^ICG} [$master getName]]} continue
+            if {[$master isBlock] || ([$master isSequential] && ![regexp {^ICG} [$master getName]])} {
+                dict set sink_pins $pin 1
+                continue
+            }
             if {[regexp {^ICG} [$master getName]] && [get_property $pin lib_pin_name] ne "CLK"} continue
             foreach output [get_pins -of_objects [get_cells -of_objects $pin]] {
                 if {[get_property $output direction] ne "output"} continue
@@ -148,23 +152,27 @@ dict for {root pins} $tree_pins {
 # Slew at each scene
 # ============================================================================
 
+# CLOCK_SLEW_LIMITS (corner and ps pairs, such as "typical 60") holds a
+# corner to a limit of its own where the SDC sets none
+set corner_limits [env_or CLOCK_SLEW_LIMITS {}]
 set failures 0
 set missing 0
-puts [format "%-12s %-6s %7s %9s %9s  %s" scene clock pins limit_ps worst_ps "worst pin"]
+puts [format "%-12s %-6s %7s %9s %9s %6s %6s  %s" scene clock pins limit_ps worst_ps over sinks "worst pin"]
 foreach entry $scenes {
     lassign $entry scene mode corner
     set scene_object [sta::find_scene $scene]
     dict for {root pins} $tree_pins {
-        if {![dict exists $limits $mode $root]} {
-            puts [format "%-12s %-6s %7d %9s %9s  FAIL no clock-path transition limit in the $mode SDC" \
-                $scene $root [llength $pins] - -]
-            incr missing
-            continue
+        if {[dict exists $corner_limits $corner]} {
+            set limit [dict get $corner_limits $corner]
+        } elseif {[dict exists $limits $mode $root]} {
+            set limit [dict get $limits $mode $root]
+        } else {
+            set limit ""
         }
-        set limit [dict get $limits $mode $root]
         set worst 0.0
         set worst_pin ""
         set over {}
+        set sinks_over 0
         foreach pin $pins {
             set slew 0.0
             foreach vertex [$pin vertices] {
@@ -180,25 +188,35 @@ foreach entry $scenes {
                 set worst $slew
                 set worst_pin [get_full_name $pin]
             }
-            if {$slew > $limit} { lappend over [list $slew [get_full_name $pin]] }
+            if {$limit ne "" && $slew > $limit} {
+                lappend over [list $slew [get_full_name $pin]]
+                if {[dict exists $sink_pins $pin]} { incr sinks_over }
+            }
         }
-        puts [format "%-12s %-6s %7d %9.1f %9.1f  %s" $scene $root [llength $pins] $limit $worst $worst_pin]
+        if {$limit eq ""} {
+            puts [format "%-12s %-6s %7d %9s %9.1f %6s %6s  %s  FAIL no clock-path transition limit in the $mode SDC" \
+                $scene $root [llength $pins] - $worst - - $worst_pin]
+            incr missing
+            continue
+        }
+        puts [format "%-12s %-6s %7d %9.1f %9.1f %6d %6d  %s" $scene $root [llength $pins] $limit $worst \
+            [llength $over] $sinks_over $worst_pin]
         foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
             puts [format "    FAIL %8.1f ps  %s" {*}$item]
         }
         if {[llength $over]} {
-            puts "    [llength $over] pins over $limit ps"
+            puts "    [llength $over] pins over $limit ps, $sinks_over of them clock pins of registers and macros"
             incr failures [llength $over]
         }
     }
 }
 
 if {$missing} {
-    puts "clock_slew: FAIL the SDC sets no clock-path transition limit for $missing clock scenes"
+    puts "clock_slew: FAIL no clock-path transition limit for $missing clock scenes"
     exit 1
 }
 if {$failures} {
     puts "clock_slew: FAIL $failures clock-tree pins over the limit"
     exit 1
 }
-puts "clock_slew: PASS, every clock-tree pin within the SDC limit in every mode and corner"
+puts "clock_slew: PASS, every clock-tree pin within the limit in every mode and corner"
