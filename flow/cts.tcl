@@ -57,13 +57,16 @@ puts "Macro clock pins taken off the tree: [llength $macros]"
 
 # Leaf clusters of 16 sinks within 20 um. The builder's level balancing and
 # dummy loads made the spread and the slew worse here, so both stay off and
-# the trim below balances the branches.
+# the trim below balances the branches. The bottom nets of the builder's
+# H-trees drive up to 15 cluster buffers over as much as 110 um, so the
+# clusters get BUFx8 (0.88 fF of input against 2.44 fF for BUFx16f).
 clock_tree_synthesis \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L \
     -sink_clustering_enable \
     -sink_clustering_size 16 \
     -sink_clustering_max_diameter 20 \
+    -sink_clustering_buffer BUFx8_ASAP7_75t_L \
     -dont_use_dummy_load \
     -apply_ndr none \
     -repair_clock_nets
@@ -219,56 +222,264 @@ proc mark_subtree {inst} {
 }
 
 # ============================================================================
-# Clock-pin slew
+# Leaf and trunk nets
 # ============================================================================
 
-# Where a tree net spreads over the pin channels, its far register pins see
-# well over 60 ps. Each group of them within 20 um gets a buffer of its own.
-set slew_limit 60.0
-set slew_buffers 0
-foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
-    set output [clock_output $inst]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    set slow {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-        set master [[$iterm getInst] getMaster]
-        if {![$master isSequential] || [regexp {^ICG} [$master getName]]} continue
-        if {[pin_slew [iterm_pin $iterm]] > $slew_limit} {
-            lappend slow [list $iterm {*}[iterm_xy $iterm]]
-        }
-    }
-    while {[llength $slow]} {
-        lassign [lindex $slow 0] seed seed_x seed_y
-        set group {}
-        set rest {}
-        foreach entry $slow {
-            lassign $entry iterm x y
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= 20.0} { lappend group $entry } else { lappend rest $entry }
-        }
-        set slow $rest
-        set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-        insert_buffer -net [$net getName] -load_pins [lmap entry $group {iterm_pin [lindex $entry 0]}] \
-            -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x $y] \
-            -buffer_name clkbuf_slew_$slew_buffers -net_name clknet_slew_$slew_buffers
-        incr slew_buffers
-    }
+proc is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [regexp {^ICG} [$master getName]]} { return 0 }
+    return [expr {[[$iterm getMTerm] getName] eq "CLK"}]
 }
-puts "Buffers added for clock-pin slew: $slew_buffers"
+
+proc is_tree_input {iterm} {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^BUF} $name]} { return 1 }
+    return [expr {[regexp {^ICG} $name] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Nets of both trees from the ports down, through buffers and gates
+proc tree_nets {} {
+    global block
+    set queue {}
+    foreach port {clk pclk} { lappend queue [[$block findBTerm $port] getNet] }
+    set seen [dict create]
+    set nets {}
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set net [lindex $queue $index]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_tree_input $iterm]} continue
+            set output [clock_output [$iterm getInst]]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+    return $nets
+}
+
+# Leaf nets below a net through buffers only, so in the same gating domain
+proc leaves_below {net} {
+    set queue [list $net]
+    set leaves {}
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set current [lindex $queue $index]
+        set registers 0
+        set buffers 0
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[is_register_clock $iterm]} { incr registers; continue }
+            if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+                set output_net [[[$iterm getInst] findITerm Y] getNet]
+                if {$output_net ne "NULL"} { lappend queue $output_net }
+            }
+        }
+        if {$index > 0 && $registers && !$buffers} { lappend leaves $current }
+    }
+    return $leaves
+}
+
+# Groups of at most size items whose box has a half perimeter of at most
+# span um, by halving along the longer side. Items are {object x y}.
+proc split_groups {items span size} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= 1 || ([llength $items] <= $size && $width + $height <= $span)} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span $size] \
+                   [split_groups [lrange $sorted $half end] $span $size]]
+}
+
+proc centroid {items} {
+    set count [llength $items]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]
+    return [list $x $y]
+}
+
+proc place_at {inst xy} {
+    global dbu
+    set master [$inst getMaster]
+    set x [expr {round([lindex $xy 0] * $dbu - [$master getWidth] / 2.0)}]
+    set y [expr {round([lindex $xy 1] * $dbu - [$master getHeight] / 2.0)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# A buffer that drives groups far apart is copied, one copy at each group's
+# centre on the same input net, so that every load keeps its depth in the
+# tree. Loads of other drivers get a new buffer level instead.
+set split_index 0
+proc split_net {net groups} {
+    global block db split_index
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        set input_net [[$driver findITerm A] getNet]
+        place_at $driver [centroid [lindex $groups 0]]
+        foreach group [lrange $groups 1 end] {
+            set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_index]
+            set group_net [odb::dbNet_create $block clknet_split_$split_index]
+            $group_net setSigType CLOCK
+            place_at $buffer [centroid $group]
+            [$buffer findITerm A] connect $input_net
+            [$buffer findITerm Y] connect $group_net
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            incr split_index
+        }
+        return [expr {[llength $groups] - 1}]
+    }
+    foreach group $groups {
+        insert_buffer -net [$net getName] -load_pins [lmap item $group {iterm_pin [lindex $item 0]}] \
+            -buffer_cell BUFx16f_ASAP7_75t_L -location [centroid $group] \
+            -buffer_name clkbuf_split_$split_index -net_name clknet_split_$split_index
+        incr split_index
+    }
+    return [llength $groups]
+}
+
+# Registers that the builder or an earlier edit left on a net above the
+# leaves see the slew of that net and arrive a level early. Each goes to
+# the nearest leaf below the same net.
+set moved 0
+set gathered {}
+foreach net [tree_nets] {
+    set registers {}
+    set cells 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_register_clock $iterm]} { lappend registers $iterm } elseif {[is_tree_input $iterm]} { incr cells }
+    }
+    if {![llength $registers] || !$cells} continue
+    set leaves [lmap leaf [leaves_below $net] {list $leaf {*}[iterm_xy [[net_driver $leaf] findITerm Y]]}]
+    set orphans {}
+    foreach iterm $registers {
+        lassign [iterm_xy $iterm] x y
+        set best ""
+        foreach leaf $leaves {
+            set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [lindex $leaf 0]] }
+        }
+        if {$best eq ""} { lappend orphans [list $iterm $x $y]; continue }
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        incr moved
+    }
+    if {[llength $orphans]} { lappend gathered [list $net $orphans] }
+}
+set orphan_buffers 0
+foreach entry $gathered {
+    lassign $entry net orphans
+    incr orphan_buffers [split_net $net [split_groups $orphans 24.0 16]]
+}
+puts "Registers moved from upper nets to leaves: $moved, new leaf buffers for the rest: $orphan_buffers"
+
+# Leaf nets are routed on M2 to M4 as signals, about 1.6 times their half
+# perimeter long and at 29 ohm/um on average (real_route_4's route), not on
+# the M5 that the estimate assumes. There, leaves of up to 40 um of half
+# perimeter stayed under 30 ps at TT and wider ones reached 87 ps, so each
+# leaf is cut into groups of at most 16 registers within 40 um.
+set leaf_span 40.0
+set leaf_size 16
+set leaf_splits 0
+foreach net [tree_nets] {
+    set items {}
+    set cells 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_register_clock $iterm]} { lappend items [list $iterm {*}[iterm_xy $iterm]] } else { incr cells }
+    }
+    if {![llength $items] || $cells} continue
+    set groups [split_groups $items $leaf_span $leaf_size]
+    set driver [net_driver $net]
+    if {[llength $groups] == 1} {
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+        lassign [centroid [lindex $groups 0]] x y
+        lassign [iterm_xy [$driver findITerm Y]] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_span / 2} continue
+    }
+    incr leaf_splits [split_net $net $groups]
+}
 detailed_placement
 estimate_parasitics -placement
+puts "Leaf buffers added by span and count: $leaf_splits"
+
+# Trunk nets are routed on M5 and M6, close to the estimate. A trunk net
+# whose loads see more than 45 ps at SS is halved, and the pass repeats, so
+# that a parent which takes the new copy is checked again. A slow gate
+# output gets the strongest plain gate. The port buffers are not copied.
+set trunk_slew 45.0
+set trunk_splits 0
+set gates_sized 0
+set strong_gate [$db findMaster ICGx5_ASAP7_75t_R]
+for {set pass 0} {$pass < 3} {incr pass} {
+    sta::worst_slack_cmd max
+    set changes 0
+    set left 0
+    foreach net [tree_nets] {
+        set items {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set worst [expr {max($worst, [pin_slew [iterm_pin $iterm]])}]
+            lappend items [list $iterm {*}[iterm_xy $iterm]]
+        }
+        if {$worst <= $trunk_slew || ![llength $items]} continue
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [regexp {^ICG} [[$driver getMaster] getName]] && [$driver getMaster] ne $strong_gate} {
+            $driver swapMaster $strong_gate
+            incr gates_sized
+            incr changes
+            continue
+        }
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength $items] < 2
+                || [net_driver [[$driver findITerm A] getNet]] eq "NULL"} {
+            incr left
+            continue
+        }
+        set xs [lmap item $items {lindex $item 1}]
+        set ys [lmap item $items {lindex $item 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -real -index $axis $items]
+        set half [expr {[llength $sorted] / 2}]
+        incr trunk_splits [split_net $net [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]]
+        incr changes
+    }
+    puts "Trunk pass $pass: $changes nets changed, $left slow nets left on gates or ports"
+    if {!$changes} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "Trunk buffers copied for slew: $trunk_splits, gates sized to ICGx5: $gates_sized"
 
 # ============================================================================
 # Latency trim
 # ============================================================================
 
 # The builder balances gated and free branches with chains of delay
-# buffers and overshoots by up to 100 ps. A buffer with a single load is
-# bypassed where every register below it stays within the window after, and
-# a buffer is added ahead of a branch that lies wholly below the window.
+# buffers and overshoots by up to 100 ps. A buffer that drives a single
+# tree cell is bypassed where every register below it stays within the
+# window after, and a buffer is added ahead of a branch that lies wholly
+# below the window. A buffer that drives a register is never bypassed,
+# since the register would then hang on an upper net.
 walk_tree
 set registers {}
 foreach parent [array names children] {
@@ -296,7 +507,13 @@ for {set pass 0} {$pass < 6} {incr pass} {
         foreach iterm [[$output getNet] getITerms] {
             if {[$iterm isInputSignal]} { incr load_count }
         }
-        if {[regexp {^BUF} [[$inst getMaster] getName]] && $load_count == 1 \
+        set single_cell 0
+        if {$load_count == 1} {
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal] && [is_tree_input $iterm]} { set single_cell 1 }
+            }
+        }
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && $single_cell \
                 && ![llength [[$output getNet] getBTerms]]} {
             set delay [expr {[slow_arrival [iterm_pin $output]] - [slow_arrival [iterm_pin $input]]}]
             if {$high > $trim_target + $trim_window && $low - $delay >= $trim_target - $trim_window} {
