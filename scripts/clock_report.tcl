@@ -82,6 +82,11 @@ foreach {mode sdc_file} $modes {
 }
 if {[dict size $spef_read]} {
     puts "Parasitics: [join [lmap corner [dict keys $spef_read] {format "%s (%s)" [env_or CLOCK_SPEF_[string toupper $corner] {}] $corner}] {, }]"
+} elseif {[env_or CLOCK_GLOBAL_ROUTE 0]} {
+    # The global route's guides as the stages after it estimate them
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -global_routing
+    puts "Parasitics: global route estimate"
 } else {
     # Clock wires as the flow estimates them, on M5
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

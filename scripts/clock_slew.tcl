@@ -102,6 +102,11 @@ foreach {mode sdc_file} $modes {
 }
 if {[dict size $spef_read]} {
     puts "Parasitics: [join [lmap corner [dict keys $spef_read] {format "%s (%s)" [env_or CLOCK_SPEF_[string toupper $corner] {}] $corner}] {, }]"
+} elseif {[env_or CLOCK_GLOBAL_ROUTE 0]} {
+    # The global route's guides as the stages after it estimate them
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -global_routing
+    puts "Parasitics: global route estimate"
 } else {
     # Clock wires as the flow estimates them, on M5
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -157,7 +162,7 @@ dict for {root pins} $tree_pins {
 set corner_limits [env_or CLOCK_SLEW_LIMITS {}]
 set failures 0
 set missing 0
-puts [format "%-12s %-6s %7s %9s %9s %6s %6s  %s" scene clock pins limit_ps worst_ps over sinks "worst pin"]
+puts [format "%-13s %-6s %7s %9s %9s %6s %10s %6s  %s" scene clock pins limit_ps worst_ps over sink_ps sinks "worst pin"]
 foreach entry $scenes {
     lassign $entry scene mode corner
     set scene_object [sta::find_scene $scene]
@@ -171,6 +176,7 @@ foreach entry $scenes {
         }
         set worst 0.0
         set worst_pin ""
+        set worst_sink 0.0
         set over {}
         set sinks_over 0
         foreach pin $pins {
@@ -188,19 +194,20 @@ foreach entry $scenes {
                 set worst $slew
                 set worst_pin [get_full_name $pin]
             }
+            if {[dict exists $sink_pins $pin]} { set worst_sink [expr {max($worst_sink, $slew)}] }
             if {$limit ne "" && $slew > $limit} {
                 lappend over [list $slew [get_full_name $pin]]
                 if {[dict exists $sink_pins $pin]} { incr sinks_over }
             }
         }
         if {$limit eq ""} {
-            puts [format "%-12s %-6s %7d %9s %9.1f %6s %6s  %s  FAIL no clock-path transition limit in the $mode SDC" \
-                $scene $root [llength $pins] - $worst - - $worst_pin]
+            puts [format "%-13s %-6s %7d %9s %9.1f %6s %10.1f %6s  %s  FAIL no clock-path transition limit in the $mode SDC" \
+                $scene $root [llength $pins] - $worst - $worst_sink - $worst_pin]
             incr missing
             continue
         }
-        puts [format "%-12s %-6s %7d %9.1f %9.1f %6d %6d  %s" $scene $root [llength $pins] $limit $worst \
-            [llength $over] $sinks_over $worst_pin]
+        puts [format "%-13s %-6s %7d %9.1f %9.1f %6d %10.1f %6d  %s" $scene $root [llength $pins] $limit $worst \
+            [llength $over] $worst_sink $sinks_over $worst_pin]
         foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
             puts [format "    FAIL %8.1f ps  %s" {*}$item]
         }
