@@ -39,6 +39,8 @@ real_route_3_tree      pnc_top      4_2_cts_repair  -20.2     -40.2      -60.6  
 real_route_3           pnc_top      6_final, GDS    -38.7     -1,608     -55.4      0         37,224   28,260
 real_route_3_eco       pnc_top      6_final, GDS    -38.7     -1,606     -55.4      0         37,224   28,260
 real_route_4           pnc_top      6_final, GDS    -9.0      -85        -14.7      0         0        28,340
+clock_tree_1a          pnc_top      4_2_cts_repair  -9.1      -25.4      +0.3       n/a       n/a      28,468
+clock_tree_1c          pnc_top      4_1_cts         -114.0    -58,233    -109.9     n/a       n/a      27,952
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 2 Records
@@ -70,5 +72,9 @@ real_route_4           pnc_top      6_final, GDS    -9.0      -85        -14.7  
   the ECO stage's repairs, GDS and the whole sign-off run.
 * ``rtl_check_1.rst``: the rtl check's memory, the slicer thresholds and
   the check's result; synthesis and outline of the changed RTL.
+* ``clock_tree_1.rst``: why clock pins were slow and registers hung on
+  upper nets, the leaf and trunk rules of the clock-tree stage, and the tree
+  before and after on placement estimates and on the global route
+  (``clock_tree_1a`` to ``clock_tree_1c``).
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
