@@ -1031,7 +1031,11 @@ under its 16 um pad. The static drop must stay within 3% on each rail, with
 The core clock tree is built on M5 and above, and its trunk nets (those
 that drive only tree buffers and clock gates) carry a non-default rule of
 twice the spacing at the default width on M5 to M7; leaf nets keep the
-default rule. Its slew at the clock pins stays within 60 ps at TT. Coarse clock gates
+default rule. Its slew at the clock pins stays within 60 ps at TT. Leaf nets
+are routed on M2 to M4 at about 1.8 times their half perimeter, so a leaf
+holds at most 16 registers within 40 um of half perimeter, and a trunk net
+is held to 45 ps at SS in the placement estimate. No register hangs on a
+net that also drives tree buffers. Coarse clock gates
 (``ICGx1_ASAP7_75t_R`` behind ``pnc_clock_gate``) stop each unit while the
 schedule leaves it idle, and synthesis adds fine gates on enabled register
 groups. Synthesis ties the test pin of the gates that it adds low, so the scan

@@ -39,7 +39,10 @@ Run                 Tree
 
 The routed tree of ``real_route_4`` (``5_2_route.odb`` and its SPEF, before
 the ECO stage) was read net by net against the placement estimate of the
-same tree. On average the estimate holds (routed over estimated slew at the
+same tree, with a scratch OpenROAD script that lists each clock net's
+driver, loads, half perimeter and worst load slew at TT, and the wire of
+each net by layer from the routed DEF. The script is not kept in the
+repository. On average the estimate holds (routed over estimated slew at the
 loads: median 1.02, 90th percentile 1.15), but the leaves split in two
 classes by their half perimeter:
 
@@ -74,8 +77,9 @@ leaves up to 15 sinks on a bottom net, wherever they lie::
    [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
 
 ``-sink_clustering_size`` 8 with ``-sink_clustering_max_diameter`` 12, and
-``-sink_clustering_levels`` 2, left these trees as they were (trial runs
-of the builder on three nets).
+``-sink_clustering_levels`` 2, left these trees as they were in trial runs
+of the builder on three nets (the logs of those nets did not change; the
+trials were stopped before the builder ended).
 
 2.2 Trunk
 ---------
@@ -120,12 +124,13 @@ query only:
   changes its depth in the tree. A driver more than 20 um from its only
   group moves to the group's centre.
 * Trunk nets whose loads see more than 45 ps at SS are halved the same
-  way, pass by pass, up to six times, so that a parent that takes a new
-  copy is checked again. A slow net with one load gets a repeater halfway,
-  a port buffer a repeater at the centre of its loads (a level that the
-  whole tree shares), and a slow gate output an ICGx5.
+  way, in up to three passes, so that a parent that takes a new copy is
+  checked again. A slow gate output gets an ICGx5. The port buffers are
+  not copied.
 * The latency trim bypasses a buffer only where it drives a single tree
-  cell, never a register, and checks slew once more after it.
+  cell, never where it drives a register.
+* The former clock-pin slew step (a buffer for each group of register
+  pins over 60 ps at SS) is gone, since the leaf rule covers it.
 
 4 Results
 =========
@@ -147,6 +152,7 @@ Skew func FF                      109.3 (298.8-408.1)  66.8 (333.1-399.9)
 Skew shift SS (ungated tree)      93.9 (502.9-596.8)   65.5 (560.4-625.9)
 Skew shift TT                     86.1 (382.8-468.9)   60.3 (420.4-480.7)
 Skew shift FF                     82.3 (316.5-398.8)   56.7 (343.2-399.9)
+Skew func SS after ``4_2``        138.4 (478.1-616.6)  76.2 (544.9-621.0)
 Macros func SS (planned early)    435.5-462.4          475.1-497.2
 ``pclk`` skew func SS             67.2                 54.3
 Clock-pin slew SS, TT, FF         201.0, 201.5, 207.2  45.3, 34.5, 29.1
@@ -184,9 +190,10 @@ left is mostly between domains: the 1,733 registers of the ungated tree
 arrive at 599.4 ps on average, against 559.0 to 576.4 ps for the gated
 domains, and the trim can delay an early branch but not advance a late
 one. Of the 29 tree pins over 60 ps at TT (27 of them in ``clk``), the
-worst are the nets after the port buffers (``clk`` 121.1 ps, ``pclk`` 137.0 ps at the root
-buffers) and upper nets of the ungated tree (135.1 ps), which the three
-passes did not reach. None of them is a clock pin.
+worst are the nets after the port buffers (121.1 ps in ``clk`` and
+137.0 ps in ``pclk`` at the root buffers) and upper nets of the ungated
+tree (135.1 ps), which the three passes did not reach. None of them is a
+clock pin.
 
 5 Global route
 ==============
@@ -267,9 +274,9 @@ their targets.
   old tree held every channel within 24.9 ps.
 * 29 tree pins over 60 ps at TT on placement estimates and 41 on the
   global route (section 4), none of them a clock pin, and the 6 slow gate
-  outputs that an ICGx5 did not cure. The trial of ``clock_tree_1c`` shows
-  that more passes and repeaters bring them down, with the trim window
-  kept at the mean.
+  outputs that an ICGx5 did not cure. Six passes and repeaters after the
+  port buffers brought them to 22 in ``clock_tree_1c``. The same with the
+  trim window at the mean (``clock_tree_1b``) is still to be measured.
 * The tree has not been routed in detail nor judged by sign-off. The
   next route and ECO run will show whether the ECO stage still needs its
   clock-sink buffers.
