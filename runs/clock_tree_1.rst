@@ -266,8 +266,13 @@ their targets.
   10 ps margin where the old run left -60.6 ps. After the tree, 1,008 D
   pins missed hold at FF (-27.2 ns in all) against 797 (-18.0 ns), most
   of them the SRAM wrappers' write registers (``wdata_q``). Why each
-  buffer repairs so much less than before was not found. The late
-  ungated tree is the first suspect.
+  buffer repairs so much less than before was not found. The worst of
+  them at FF on the tree of ``clock_tree_1a``, ``u_table_writer.word_ring[279]``
+  to ``u_sram_table.wdata_q[23]``, is launched from a gated leaf at
+  303.8 ps and captured in the ungated tree at 396.9 ps, behind two
+  copied trunk buffers of 49.6 and 40.2 ps (``clkbuf_split_609`` and
+  ``clkbuf_split_612``, on nets that the three passes left slow), so the
+  late ungated tree is the first suspect.
 * Macro taps: ``u_sram_grid_a2`` and ``u_sram_grid_b2`` are clocked
   31.0 ps before their target (111 ps of early skew against the planned
   80 ps), and ``u_sram_dec`` with ``u_sram_table`` 10.7 ps before; the
