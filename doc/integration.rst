@@ -705,7 +705,7 @@ following table, with what each rests on.
    * - SDC
      - ``func``, ``shift``
      - ``constraints/func.sdc`` and ``constraints/shift.sdc`` as committed.
-       They source the sign-off helper (``/opt/signoff/sdc.tcl``) for
+       They source the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``) for
        ``at_mean_arrival``, which a top-level session must provide.
    * - GDS
      - none
