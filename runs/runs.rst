@@ -48,6 +48,8 @@ real_route_3           pnc_top      6_final, GDS    -38.7     -1,608     -55.4  
 real_route_3_eco       pnc_top      6_final, GDS    -38.7     -1,606     -55.4      0         37,224   28,260
 real_route_4           pnc_top      6_final, GDS    -9.0      -85        -14.7      0         0        28,340
 clock_tree_1a          pnc_top      4_2_cts_repair  -9.1      -25.4      +0.3       n/a       n/a      28,468
+real_place_7_derived   pnc_top      3_2 (stopped)   -664.9    n/a        -15.4      n/a       n/a      n/a
+real_place_7           pnc_top      3_3_repair      -1.6      -6.6       -15.3      n/a       n/a      26,916
 clock_tree_1c          pnc_top      4_1_cts         -114.0    -58,233    -109.9     n/a       n/a      27,952
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
@@ -80,6 +82,9 @@ clock_tree_1c          pnc_top      4_1_cts         -114.0    -58,233    -109.9 
   the ECO stage's repairs, GDS and the whole sign-off run.
 * ``views_1.rst``: hand-off views of ``real_route_4``'s final database, the
   timing models' derates and the views check.
+* ``real_place_7.rst``: synthesis with the slicer table and flops named
+  after their RTL bits, the frozen outline, chain ends on reset flags
+  (``real_place_7_derived``, ``real_place_7``).
 * ``rtl_check_1.rst``: the rtl check's memory, the slicer thresholds and
   the check's result; synthesis and outline of the changed RTL.
 * ``clock_tree_1.rst``: why clock pins were slow and registers hung on
