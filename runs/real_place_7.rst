@@ -102,3 +102,11 @@ the period. ``check_floorplan``, ``check_utilization``, ``check_slvt``,
 ``check_fanout`` (19 sinks at most) and ``check_reset_paths`` passed on
 ``3_3_repair.odb``. The trial change of rtl_check_1 had placed at -102.3
 ps after repair, with the old mapping and the derived outline.
+
+The four-state reset simulation (``scripts/reset_xsim.py``) was run on a
+netlist written from ``3_3_repair.odb`` without the physical cells, as the
+finish stage writes ``6_final.v``. It passed, with ``scan_out`` known in
+every cycle after reset::
+
+   XSIM ID read 504e4301 at 455.3 ns
+   XSIM PASS at 755.3 ns
