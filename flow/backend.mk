@@ -41,9 +41,6 @@ $(FLOW_BUILD)/stamps/5_1_grt.md5: $(FLOW_BUILD)/4_2_cts_repair.odb FORCE
 $(FLOW_BUILD)/stamps/5_2_route.md5: $(FLOW_BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/route_detail.tcl $(STAGE_COMMON)
 
-$(FLOW_BUILD)/stamps/5_3_eco.md5: $(FLOW_BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(STAGE_COMMON)
-
 $(FLOW_BUILD)/stamps/6_final.md5: $(FLOW_BUILD)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(STAGE_COMMON)
 
@@ -68,16 +65,39 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/stamps/5_1_grt.md5
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/stamps/5_2_route.md5
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/5_2_route.log $(FLOW_DIR)/route_detail.tcl
 
-# ECO_SPEF_SLOW and ECO_SPEF_FAST (sign-off's parasitics) and ECO_REPAIR
-# pass through the environment
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/stamps/5_3_eco.md5
-	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/5_3_eco.log $(FLOW_DIR)/eco.tcl
-
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/6_final.md5
 	$(OPENROAD_STAGE) -log $(FLOW_BUILD)/logs/6_final.log $(FLOW_DIR)/finish.tcl
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/6_final_gds.md5
 	$(FLOW_DIR)/gds.sh $(FLOW_BUILD)/6_final.def $@
+
+# ============================================================================
+# ECO rounds
+# ============================================================================
+
+# Round N repairs round N-1's route (round 0 is 5_2_route) on sign-off's
+# parasitics and timing of it, and reroutes what it changed. A round whose
+# input meets sign-off's slack, or whose repairs change nothing, closes the
+# loop, and the later rounds copy its database. ECO_REPAIR passes through
+# the environment.
+ECO_ROUNDS        ?= 3
+ECO_SIGNOFF_CORES ?= 3
+ECO_COMMON         = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.sh $(STAGE_COMMON) \
+                     constraints/shift.sdc signoff/pnc_top.toml signoff/pnc_top.limits.toml
+ECO_STAGES         = 5_2_route $(foreach round,$(shell seq $(ECO_ROUNDS)),5_3_eco_$(round))
+
+define eco_round
+$$(FLOW_BUILD)/stamps/$(2).md5: $$(FLOW_BUILD)/$(1).odb FORCE
+	@$$(STAMP) $$@ $$(FLOW_BUILD)/$(1).odb $$(ECO_COMMON)
+
+$$(FLOW_BUILD)/$(2).odb: $$(FLOW_BUILD)/stamps/$(2).md5
+	$$(FLOW_ENV) ECO_SIGNOFF_CORES=$$(ECO_SIGNOFF_CORES) $$(FLOW_DIR)/eco_round.sh $(1) $(2)
+endef
+$(foreach round,$(shell seq $(ECO_ROUNDS)),$(eval $(call eco_round,$(word $(round),$(ECO_STAGES)),5_3_eco_$(round))))
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco_$(ECO_ROUNDS).odb
+	cp $< $@.tmp
+	mv $@.tmp $@
 
 # ============================================================================
 # Clock checks

@@ -1,11 +1,120 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO on the routed database
+# Timing ECO on sign-off's parasitics
 # ============================================================================
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
-load_stage 5_2_route
+
+# Sign-off times TT as well, and hold can miss there alone. The typical
+# scene is added after the slow and fast ones that setup.tcl reads.
+define_scene typical -mode default -liberty {}
+foreach vt {LVT RVT SLVT} {
+    read_liberty -corner typical $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
+    read_liberty -corner typical $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
+    read_liberty -corner typical $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
+    read_liberty -corner typical $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
+    read_liberty -corner typical $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+read_liberty -corner typical $lib_dir/fakeram_256x128.lib
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
+# Pin shapes of an instance terminal, as {layer xMin yMin xMax yMax}
+proc pin_shapes {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} continue
+            set x0 [$box xMin]
+            set x1 [$box xMax]
+            set y0 [$box yMin]
+            set y1 [$box yMax]
+            if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+            if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+            lappend shapes [list [$layer getName] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        }
+    }
+    return $shapes
+}
+
+# A BUFx16f of their own for clock sinks of one net, at their centre
+proc buffer_clock_sinks {net pins} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set count [llength $pins]
+    set location [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]]
+    # The tool appends a number to the names that it is given
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
+        -net [get_nets $net] -load_pins $pins -location $location \
+        -buffer_name eco_clkbuf_ -net_name eco_clknet_]]
+    lassign [$buffer getLocation] bx by
+    puts [format "  %s on %s: %d sinks, asked at %.2f %.2f um, placed at %.2f %.2f um" \
+        [$buffer getName] $net $count {*}$location [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
+}
+
+# Nets whose wire is cut on a gcell line inside one of their own pins
+proc nets_cut_inside_pins {block} {
+    set grid [$block getGCellGrid]
+    set lines_x [dict create]
+    set lines_y [dict create]
+    foreach x [$grid getGridX] { dict set lines_x $x 1 }
+    foreach y [$grid getGridY] { dict set lines_y $y 1 }
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set points {}
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+                set layer [[$decoder getLayer] getName]
+            } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} { lappend points [list $layer $x $y] }
+            }
+        }
+        if {![llength $points]} continue
+        set hit 0
+        foreach iterm [$net getITerms] {
+            foreach shape [pin_shapes $iterm] {
+                lassign $shape layer x0 y0 x1 y1
+                foreach point $points {
+                    lassign $point on x y
+                    if {$on eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set hit 1 }
+                }
+            }
+        }
+        if {$hit} { lappend nets $net }
+    }
+    return $nets
+}
+
+# ============================================================================
+# Database
+# ============================================================================
+
+set input  [expr {[info exists ::env(ECO_INPUT)]  ? $::env(ECO_INPUT)  : "5_2_route"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+load_stage $input
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -14,39 +123,20 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # Parasitics
 # ============================================================================
 
-# Sign-off's extracted SPEF when it is given (ECO_SPEF_SLOW, ECO_SPEF_FAST),
-# else the routed wires extracted in a session of their own. OpenRCX drops
-# the router's patches from the database that it runs on: when this stage
-# ran it itself, 5_3_eco.odb kept 347 of the 210,497 patches of
-# 5_2_route.odb (real_route_3), and every later view lost them.
-set spef_slow [expr {[info exists ::env(ECO_SPEF_SLOW)] ? $::env(ECO_SPEF_SLOW) : ""}]
-set spef_fast [expr {[info exists ::env(ECO_SPEF_FAST)] ? $::env(ECO_SPEF_FAST) : ""}]
-if {$spef_slow ne "" && $spef_fast ne ""} {
-    read_spef -corner slow $spef_slow
-    read_spef -corner fast $spef_fast
-    puts "Parasitics: $spef_slow (slow), $spef_fast (fast)"
-} elseif {$spef_slow ne "" || $spef_fast ne ""} {
-    error "eco: set both ECO_SPEF_SLOW and ECO_SPEF_FAST, or neither"
-} else {
-    # The kit has one set of extraction rules, which serves both corners
-    set spef_slow $build_dir/5_2_route.spef
-    set spef_fast $spef_slow
-    file mkdir $build_dir/logs
-    set extract_script $build_dir/5_3_eco_extract.tcl
-    set script [open $extract_script w]
-    puts $script "read_db $build_dir/5_2_route.odb"
-    puts $script "define_process_corner -ext_model_index 0 X"
-    puts $script "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
-    puts $script "write_spef $spef_slow"
-    close $script
-    exec openroad -no_splash -exit -threads $flow_cores $extract_script \
-        > $build_dir/logs/5_3_eco_extract.log 2>@1
-    read_spef -corner slow $spef_slow
-    read_spef -corner fast $spef_fast
-    puts "Parasitics: routed wires extracted in a session of their own ($spef_slow)"
+# Sign-off's own extraction of the input, one SPEF a corner, from the
+# folder of its slack run (flow/eco_round.sh). A net that the repairs below
+# create or change has no parasitics until the next round extracts it
+# (EST-0027). A placement estimate read under the SPEF would give those
+# nets one, but insert_buffer then stops (EST-0104).
+if {![info exists ::env(ECO_SIGNOFF)]} {
+    error "eco: ECO_SIGNOFF names no sign-off run of $input"
 }
-
-report_stage 5_3_eco_before
+foreach corner {slow typical fast} name {SS TT FF} {
+    set spef $::env(ECO_SIGNOFF)/parasitics/$name.spef
+    if {![file exists $spef]} { error "eco: no $spef" }
+    read_spef -corner $corner $spef
+}
+report_stage ${output}_before
 
 # ============================================================================
 # Repair
@@ -56,9 +146,9 @@ report_stage 5_3_eco_before
 # "design" mends slew and capacitance against Liberty's limits on the
 # extracted wires: on real_route_3 sign-off found 46 pins over the 320 ps
 # slew limit at SS, where the placement estimate had found 4.
-# "clock" gives clock sinks whose slew is over clock_slew_slow a buffer of
-# their own beside them (below).
-set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "clock design setup hold"}]
+# "clock" gives clock sinks whose slew is over clock_slew_bar a buffer of
+# their own beside them, and "skew" clocks flops later for setup (below).
+set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "clock design setup skew hold"}]
 set hold_margin 5
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -68,23 +158,23 @@ set fix_hold  [expr {"hold" in $repairs && $hold_slack < $hold_margin}]
 set fix_design [expr {"design" in $repairs}]
 
 # Clock sinks over the slew bar. The specification holds clock-pin slew to
-# 60 ps at TT; this stage has the slow and fast corners, and 50 ps at SS
-# leaves room for the difference. On real_route_3 the pins over it hung on
-# leaf nets routed on M2 and M3 up to 40 um from their BUFx16f, or on an
-# upper net of the tree 100 um from its driver (153 ps at SS).
-set clock_slew_slow 50.0
+# 60 ps at TT. The bar is read on the worst corner, which is SS, and sits
+# 5 ps lower for the wires that this round changes. On real_route_3 the
+# pins over it hung on leaf nets routed on M2 and M3 up to 40 um from their
+# BUFx16f, or on an upper net of the tree 100 um from its driver.
+set clock_slew_bar 55.0
 set clock_groups [dict create]
 if {"clock" in $repairs} {
     foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
         set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $clock_slew_slow} continue
+        if {$slew eq "" || $slew <= $clock_slew_bar} continue
         set net [get_full_name [get_nets -of_objects $pin]]
         dict lappend clock_groups $net $pin
     }
 }
 set fix_clock [expr {[dict size $clock_groups] > 0}]
 puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps, clock nets with sinks over %.0f ps: %d, repairs: %s" \
-    $setup_slack $hold_slack $clock_slew_slow [dict size $clock_groups] \
+    $setup_slack $hold_slack $clock_slew_bar [dict size $clock_groups] \
     [expr {$fix_setup || $fix_hold || $fix_design || $fix_clock ? $repairs : "none"}]]
 
 set before [dict create]
@@ -107,23 +197,7 @@ if {$fix_setup || $fix_hold || $fix_design || $fix_clock} {
 # the buffer's delay, which the timing repairs below see.
 set clock_buffers 0
 dict for {net pins} $clock_groups {
-    set sx 0.0
-    set sy 0.0
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    set count [llength $pins]
-    set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]]
-    # The tool appends a number to the names that it is given
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
-        -net [get_nets $net] -load_pins $pins -location $location \
-        -buffer_name eco_clkbuf_ -net_name eco_clknet_]]
-    lassign [$buffer getLocation] bx by
-    puts [format "  %s on %s: %d sinks, asked at %.2f %.2f um, placed at %.2f %.2f um" \
-        [$buffer getName] $net $count {*}$location [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
+    buffer_clock_sinks $net $pins
     incr clock_buffers
 }
 puts "Clock sink buffers inserted: $clock_buffers"
@@ -138,7 +212,33 @@ if {$fix_setup} {
     repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -max_buffer_percent 1 -verbose
 }
-if {$fix_hold} {
+# Useful skew where sizing falls short. A flop whose D still misses setup,
+# and whose own launches have slack to spare, is clocked later through a
+# BUFx16f of its own (about 15 ps at SS). Hold repair follows.
+set skew_spare 30.0
+set skew_groups [dict create]
+if {"skew" in $repairs && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        set cell [get_cells -of_objects [get_property $path endpoint]]
+        if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+        set spare 1e9
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $spare} { set spare $slack }
+        }
+        if {$spare < $skew_spare} continue
+        set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+        dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+}
+dict for {net pins} $skew_groups {
+    buffer_clock_sinks $net $pins
+}
+puts "Flops clocked later for setup: [llength [concat {*}[dict values $skew_groups]]]"
+
+# The buffers above can bring new hold misses
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {"hold" in $repairs && $hold_slack < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose
 }
 
@@ -195,88 +295,19 @@ if {[llength $changed]} {
     filler_placement $fill_cells
     check_placement -verbose
 
-    # A pin beside a new or moved cell, or beside fill that changed, can be
-    # left without an access point while its old wire stays, and the router
-    # then stops (DRT-1231; on real_route_4 at the FAx1 pin CON and a scan
-    # flop's SE, neither of them changed). The nets of every cell beside
-    # such a site are routed again on their guides. A second or third start
-    # widens the neighbourhood and adds the nets of the pins that the
-    # router named in the log.
-    set sites {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(DECAP|FILLER)} $master]} {
-            set new [expr {![dict exists $fill_before "[$inst getLocation] $master"]}]
-        } else {
-            set new [expr {[dict exists $changed_names $name]}]
-        }
-        if {$new} {
-            set box [$inst getBBox]
-            lappend sites [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        if {[regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] $inst]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set log_file $build_dir/logs/5_3_eco.log
-    set drc_report $build_dir/reports/5_3_eco_drc.rpt
-    set attempt 0
-    set rerouted [dict create]
-    while 1 {
-        # Same row within 0.5 um, then rows above and below within 2 and 4 um
-        set margin [expr {int([lindex {0.5 2.0 4.0} $attempt] * $dbu)}]
-        set reach [expr {$attempt ? 1 : 0}]
-        set neighbours [dict create]
-        foreach site $sites {
-            lassign $site x0 y0 x1 y1
-            set height [expr {$y1 - $y0}]
-            for {set k -$reach} {$k <= $reach} {incr k} {
-                set y [expr {$y0 + $k * $height}]
-                if {![dict exists $rows $y]} continue
-                foreach entry [dict get $rows $y] {
-                    lassign $entry a b top inst
-                    if {$b >= $x0 - $margin && $a <= $x1 + $margin} {
-                        dict set neighbours [$inst getName] $inst
-                    }
-                }
-            }
-        }
-        # Pins that the router named on the last start
-        if {$attempt && [file exists $log_file]} {
-            set log [open $log_file]
-            foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-                set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL"} { dict set neighbours $inst_name $inst }
-            }
-            close $log
-        }
-        set count 0
-        dict for {name inst} $neighbours {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                    dict set rerouted [$net getName] 1
-                    incr count
-                }
-            }
-        }
-        puts "Start [expr {$attempt + 1}]: [llength $sites] changed sites, [dict size $neighbours] cells beside them, $count more nets to route"
-        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
-        incr attempt
-        if {$attempt > 2 || ![string match *DRT-1231* $message]} {
-            error "eco: detailed route stopped: $message"
-        }
-        puts "eco: detailed route stopped ($message), starting again"
-    }
+    # The router cuts its wires at gcell lines. Where a cut lies inside a pin
+    # whose access points all sit on the other side of the line, the router's
+    # first iteration on a routed database stops with DRT-1231: the worker
+    # beyond the line takes the pin with the wire and finds no access point
+    # in its box. Unchanged 5_2_route.odb of real_route_4 stops so at the
+    # FAx1 pin CON and a scan flop's SE, on M2 pin shapes cut at x = 39.900
+    # and 107.730 um, so those nets are routed again as well.
+    set cut_nets [nets_cut_inside_pins $block]
+    foreach net $cut_nets { odb::dbWire_destroy [$net getWire] }
+    puts "Nets cut on a gcell line inside a pin, routed again: [llength $cut_nets]"
+
+    set drc_report $build_dir/reports/${output}_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
     set violations [detailed_route_num_drvs]
     puts "Router violations after the last iteration: $violations"
@@ -287,14 +318,14 @@ if {[llength $changed]} {
         if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
     }
     puts "Unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
-    check_antennas -report_file $build_dir/reports/5_3_eco_antennas.rpt
+    check_antennas -report_file $build_dir/reports/${output}_antennas.rpt
     # As in the route stage: kept with a warning for sign-off to count,
     # unless ROUTE_STRICT = 1
     set strict [expr {[info exists ::env(ROUTE_STRICT)] && $::env(ROUTE_STRICT)}]
     if {($violations || [llength $unrouted]) && !$strict} {
         puts "eco: WARNING $violations router violations and [llength $unrouted] unrouted nets kept"
     } elseif {$violations || [llength $unrouted]} {
-        write_db $build_dir/5_3_eco_failed.odb
+        write_db $build_dir/${output}_failed.odb
         error "eco: $violations router violations (see $drc_report), [llength $unrouted] unrouted nets"
     }
 } elseif {$fix_setup || $fix_hold || $fix_design || $fix_clock} {
@@ -311,12 +342,19 @@ if {[llength $changed]} {
     puts "eco: nothing to repair, the routed database is unchanged"
 }
 
+# A round that changed nothing closes the loop (flow/eco_round.sh)
+if {![llength $changed]} {
+    file mkdir $build_dir/eco
+    set note [open $build_dir/eco/$output.closed w]
+    puts $note "repairs changed no cell of $input"
+    close $note
+}
+
 # ============================================================================
 # Reports
 # ============================================================================
 
-# The report reads the parasitics of the routed database; nets that the
-# repair changed keep their old wires' figures until the finish stage
-# extracts the final wires
-report_stage 5_3_eco
-save_stage 5_3_eco
+# Nets that the repairs changed keep sign-off's figures for their old wires,
+# or an estimate, until the next round's sign-off extracts them
+report_stage $output
+save_stage $output

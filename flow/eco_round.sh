@@ -1,0 +1,66 @@
+#!/bin/sh
+# ============================================================================
+# eco_round.sh
+# One ECO round on sign-off's timing of a routed database
+# ============================================================================
+
+# Usage: eco_round.sh INPUT OUTPUT
+# INPUT and OUTPUT are stage names in FLOW_BUILD. Sign-off's slack check
+# times INPUT in every mode and corner on its own extraction, and eco.tcl
+# repairs INPUT on those parasitics into OUTPUT. A round that finds nothing
+# to do copies INPUT and leaves a .closed note, so later rounds stop too.
+set -e
+input=$1
+output=$2
+build=$FLOW_BUILD
+judged=$build/eco/$input
+mkdir -p "$build/eco" "$build/logs"
+rm -f "$build/eco/$output.closed"
+
+if [ -f "$build/eco/$input.closed" ]; then
+    cp "$build/$input.odb" "$build/$output.odb.tmp"
+    mv "$build/$output.odb.tmp" "$build/$output.odb"
+    cp "$build/eco/$input.closed" "$build/eco/$output.closed"
+    echo "eco_round: $output is $input ($(cat "$build/eco/$input.closed"))"
+    exit 0
+fi
+
+# ============================================================================
+# Sign-off timing of the input
+# ============================================================================
+
+# Parasitics and slack only; the run needs no GDS. It exits 0 on a partial
+# verdict, so the slack items decide.
+signoff run signoff/pnc_top.toml --only slack -D flow="$build" -D stage="$input" \
+    -j "${ECO_SIGNOFF_CORES:-3}" --out "$judged" > "$build/logs/${output}_signoff.log" 2>&1 || true
+failing=$(python3 - "$judged/report.json" <<'EOF'
+import json, sys
+items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]
+if not items:
+    sys.exit("eco_round: sign-off's slack check has no items")
+for item in items:
+    if item["status"] != "pass":
+        print(f'{item["name"]}: {item["text"].split(" [")[0]}')
+EOF
+)
+for corner in SS TT FF; do
+    [ -s "$judged/parasitics/$corner.spef" ] || { echo "eco_round: no $corner.spef from sign-off" >&2; exit 1; }
+done
+
+if [ -z "$failing" ]; then
+    cp "$build/$input.odb" "$build/$output.odb.tmp"
+    mv "$build/$output.odb.tmp" "$build/$output.odb"
+    echo "sign-off slack met on $input" > "$build/eco/$output.closed"
+    echo "eco_round: sign-off finds no slack violation on $input"
+    exit 0
+fi
+echo "eco_round: sign-off on $input:"
+echo "$failing" | sed 's/^/  /'
+
+# ============================================================================
+# Repair and reroute
+# ============================================================================
+
+ECO_INPUT=$input ECO_OUTPUT=$output ECO_SIGNOFF=$judged \
+    openroad -no_splash -exit -threads "$FLOW_CORES" -log "$build/logs/$output.log" \
+    "$(dirname "$0")/eco.tcl"
