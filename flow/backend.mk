@@ -82,7 +82,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/6_final_gds.md5
 # the environment.
 ECO_ROUNDS        ?= 3
 ECO_SIGNOFF_CORES ?= 3
-ECO_COMMON         = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_round.sh $(STAGE_COMMON) \
+ECO_COMMON         = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_round.sh $(STAGE_COMMON) \
                      constraints/shift.sdc signoff/pnc_top.toml signoff/pnc_top.limits.toml
 ECO_STAGES         = 5_2_route $(foreach round,$(shell seq $(ECO_ROUNDS)),5_3_eco_$(round))
 

@@ -306,28 +306,10 @@ if {[llength $changed]} {
     foreach net $cut_nets { odb::dbWire_destroy [$net getWire] }
     puts "Nets cut on a gcell line inside a pin, routed again: [llength $cut_nets]"
 
-    set drc_report $build_dir/reports/${output}_drc.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-
-    set violations [detailed_route_num_drvs]
-    puts "Router violations after the last iteration: $violations"
-    set unrouted {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-    }
-    puts "Unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
-    check_antennas -report_file $build_dir/reports/${output}_antennas.rpt
-    # As in the route stage: kept with a warning for sign-off to count,
-    # unless ROUTE_STRICT = 1
-    set strict [expr {[info exists ::env(ROUTE_STRICT)] && $::env(ROUTE_STRICT)}]
-    if {($violations || [llength $unrouted]) && !$strict} {
-        puts "eco: WARNING $violations router violations and [llength $unrouted] unrouted nets kept"
-    } elseif {$violations || [llength $unrouted]} {
-        write_db $build_dir/${output}_failed.odb
-        error "eco: $violations router violations (see $drc_report), [llength $unrouted] unrouted nets"
-    }
+    # Routed in a session of its own (flow/eco_route.tcl), without this
+    # session's three SPEFs in memory
+    report_stage $output
+    save_stage ${output}_unrouted
 } elseif {$fix_setup || $fix_hold || $fix_design || $fix_clock} {
     # The repairs changed nothing, so the fill goes back as it was
     global_route -end_incremental
@@ -348,13 +330,6 @@ if {![llength $changed]} {
     set note [open $build_dir/eco/$output.closed w]
     puts $note "repairs changed no cell of $input"
     close $note
+    report_stage $output
+    save_stage $output
 }
-
-# ============================================================================
-# Reports
-# ============================================================================
-
-# Nets that the repairs changed keep sign-off's figures for their old wires,
-# or an estimate, until the next round's sign-off extracts them
-report_stage $output
-save_stage $output

@@ -9,6 +9,7 @@
 # times INPUT in every mode and corner on its own extraction, and eco.tcl
 # repairs INPUT on those parasitics into OUTPUT. A round that finds nothing
 # to do copies INPUT and leaves a .closed note, so later rounds stop too.
+# The changes are routed in a second session (eco_route.tcl).
 set -e
 input=$1
 output=$2
@@ -64,3 +65,7 @@ echo "$failing" | sed 's/^/  /'
 ECO_INPUT=$input ECO_OUTPUT=$output ECO_SIGNOFF=$judged \
     openroad -no_splash -exit -threads "$FLOW_CORES" -log "$build/logs/$output.log" \
     "$(dirname "$0")/eco.tcl"
+[ -f "$build/eco/$output.closed" ] && exit 0
+ECO_OUTPUT=$output \
+    openroad -no_splash -exit -threads "$FLOW_CORES" -log "$build/logs/${output}_route.log" \
+    "$(dirname "$0")/eco_route.tcl"
