@@ -236,6 +236,23 @@ dict for {net pins} $skew_groups {
 }
 puts "Flops clocked later for setup: [llength [concat {*}[dict values $skew_groups]]]"
 
+# Clock-gate enables are no endpoint of repair_timing. On a path that
+# still misses setup, a BUFx2 or BUFx3 with more than 100 ps of slew at its
+# output becomes a BUFx4f of the same Vt.
+set upsized 0
+if {"setup" in $repairs} {
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 100.0} continue
+            if {[catch {get_cells -of_objects $pin} cell]} continue
+            if {![regexp {^BUFx[23]_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> flavour]} continue
+            replace_cell $cell BUFx4f_ASAP7_75t_$flavour
+            incr upsized
+        }
+    }
+}
+puts "Weak buffers on missing paths made BUFx4f: $upsized"
+
 # The buffers above can bring new hold misses
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {"hold" in $repairs && $hold_slack < $hold_margin} {
