@@ -212,21 +212,25 @@ if {$fix_setup} {
     repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
         -skip_buffer_removal -max_buffer_percent 1 -verbose
 }
-# Useful skew where sizing falls short. A flop whose D still misses setup,
-# and whose own launches have slack to spare, is clocked later through a
-# BUFx16f of its own (about 15 ps at SS). Hold repair follows.
+# Useful skew where sizing falls short. A flop whose data input still
+# misses setup, and whose own launches have slack to spare, is clocked
+# later through a BUFx16f of its own (about 15 ps at SS). Hold repair
+# follows. Path ends are not read here: after repair_timing their
+# properties can crash the timer.
 set skew_spare 30.0
 set skew_groups [dict create]
 if {"skew" in $repairs && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-        set cell [get_cells -of_objects [get_property $path endpoint]]
+    foreach cell [all_registers -edge_triggered] {
         if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+        set miss 0
         set spare 1e9
-        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach pin [get_pins -of_objects $cell] {
             set slack [get_property $pin slack_max]
-            if {$slack ne "" && $slack < $spare} { set spare $slack }
+            if {$slack eq "" || [get_property $pin is_clock]} continue
+            if {[get_property $pin direction] eq "input" && $slack < 0} { set miss 1 }
+            if {[get_property $pin direction] eq "output" && $slack < $spare} { set spare $slack }
         }
-        if {$spare < $skew_spare} continue
+        if {!$miss || $spare < $skew_spare} continue
         set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
         dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
     }
@@ -236,19 +240,19 @@ dict for {net pins} $skew_groups {
 }
 puts "Flops clocked later for setup: [llength [concat {*}[dict values $skew_groups]]]"
 
-# Clock-gate enables are no endpoint of repair_timing. On a path that
-# still misses setup, a BUFx2 or BUFx3 with more than 100 ps of slew at its
-# output becomes a BUFx4f of the same Vt.
+# Clock-gate enables are no endpoint of repair_timing. A BUFx2 or BUFx3 on
+# a path that still misses setup, with more than 100 ps of slew at its
+# output, becomes a BUFx4f of the same Vt.
 set upsized 0
-if {"setup" in $repairs} {
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 100.0} continue
-            if {[catch {get_cells -of_objects $pin} cell]} continue
-            if {![regexp {^BUFx[23]_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> flavour]} continue
-            replace_cell $cell BUFx4f_ASAP7_75t_$flavour
-            incr upsized
-        }
+if {"setup" in $repairs && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    foreach cell [get_cells -filter "ref_name =~ BUFx2_* || ref_name =~ BUFx3_*" *] {
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
+        if {[get_property $pin is_clock]} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack >= 0 || [get_property $pin slew_max] <= 100.0} continue
+        regexp {_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> flavour
+        replace_cell $cell BUFx4f_ASAP7_75t_$flavour
+        incr upsized
     }
 }
 puts "Weak buffers on missing paths made BUFx4f: $upsized"
