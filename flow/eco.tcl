@@ -6,6 +6,10 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 
+# ============================================================================
+# Typical corner
+# ============================================================================
+
 # Sign-off times TT as well, and hold can miss there alone. The typical
 # scene is added after the slow and fast ones that setup.tcl reads.
 define_scene typical -mode default -liberty {}

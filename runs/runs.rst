@@ -68,6 +68,9 @@ real_route_4           pnc_top      6_final, GDS    -9.0      -85        -14.7  
 * ``real_route_4.rst``: ``make signoff`` from a clean checkout with the
   flow's defaults: global route with repair, the router to no violation,
   the ECO stage's repairs, GDS and the whole sign-off run.
+* ``eco_1.rst``: the ECO stage in rounds on sign-off's parasitics, one
+  round on ``real_route_4``'s ECO result, and the cause of DRT-1231 in the
+  ECO stage's router.
 * ``rtl_check_1.rst``: the rtl check's memory, the slicer thresholds and
   the check's result; synthesis and outline of the changed RTL.
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.

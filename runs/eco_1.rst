@@ -1,0 +1,165 @@
+=====================================================================
+eco_1: ECO rounds on sign-off's parasitics, and DRT-1231 at its cause
+=====================================================================
+
+1 Run
+=====
+
+The ECO stage now runs in rounds (``flow/eco_round.sh``, at most
+``ECO_ROUNDS`` of them from ``flow/backend.mk``). A round takes a routed
+database, times it with ``signoff run signoff/pnc_top.toml --only slack -D
+flow=DIR -D stage=STAGE -j 3`` in a folder of its own, repairs it on
+sign-off's SPEF of each corner (``flow/eco.tcl``) and routes the changes in a
+second session (``flow/eco_route.tcl``). The loop ends when sign-off's slack
+items all pass on a round's input, when a round changes no cell, or after
+the last round.
+
+The runs were made in a build folder of their own that held copies of
+``5_2_route.odb`` and ``5_3_eco.odb`` of ``real_route_4``. Round 1 is the ECO
+stage of ``real_route_4`` itself (``5_3_eco.odb``, made by the stage before
+this change from ``5_2_route.odb``). Round 2 ran the committed ``eco.tcl``
+and ``eco_route.tcl`` with 8 threads on that database, as
+``eco_round.sh 5_3_eco_1 5_3_eco_2`` does after its sign-off step; the
+sign-off run that it read was made before with the same command line (the
+slack check of ``5_3_eco_1``, section 3). Round 1 from ``5_2_route.odb``
+under the new stage, as a clean ``make`` would run it, was not run.
+
+2 DRT-1231
+==========
+
+2.1 What the router did
+-----------------------
+
+In ``real_route_4`` the router's first iteration of the ECO stage stopped
+on two cells that the ECO had not changed::
+
+   [ERROR DRT-1231] Pin u_lane0.u_reverse_imag.g_level\[0\].g_group\[4\].g_bit\[21\].g_adder.u_adder/CON does not have access point
+   [ERROR DRT-1231] Pin u_out_reorder.store\[0\]\[2297\]$_DFFE_PP_/SE does not have access point
+
+The same two lines came from ``detailed_route -no_pin_access
+-droute_end_iter 1`` on ``5_2_route.odb`` of ``real_route_4`` as it is,
+with no cell added, moved or refilled, so the ECO's repairs, fill, decap
+and legalization are not the cause. ``detailed_route`` on the database just
+before the first start of the old stage (same repairs, 1,585 changed sites)
+stopped on the same two pins. Around both cells the fill and decap cells
+were the same in master, place and orientation before and after the ECO,
+and both pins had a preferred access point after ``pin_access`` on that
+database: CON at (207, 189) on M1, SE at (1215, 81) on M1, as in
+``5_2_route.odb``.
+
+2.2 Cause
+---------
+
+Both pins have a strap on M2 in the cell (FAx1 CON from 0.128 to 0.543 um,
+SDFHx1 SE from 0.211 to 1.229 um), and both nets kept their wires from the
+detailed route, which reach the strap on M2 without a via. The router cuts
+its wires at gcell lines (570 nm pitch), and both wires are cut inside the
+strap::
+
+   CON  PATH M2 POINT_EXT [39897, 97659] POINT [39900, 97659]
+        PATH M2 POINT_EXT [39900, 97659] POINT [40545, 97659]    strap x 39494 to 39909
+   SE   PATH M2 POINT [107577, 39915] POINT_EXT [107730, 39915]
+        PATH M2 POINT [107730, 39915] POINT_EXT [107757, 39915]  strap x 107725 to 108743
+
+x = 39,900 and 107,730 nm are multiples of seven gcells (3,990 nm), the
+width of the first iteration's worker boxes. The worker beyond the line
+takes the pin because the kept wire meets it there, and none of the pin's
+access points lies in its box, so the router stops. This reading of the
+router is inferred from the layout and the runs; its source was not read.
+The old stage's restarts routed once these two nets had lost their wires
+along with thousands of others.
+
+In ``5_2_route.odb`` 104 nets have a wire cut on a gcell line inside one of
+their own pin shapes on the same layer, at 111 pins: D, SI and SE of scan
+flops (80), macro pins (24) and FAx1 pins (7). Thirteen of those lie on a
+line of the first iteration's worker boxes, the two named pins, three more
+SE pins and eight macro pins.
+
+2.3 Fix
+-------
+
+Before the detailed route, ``eco.tcl`` takes the wires off those nets as
+well as off the nets of changed cells, and the router routes them again on
+their guides. The neighbourhood restarts are gone, and a round reroutes
+the nets of the cells that it changed and the cut nets only. The check
+reads every kept wire and takes 34 s.
+
+With the 104 nets unwired, the router on the database of the old stage's
+first start passed 40% of its first iteration without the error before it
+was stopped to free the machine. Round 2 (section 4) routed in one start.
+
+3 Parasitics
+============
+
+The stage reads ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of the
+sign-off run into the scenes slow, typical and fast. The typical scene is
+defined in ``eco.tcl`` after the slow and fast ones of ``setup.tcl`` and
+holds the TT libraries. On ``5_3_eco.odb`` of ``real_route_4`` the session
+gives sign-off's own worst slacks to the hundredth of a picosecond: setup
+-9.00 ps at SS, hold +1.45 ps at SS, -7.49 ps at TT and -14.68 ps at FF.
+
+Sign-off's slack check makes ``layout/``, ``parasitics/`` (one extraction,
+copied to the three corners) and ``timing/MODE/CORNER/``. It needs no GDS.
+At ``-j 3`` it took 19.6 min: the export and extraction 2 min, the six
+timing sessions the rest.
+
+A net that a repair creates or changes has no parasitics in the session
+(EST-0027) until the next round's sign-off extracts it. A placement
+estimate read under the SPEF would give those nets one, but
+``insert_buffer`` then stops (EST-0104), so the stage does without.
+
+4 Round 2
+=========
+
+The input was ``5_3_eco_1``, on which sign-off had found setup -9.0 ps at
+SS (23 endpoints) and hold -7.49 ps at TT (2) and -14.68 ps at FF (9). The
+repair session took 12 min, most of it reading the three SPEFs, and made
+the following changes in this order:
+
+===================================  =======================================
+Repair                               Result
+===================================  =======================================
+Clock sinks over 55 ps of slew       5 nets, 24 sinks, one BUFx16f each
+Slew and capacitance                 nothing to mend
+Setup, ``repair_timing``             22 endpoints found (the clock-gate
+                                     enable check is not one of them), 3 Vt
+                                     swaps and 1 buffer, -9.0 ps left on 18
+Useful skew                          18 flops on 8 leaf nets, one BUFx16f
+                                     each net
+Weak buffers on missing paths        none left to size
+Hold, 5 ps margin at every corner    53 endpoints, 53 hold buffers
+===================================  =======================================
+
+69 cells were added or resized and legalized with every other cell locked
+(largest move 16.9 um). 139 nets lost their wires with them, and 104 more
+for the cut on a gcell line (section 2.3). On sign-off's parasitics, with
+no wire yet on the new nets, the session then read setup +0.1 ps (on a
+path in the divider of the factor unit that the repairs did not touch) and
+hold +5.0 ps.
+
+ROUTE
+
+5 Sign-off before and after
+===========================
+
+TABLE
+
+6 Open
+======
+
+* Round 1 from ``5_2_route.odb`` under the new stage, which is what a
+  clean ``make`` runs, was not run, nor were the finish stage, the GDS and
+  a whole sign-off on the result of round 2. The clocks check
+  (clock-pin slew and port-register skew after the new sink and skew
+  buffers), routing, drc and lvs were not run on it.
+* A round costs about 80 minutes whatever its size: 20 for sign-off's
+  slack check, 12 for the repairs and up to 50 for the router, whose pin
+  access (13 min) and first iteration (29 min) cover the whole die.
+* Hold repair keeps the setup slack of the session's figures, in which
+  new nets have no wires. The next round's sign-off shows what the real
+  wires cost.
+* After ``repair_timing``, reading a property of a path end from
+  ``find_timing_paths`` stopped the session on an assertion, so the skew
+  and sizing steps read pin slacks instead.
+* The cause of DRT-1231 in section 2.2 is read from the layout and the
+  router's behaviour, not from its source.

@@ -52,11 +52,11 @@ hold (specification, section 8.1); on real_route_3 they had failed it by
 293.5 ps at SS. The four-state reset simulation fails because `scan_out`
 is unknown after reset. The rtl check's read of the RTL builds 104 64-bit
 dividers from the slicer's threshold function and is stopped by the kernel
-(signoff/pending, run rtl_check_1). In the ECO stage the router stopped
+(signoff/pending, run rtl_check_1). In the ECO stage of real_route_4 the router stopped
 twice on a pin without an access point (DRT-1231) on two cells that had not
-changed, and routed at the stage's third start, each start taking the
-wires off the nets of more cells around the changed sites; the cause is not
-known (runs/real_route_4.rst, section 4).
+changed. It stops so on the unchanged routed database too: both nets keep a
+wire that is cut on a gcell line inside the pin's M2 strap. The ECO stage
+now routes such nets again with the ones that it changed (runs/eco_1.rst).
 
 The targets against measured results are given in the following table.
 
@@ -108,4 +108,8 @@ whole `signoff run signoff/pnc_top.toml`, and fails if either fails. Its sign-of
 run takes `-j` from `SIGNOFF_CORES` (7) and more arguments from
 `SIGNOFF_ARGS`, such as `--record`. The detailed-route and ECO stages keep a
 route that still has violations, so that sign-off counts them;
-`ROUTE_STRICT=1` stops them instead.
+`ROUTE_STRICT=1` stops them instead. The ECO stage runs in up to
+`ECO_ROUNDS` (3) rounds. Each round times its input with sign-off's slack
+check (`-j ECO_SIGNOFF_CORES`, 3, about 20 minutes), repairs it on
+sign-off's parasitics and routes the changes; a round whose input meets
+sign-off's slack, or whose repairs change nothing, ends the loop.
