@@ -244,11 +244,12 @@ dict for {net pins} $skew_groups {
 }
 puts "Flops clocked later for setup: [llength [concat {*}[dict values $skew_groups]]]"
 
-# Clock-gate enables are no endpoint of repair_timing. A BUFx2 or BUFx3 on
-# a path that still misses setup, with more than 100 ps of slew at its
-# output, becomes a BUFx4f of the same Vt.
+# Clock-gate enables are no endpoint of repair_timing, nor of the worst
+# slack that it reports. A BUFx2 or BUFx3 on a path that still misses
+# setup, with more than 100 ps of slew at its output, becomes a BUFx4f of
+# the same Vt.
 set upsized 0
-if {"setup" in $repairs && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+if {"setup" in $repairs} {
     foreach cell [get_cells -filter "ref_name =~ BUFx2_* || ref_name =~ BUFx3_*" *] {
         set pin [get_pins -of_objects $cell -filter "direction == output"]
         if {[get_property $pin is_clock]} continue

@@ -17,8 +17,8 @@ the last round.
 The runs were made in a build folder of their own that held copies of
 ``5_2_route.odb`` and ``5_3_eco.odb`` of ``real_route_4``. Round 1 is the ECO
 stage of ``real_route_4`` itself (``5_3_eco.odb``, made by the stage before
-this change from ``5_2_route.odb``). Round 2 ran the committed ``eco.tcl``
-and ``eco_route.tcl`` with 8 threads on that database, as
+this change from ``5_2_route.odb``). Round 2 ran ``eco.tcl`` and
+``eco_route.tcl`` of commit ``b23296c`` with 8 threads on that database, as
 ``eco_round.sh 5_3_eco_1 5_3_eco_2`` does after its sign-off step; the
 sign-off run that it read was made before with the same command line (the
 slack check of ``5_3_eco_1``, section 3). Round 1 from ``5_2_route.odb``
@@ -137,7 +137,20 @@ no wire yet on the new nets, the session then read setup +0.1 ps (on a
 path in the divider of the factor unit that the repairs did not touch) and
 hold +5.0 ps.
 
-ROUTE
+The route session (``eco_route.tcl``, 8 threads) routed in one start, with
+no DRT-1231. Pin access took 10.8 min and track assignment 1 min, and the
+detailed router ran four iterations in 49.8 min (peak 21.2 GB):
+
+=========  ==========  ========
+Iteration  Violations  Time
+=========  ==========  ========
+0          1,027       29.2 min
+1          66          19.7 min
+2          30          0.5 min
+3          0           0.3 min
+=========  ==========  ========
+
+No net is left open and antenna check finds no violation.
 
 5 Sign-off before and after
 ===========================
@@ -152,9 +165,9 @@ TABLE
   a whole sign-off on the result of round 2. The clocks check
   (clock-pin slew and port-register skew after the new sink and skew
   buffers), routing, drc and lvs were not run on it.
-* A round costs about 80 minutes whatever its size: 20 for sign-off's
-  slack check, 12 for the repairs and up to 50 for the router, whose pin
-  access (13 min) and first iteration (29 min) cover the whole die.
+* A round costs about 100 minutes even when small: 20 for sign-off's
+  slack check, 12 for the repairs and 64 for the route session, whose pin
+  access (11 min) and first two iterations (49 min) cover the whole die.
 * Hold repair keeps the setup slack of the session's figures, in which
   new nets have no wires. The next round's sign-off shows what the real
   wires cost.
