@@ -155,7 +155,61 @@ No net is left open and antenna check finds no violation.
 5 Sign-off before and after
 ===========================
 
-TABLE
+Sign-off's slack check was run on the result of round 2 by
+``eco_round.sh 5_3_eco_2 5_3_eco_3``, as round 3's first step (16 min at
+``-j 3``). The setup and hold slack by mode and corner are given in the
+following tables, before (``5_3_eco_1``, the ECO result of
+``real_route_4``) and after round 2 (``5_3_eco_2``). WNS and TNS are in ps;
+TNS and the count take the failing endpoints of both the register and the
+output checks.
+
+Setup:
+
+=====  ======  ========  =======  =========  ========  =======  =========
+Mode   Corner  WNS       TNS      Endpoints  WNS       TNS      Endpoints
+               before    before   before     after     after    after
+=====  ======  ========  =======  =========  ========  =======  =========
+func   SS      -9.0      -85.3    23         -2.9      -2.9     2
+func   TT      +124.1    0        0          +124.1    0        0
+func   FF      +159.0    0        0          +159.0    0        0
+shift  SS      +1,757.0  0        0          +1,757.0  0        0
+shift  TT      +1,820.6  0        0          +1,820.6  0        0
+shift  FF      +1,856.3  0        0          +1,856.3  0        0
+=====  ======  ========  =======  =========  ========  =======  =========
+
+Hold:
+
+=====  ======  ========  =======  =========  ========  =======  =========
+Mode   Corner  WNS       TNS      Endpoints  WNS       TNS      Endpoints
+               before    before   before     after     after    after
+=====  ======  ========  =======  =========  ========  =======  =========
+func   SS      +1.5      0        0          +5.1      0        0
+func   TT      -7.5      -10.2    2          +5.8      0        0
+func   FF      -14.7     -46.9    9          -0.4      -0.7     2
+shift  SS      +1.5      0        0          +5.1      0        0
+shift  TT      -7.5      -10.2    2          +5.8      0        0
+shift  FF      -14.7     -46.9    9          -0.4      -0.7     2
+=====  ======  ========  =======  =========  ========  =======  =========
+
+Every other slack item (recovery, removal, output checks, pulse width,
+minimum period) passes before and after. The refit paths and the scan link
+from ``u_sram_grid_b0.rdata[68]`` meet their checks. Two misses are left::
+
+   fail setup/func/SS: -0.002919 ns (at least 0), s_grid_tvalid to _156293_/ENA; 2 of 42200 endpoints miss, by 0.002932 ns in all
+   fail hold/func/FF: -0.000352 ns (at least 0), u_lane0.l7_weight_carry_real[27]$_DFF_P_/QN to u_out_reorder.store[0][2724]$_DFFE_PP_/SI; 2 of 42044 endpoints miss, by 0.000669 ns in all
+
+The first is the clock gate's enable check from ``s_grid_tvalid`` (-4.7 ps
+before). ``repair_timing`` does not count such a check as an endpoint, and
+the weak-buffer step did not run, because it waited for a negative worst
+slack in the session, which leaves the check out as well. Its path still
+holds two BUFx2 of 80.9 and 64.5 ps (``place10923``, ``place10206``). The
+step now looks at every BUFx2 and BUFx3 (commit ``0120f26``). The second
+is a scan link whose capture flop hangs on one of round 2's new sink
+buffers (``eco_clkbuf_21882``). Hold repair had judged it with no wire on
+the buffer's net and kept 5 ps, and with the routed net it came out
+0.35 ps short.
+
+ROUND3
 
 6 Open
 ======

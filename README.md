@@ -56,7 +56,12 @@ dividers from the slicer's threshold function and is stopped by the kernel
 twice on a pin without an access point (DRT-1231) on two cells that had not
 changed. It stops so on the unchanged routed database too: both nets keep a
 wire that is cut on a gcell line inside the pin's M2 strap. The ECO stage
-now routes such nets again with the ones that it changed (runs/eco_1.rst).
+now routes such nets again with the ones that it changed, and it runs in
+rounds on sign-off's own parasitics at SS, TT and FF. One such round on
+the ECO result of real_route_4 took sign-off from setup -9.0 ps (23
+endpoints) and hold -14.7 ps (9) to setup -2.9 ps at SS (2 endpoints, a clock
+gate's enable from `s_grid_tvalid`) and hold -0.4 ps at FF (2 endpoints,
+on scan links) (runs/eco_1.rst).
 
 The targets against measured results are given in the following table.
 
