@@ -210,11 +210,14 @@ if {$fix_design} {
     repair_design -verbose
 }
 
-# Small steps: sizing, Vt swaps and new buffers only. Pin swaps, cloning
-# and buffer removal would rewire nets whose cells stay unchanged.
+# Small steps: sizing, Vt swaps and split loads only. Pin swaps, cloning
+# and buffer removal would rewire nets whose cells stay unchanged. Buffering
+# builds its trees from the global route, which on a routed database
+# stopped the stage (RSZ-0074, found route to 1 pins, expected 3) and never
+# succeeded on sign-off's parasitics before (makeBufferedNet failed).
 if {$fix_setup} {
     repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
-        -skip_buffer_removal -max_buffer_percent 1 -verbose
+        -skip_buffer_removal -skip_buffering -max_buffer_percent 1 -verbose
 }
 # Useful skew where sizing falls short. A flop whose data input still
 # misses setup, and whose own launches have slack to spare, is clocked
@@ -245,7 +248,7 @@ dict for {net pins} $skew_groups {
 puts "Flops clocked later for setup: [llength [concat {*}[dict values $skew_groups]]]"
 
 # Clock-gate enables are no endpoint of repair_timing, nor of the worst
-# slack that it reports. A BUFx2 or BUFx3 on a path that still misses
+# slack that the session reads. A BUFx2 or BUFx3 on a path that still misses
 # setup, with more than 100 ps of slew at its output, becomes a BUFx4f of
 # the same Vt.
 set upsized 0

@@ -126,7 +126,9 @@ Setup, ``repair_timing``             22 endpoints found (the clock-gate
                                      swaps and 1 buffer, -9.0 ps left on 18
 Useful skew                          18 flops on 8 leaf nets, one BUFx16f
                                      each net
-Weak buffers on missing paths        none left to size
+Weak buffers on missing paths        not run: the session's worst setup
+                                     slack was no longer negative
+                                     (section 5)
 Hold, 5 ps margin at every corner    53 endpoints, 53 hold buffers
 ===================================  =======================================
 
@@ -135,7 +137,7 @@ Hold, 5 ps margin at every corner    53 endpoints, 53 hold buffers
 for the cut on a gcell line (section 2.3). On sign-off's parasitics, with
 no wire yet on the new nets, the session then read setup +0.1 ps (on a
 path in the divider of the factor unit that the repairs did not touch) and
-hold +5.0 ps.
+hold +5.0 ps, with a design area of 28,348 um2 (28,340 before).
 
 The route session (``eco_route.tcl``, 8 threads) routed in one start, with
 no DRT-1231. Pin access took 10.8 min and track assignment 1 min, and the

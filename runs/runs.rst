@@ -39,6 +39,7 @@ real_route_3_tree      pnc_top      4_2_cts_repair  -20.2     -40.2      -60.6  
 real_route_3           pnc_top      6_final, GDS    -38.7     -1,608     -55.4      0         37,224   28,260
 real_route_3_eco       pnc_top      6_final, GDS    -38.7     -1,606     -55.4      0         37,224   28,260
 real_route_4           pnc_top      6_final, GDS    -9.0      -85        -14.7      0         0        28,340
+eco_1                  pnc_top      5_3_eco_2       -2.9      -3         -0.4       0         0        28,348
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 2 Records
