@@ -21,8 +21,10 @@ this change from ``5_2_route.odb``). Round 2 ran ``eco.tcl`` and
 ``eco_route.tcl`` of commit ``b23296c`` with 8 threads on that database, as
 ``eco_round.sh 5_3_eco_1 5_3_eco_2`` does after its sign-off step; the
 sign-off run that it read was made before with the same command line (the
-slack check of ``5_3_eco_1``, section 3). Round 1 from ``5_2_route.odb``
-under the new stage, as a clean ``make`` would run it, was not run.
+slack check of ``5_3_eco_1``, section 3). Round 3 ran through
+``eco_round.sh`` up to its route, which was stopped for want of time.
+Round 1 from ``5_2_route.odb`` under the new stage, as a clean ``make``
+would run it, was not run.
 
 2 DRT-1231
 ==========
@@ -213,20 +215,61 @@ the buffer's net and kept 5 ps, and with the routed net it came out
 
 ROUND3
 
-6 Open
+6 Round 3
+=========
+
+``eco_round.sh 5_3_eco_2 5_3_eco_3`` went on from its sign-off step into the
+repair session, which stopped in ``repair_timing -setup``::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_factor.u_divider.divisor_1\[2\]$_DFFE_PP_/QN' and net '_000771_' at grid (161025, 166725): found route to 1 pins, expected 3
+
+The session read a worst setup slack of -0.0 ps on that divider path (the
+second of sign-off's two setup endpoints, at -0.013 ps) and hold -0.4 ps.
+Setup repair now runs without buffering (commit ``e8eceb4``), and a second
+repair session on the same sign-off run found:
+
+================================  ==========================================
+Repair                            Result
+================================  ==========================================
+Clock sinks over 55 ps of slew    none
+Setup, ``repair_timing``          1 endpoint, 1 cell sized up
+Useful skew                       none
+Weak buffers on missing paths     none
+Hold, 5 ps margin                 11 endpoints, 11 hold buffers
+================================  ==========================================
+
+12 cells changed (largest move 0.4 um), 24 nets lost their wires with them
+and 54 more for a cut on a gcell line, and the session read setup +0.3 ps
+and hold +5.0 ps (design area 28,349 um2). The clock-gate enable check was
+not among the misses that the session saw, and no buffer on its path had
+a negative slack there. The session times the flow's SDC
+(``flow/flow.sdc``, which leaves ``scan_en`` and ``test_mode`` free) and
+sign-off the mode SDCs; why the check drops out of the session was not
+found. Its route, about 64 minutes, was stopped at its start for want
+of time, so round 3 was neither routed nor judged. Its repaired database
+is kept as ``5_3_eco_3_unrouted.odb`` in the build folder.
+
+7 Open
 ======
 
-* Round 1 from ``5_2_route.odb`` under the new stage, which is what a
-  clean ``make`` runs, was not run, nor were the finish stage, the GDS and
-  a whole sign-off on the result of round 2. The clocks check
+* Sign-off's slack is not yet met: setup -2.9 ps at SS on the clock-gate
+  enable from ``s_grid_tvalid`` and hold -0.4 ps at FF on two scan links,
+  after round 2. The ECO session does not see the clock-gate check as
+  failing. Driving that repair from sign-off's own failing endpoints
+  (``report.json`` and ``setup.rpt`` of the round's sign-off run), or
+  timing the session with ``constraints/func.sdc``, is the next step.
+* Round 3 was repaired but not routed or judged (section 6). Round 1 from
+  ``5_2_route.odb`` under the new stage, which is what a clean ``make``
+  runs, was not run, nor were the finish stage, the GDS and a whole
+  sign-off on the result of round 2. The clocks check
   (clock-pin slew and port-register skew after the new sink and skew
   buffers), routing, drc and lvs were not run on it.
 * A round costs about 100 minutes even when small: 20 for sign-off's
   slack check, 12 for the repairs and 64 for the route session, whose pin
   access (11 min) and first two iterations (49 min) cover the whole die.
-* Hold repair keeps the setup slack of the session's figures, in which
-  new nets have no wires. The next round's sign-off shows what the real
-  wires cost.
+* New nets have no wires in the session, so hold repair's 5 ps margin
+  can fall short where a new clock buffer's net is long: the scan link to
+  ``u_out_reorder.store[0][2724]`` came out 0.35 ps short after round 2.
 * After ``repair_timing``, reading a property of a path end from
   ``find_timing_paths`` stopped the session on an assertion, so the skew
   and sizing steps read pin slacks instead.
