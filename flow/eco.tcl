@@ -247,10 +247,10 @@ dict for {net pins} $skew_groups {
 }
 puts "Flops clocked later for setup: [llength [concat {*}[dict values $skew_groups]]]"
 
-# Clock-gate enables are no endpoint of repair_timing, nor of the worst
-# slack that the session reads. A BUFx2 or BUFx3 on a path that still misses
-# setup, with more than 100 ps of slew at its output, becomes a BUFx4f of
-# the same Vt.
+# A BUFx2 or BUFx3 on a path that still misses setup, with more than 100 ps
+# of slew at its output, becomes a BUFx4f of the same Vt. repair_timing
+# takes no clock-gate enable as an endpoint. Note that this session did not
+# see sign-off's miss at a gate's enable from s_grid_tvalid either.
 set upsized 0
 if {"setup" in $repairs} {
     foreach cell [get_cells -filter "ref_name =~ BUFx2_* || ref_name =~ BUFx3_*" *] {
