@@ -203,17 +203,17 @@ from ``u_sram_grid_b0.rdata[68]`` meet their checks. Two misses are left::
    fail hold/func/FF: -0.000352 ns (at least 0), u_lane0.l7_weight_carry_real[27]$_DFF_P_/QN to u_out_reorder.store[0][2724]$_DFFE_PP_/SI; 2 of 42044 endpoints miss, by 0.000669 ns in all
 
 The first is the clock gate's enable check from ``s_grid_tvalid`` (-4.7 ps
-before). ``repair_timing`` does not count such a check as an endpoint, and
+before); the second setup endpoint is a divider path at -0.013 ps.
+``repair_timing`` does not count a clock-gate check as an endpoint, and
 the weak-buffer step did not run, because it waited for a negative worst
-slack in the session, which leaves the check out as well. Its path still
-holds two BUFx2 of 80.9 and 64.5 ps (``place10923``, ``place10206``). The
-step now looks at every BUFx2 and BUFx3 (commit ``0120f26``). The second
+slack in the session, which left the check out as well. The path still
+holds two BUFx2 of 80.9 and 64.5 ps (``place10923``, ``place10206``). With
+that wait removed (commit ``0120f26``) the step still found nothing to size
+in round 3 (section 6). The second
 is a scan link whose capture flop hangs on one of round 2's new sink
 buffers (``eco_clkbuf_21882``). Hold repair had judged it with no wire on
 the buffer's net and kept 5 ps, and with the routed net it came out
 0.35 ps short.
-
-ROUND3
 
 6 Round 3
 =========
