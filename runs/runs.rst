@@ -51,6 +51,7 @@ clock_tree_1a          pnc_top      4_2_cts_repair  -9.1      -25.4      +0.3   
 real_place_7_derived   pnc_top      3_2 (stopped)   -664.9    n/a        -15.4      n/a       n/a      n/a
 real_place_7           pnc_top      3_3_repair      -1.6      -6.6       -15.3      n/a       n/a      26,916
 clock_tree_1c          pnc_top      4_1_cts         -114.0    -58,233    -109.9     n/a       n/a      27,952
+eco_1                  pnc_top      5_3_eco_2       -2.9      -3         -0.4       0         0        28,348
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 2 Records
@@ -85,6 +86,9 @@ clock_tree_1c          pnc_top      4_1_cts         -114.0    -58,233    -109.9 
 * ``real_place_7.rst``: synthesis with the slicer table and flops named
   after their RTL bits, the frozen outline, chain ends on reset flags
   (``real_place_7_derived``, ``real_place_7``).
+* ``eco_1.rst``: the ECO stage in rounds on sign-off's parasitics, one
+  round on ``real_route_4``'s ECO result, and the cause of DRT-1231 in the
+  ECO stage's router.
 * ``rtl_check_1.rst``: the rtl check's memory, the slicer thresholds and
   the check's result; synthesis and outline of the changed RTL.
 * ``clock_tree_1.rst``: why clock pins were slow and registers hung on
