@@ -13,7 +13,17 @@ hierarchy -check -top $::env(DESIGN_NAME)
 scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+
+# Register arrays become flops before the memory passes run. Those passes
+# widen an array (the lane's 12 x 32 sweep buffer became 3 x 128) or take
+# its read register into it, and the flops then carry word and bit names
+# that belong to other RTL registers.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+synth -flatten -run coarse:fine {*}$synth_args
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
@@ -23,8 +33,6 @@ synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
 
-# Registers take the name of the RTL signal that they drive
-renames -wire
 opt -purge
 
 # ----------------------------------------------------------------------------
@@ -44,6 +52,10 @@ if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {
   techmap
   opt -fast -purge
 }
+
+# Each flop takes the name of the RTL bit that it holds
+splitnets
+yosys rename -wire t:*DFF*
 
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
