@@ -1233,7 +1233,7 @@ logic).
 From the freeze on, a change to rtl/ states in its commit message the
 report, review finding or failing test that calls for it.
 
-One change has been made since the freeze. The sign-off rtl check reads the
+Two changes have been made since the freeze. The sign-off rtl check reads the
 RTL to gates without folding constant function calls, and the slicer's
 threshold function built 104 dividers of 64 bits there, so that the check
 was killed for memory (runs ``rtl_check_1``, ``real_route_3`` and
@@ -1241,3 +1241,11 @@ was killed for memory (runs ``rtl_check_1``, ``real_route_3`` and
 constant function builds at elaboration. The thresholds and the slicer's
 decisions are unchanged, and the bench gives the same latency (4,400
 cycles) and spacing (7,024 cycles).
+
+The factor unit's reciprocal operand is now selected by the scale issue's
+rounding flag (``issue_round_scale``) instead of a select register of its
+own. Both registers were set for the scale issue alone, so synthesis merged
+them into one, and the rtl check, which compares next states from matching
+register states, then found 134 bits of the multipliers' carry-save
+registers different from the RTL in states where the two could differ
+(run ``rtl_check_2``). The operands, products and factors are unchanged.

@@ -56,7 +56,6 @@ module pnc_factor (
   localparam int X_B           = 1;
   localparam int X_C           = 2;
   localparam int X_D           = 3;
-  localparam int X_RECIPROCAL  = 4;
   localparam int Y_M           = 0;
   localparam int Y_M_CROSSED   = 1;
   localparam int Y_C           = 2;
@@ -204,7 +203,7 @@ module pnc_factor (
   // Issue decode, made a cycle early from the next control state
   logic       tail_next;
   logic [4:0] side_phase_next;
-  logic [4:0] decode_x_select;
+  logic [3:0] decode_x_select;
   logic [4:0] decode_y_select;
   logic       decode_negate;
   logic       decode_round_cmul;
@@ -246,11 +245,10 @@ module pnc_factor (
         decode_y_select[Y_D] = 1'b1;
         decode_dest          = DEST_NORM;
       end else if (!tail_next && (phase_next == PHASE_M)) begin
-        decode_x_select[X_RECIPROCAL] = 1'b1;
-        decode_y_select[Y_D]          = 1'b1;
-        decode_negate                 = 1'b1;
-        decode_round_scale            = 1'b1;
-        decode_dest                   = DEST_M;
+        decode_y_select[Y_D] = 1'b1;
+        decode_negate        = 1'b1;
+        decode_round_scale   = 1'b1;
+        decode_dest          = DEST_M;
       end else if ((round_next != 4'd0) && (side_phase_next < 5'd4)) begin
         decode_x_select[X_B]         = !side_phase_next[1];
         decode_x_select[X_C]         = side_phase_next[1];
@@ -269,7 +267,7 @@ module pnc_factor (
     end
   end
 
-  logic [4:0] issue_x_select;
+  logic [3:0] issue_x_select;
   logic [4:0] issue_y_select;
   logic       issue_negate;
   logic       issue_round_cmul;
@@ -300,7 +298,9 @@ module pnc_factor (
     end
   end
 
-  // Operand multiplexers
+  // Operand multiplexers. The scale is the only issue with the reciprocal as
+  // x, so issue_round_scale selects it. A select of its own would be a second
+  // register with the same next state, which synthesis merges into this one.
   logic signed [18:0] operand_x [2];
   logic signed [17:0] operand_y [2];
 
@@ -309,12 +309,12 @@ module pnc_factor (
                    ({19{issue_x_select[X_B]}}          & 19'(b_re))  |
                    ({19{issue_x_select[X_C]}}          & 19'(c_re))  |
                    ({19{issue_x_select[X_D]}}          & 19'(d_re))  |
-                   ({19{issue_x_select[X_RECIPROCAL]}} & {1'b0, reciprocal});
+                   ({19{issue_round_scale}}            & {1'b0, reciprocal});
     operand_x[1] = ({19{issue_x_select[X_BC]}}         & 19'(bc_im)) |
                    ({19{issue_x_select[X_B]}}          & 19'(b_im))  |
                    ({19{issue_x_select[X_C]}}          & 19'(c_im))  |
                    ({19{issue_x_select[X_D]}}          & 19'(d_im))  |
-                   ({19{issue_x_select[X_RECIPROCAL]}} & {1'b0, reciprocal});
+                   ({19{issue_round_scale}}            & {1'b0, reciprocal});
     operand_y[0] = ({18{issue_y_select[Y_M]}}          & m_re)       |
                    ({18{issue_y_select[Y_M_CROSSED]}}  & m_im)       |
                    ({18{issue_y_select[Y_C]}}          & 18'(c_re))  |
