@@ -70,5 +70,7 @@ real_route_4           pnc_top      6_final, GDS    -9.0      -85        -14.7  
   the ECO stage's repairs, GDS and the whole sign-off run.
 * ``rtl_check_1.rst``: the rtl check's memory, the slicer thresholds and
   the check's result; synthesis and outline of the changed RTL.
+* ``rtl_check_2.rst``: the factor unit's carry-save registers at the rtl
+  check, a merged operand select as the cause.
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.

@@ -44,19 +44,20 @@ violations, 0 shorts), drc (0 violations on the windows that the deck ran
 on), lvs (0 shorts, 0 opens) and electrical now pass, and failed only on
 their stale pending rows, which are removed. Slack (setup -9.0 ps at SS on
 23 endpoints, hold -14.7 ps at FF on 9), clocks (clock-pin slew 70.9 ps at
-TT on 14 pins), mutants and rtl stay open in signoff/pending.
+TT on 14 pins) and mutants stay open in signoff/pending.
 
 In scan shift the functional crossings from `pclk` to `clk` end on D pins
 of scan flops that sample their scan input, so shift no longer checks their
 hold (specification, section 8.1); on real_route_3 they had failed it by
 293.5 ps at SS. The four-state reset simulation fails because `scan_out`
-is unknown after reset. The rtl check's read of the RTL builds 104 64-bit
-dividers from the slicer's threshold function and is stopped by the kernel
-(signoff/pending, run rtl_check_1). In the ECO stage the router stopped
-twice on a pin without an access point (DRT-1231) on two cells that had not
-changed, and routed at the stage's third start, each start taking the
-wires off the nets of more cells around the changed sites; the cause is not
-known (runs/real_route_4.rst, section 4).
+is unknown after reset. The rtl check proves every register of the
+synthesis of the current RTL (run rtl_check_2). The layout of real_route_4
+is older than the two changes to the RTL after the freeze (specification,
+section 13), and the rtl check was not run on it. In the ECO stage the
+router stopped twice on a pin without an access point (DRT-1231) on two
+cells that had not changed, and routed at the stage's third start, each
+start taking the wires off the nets of more cells around the changed sites;
+the cause is not known (runs/real_route_4.rst, section 4).
 
 The targets against measured results are given in the following table.
 
