@@ -121,9 +121,9 @@ logic.
 The points that are not proved are given below, by register and kind, for
 the first run and for ``rtl_check_2``.
 
-==========================================  ==========  ======  ==============
+==========================================  ==========  ======  ===============
 Register                                    Kind        Before  ``rtl_check_2``
-==========================================  ==========  ======  ==============
+==========================================  ==========  ======  ===============
 ``u_factor.partial_sum``                    differs     72      0
 ``u_factor.partial_carry``                  differs     62      0
 ``feed_y``                                  undecided   19      0
@@ -139,7 +139,7 @@ Register                                    Kind        Before  ``rtl_check_2``
 ``u_lane0.u_prescale_real`` adder tree      undecided   1       0
 ``u_refit.stage1_y[1]``                     undecided   2       0
 Total                                                   180     0
-==========================================  ==========  ======  ==============
+==========================================  ==========  ======  ===============
 
 The undecided points of the first run rested on the check's random runs.
 None is left in ``rtl_check_2``, whose netlist ABC mapped differently
