@@ -95,6 +95,8 @@ eco_1                  pnc_top      5_3_eco_2       -2.9      -3         -0.4   
   upper nets, the leaf and trunk rules of the clock-tree stage, and the tree
   before and after on placement estimates and on the global route
   (``clock_tree_1a`` to ``clock_tree_1c``).
+* ``rtl_check_2.rst``: the factor unit's carry-save registers at the rtl
+  check, a merged operand select as the cause.
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
 * ``mutants_3.rst``: every survivor examined again, the ports judged in every
   cycle, and the reset runs (25 of 30, 17 of 20).
