@@ -52,6 +52,8 @@ real_place_7_derived   pnc_top      3_2 (stopped)   -664.9    n/a        -15.4  
 real_place_7           pnc_top      3_3_repair      -1.6      -6.6       -15.3      n/a       n/a      26,916
 clock_tree_1c          pnc_top      4_1_cts         -114.0    -58,233    -109.9     n/a       n/a      27,952
 eco_1                  pnc_top      5_3_eco_2       -2.9      -3         -0.4       0         0        28,348
+real_place_8           pnc_top      3_3_repair      +0.1      0          -14.5      n/a       n/a      26,795
+real_route_5_tree      pnc_top      5_1_grt         -60.6     -15,657    -17.1      0         n/a      n/a
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 2 Records
@@ -89,6 +91,10 @@ eco_1                  pnc_top      5_3_eco_2       -2.9      -3         -0.4   
 * ``eco_1.rst``: the ECO stage in rounds on sign-off's parasitics, one
   round on ``real_route_4``'s ECO result, and the cause of DRT-1231 in the
   ECO stage's router.
+* ``real_place_8.rst``: placement of the RTL with the factor fix, from an
+  empty build folder.
+* ``real_route_5_tree.rst``: the new clock tree and the global route on
+  ``real_place_7``.
 * ``rtl_check_1.rst``: the rtl check's memory, the slicer thresholds and
   the check's result; synthesis and outline of the changed RTL.
 * ``clock_tree_1.rst``: why clock pins were slow and registers hung on
