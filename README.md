@@ -26,45 +26,63 @@ syntheses because one lane comes nearer the 50,000-cell estimate; the planned
 size is corrected to the measured count in the specification (section 12).
 
 **RTL freeze.** The RTL is frozen at commit `4d71576` (specification,
-section 13). From then on a change to rtl/ names in its commit message the
-report, review finding or failing test that calls for it. The die outline
-that 54% starting utilization gives for the frozen netlist at 1.6:1 is
-282.096 um x 179.280 um, 50,574.2 um2 (specification, section 12.4).
+section 13), and two changes have been made since, each for a failing
+sign-off check and without a change of function: the lane's slicer reads
+its thresholds from a table built at elaboration, and the factor unit
+selects its reciprocal operand with `issue_round_scale`. From the freeze on
+a change to rtl/ names in its commit message the report or failing test
+that calls for it. The die outline is frozen at 282.096 um x 179.280 um,
+50,574.2 um2 (specification, section 12.4), and the floorplan stage sets it.
 
-The frozen RTL has been built to GDS by `make signoff` in a clean clone of
-the repository, with the flow's defaults, and the whole `signoff run` has
-judged it (run real_route_4, runs/real_route_4.rst). The build folder held
-the databases of run real_route_3 through the repaired clock tree, whose
-content stamps matched the clone's inputs, so make started at the global
-route. The global route repaired slew and hold on its own parasitics, the
-detailed router ran to no violation in seven iterations (28,833 after the
-first), and the ECO stage gave the slow sinks of 31 clock nets buffers of their
-own, mended 4 slew nets, resized 27 cells for setup, added 379 hold
-buffers and routed the changes to no violation. Sign-off ended in SIGNOFF
-FAIL with 21 checks passed. Routing (0
-violations, 0 shorts), drc (0 violations on the windows that the deck ran
-on), lvs (0 shorts, 0 opens) and electrical now pass, and failed only on
-their stale pending rows, which are removed. Slack (setup -9.0 ps at SS on
-23 endpoints, hold -14.7 ps at FF on 9), clocks (clock-pin slew 70.9 ps at
-TT on 14 pins) and mutants stay open in signoff/pending.
+**Last whole sign-off.** The last layout that the whole `signoff run` has
+judged is run real_route_4 (runs/real_route_4.rst), which `make signoff`
+built from a clean clone at `a706886`. Sign-off ended in SIGNOFF FAIL with
+21 checks passed: routing, drc, lvs and electrical pass, and slack (setup
+-9.0 ps at SS on 23 endpoints, hold -14.7 ps at FF on 9), clocks
+(clock-pin slew 70.9 ps at TT on 14 pins), mutants and rtl were open. The
+table below gives its figures. That layout is older than the RTL changes
+above and than the flow changes below, so no whole sign-off has yet judged
+the current repository, and `make signoff` from an empty build folder has
+not been run on it.
 
-In scan shift the functional crossings from `pclk` to `clk` end on D pins
-of scan flops that sample their scan input, so shift no longer checks their
-hold (specification, section 8.1); on real_route_3 they had failed it by
-293.5 ps at SS. The four-state reset simulation fails because `scan_out`
-is unknown after reset. The rtl check proves every register of the
-synthesis of the current RTL (run rtl_check_2). The layout of real_route_4
-is older than the two changes to the RTL after the freeze (specification,
-section 13), and the rtl check was not run on it. In the ECO stage of real_route_4 the router stopped
-twice on a pin without an access point (DRT-1231) on two cells that had not
-changed. It stops so on the unchanged routed database too: both nets keep a
-wire that is cut on a gcell line inside the pin's M2 strap. The ECO stage
-now routes such nets again with the ones that it changed, and it runs in
-rounds on sign-off's own parasitics at SS, TT and FF. One such round on
-the ECO result of real_route_4 took sign-off from setup -9.0 ps (23
-endpoints) and hold -14.7 ps (9) to setup -2.9 ps at SS (2 endpoints, a clock
-gate's enable from `s_grid_tvalid`) and hold -0.4 ps at FF (2 endpoints,
-on scan links) (runs/eco_1.rst).
+**Since real_route_4.** Each part of the flow was changed at the cause of a
+miss and tried on its own, as the records give:
+
+* Synthesis maps register arrays to flops before Yosys's memory passes and
+  names every flop after its RTL bit. The rtl check proves all 21,007
+  registers, 94 outputs and 1,112 macro inputs of the synthesis of the
+  current RTL in 10 minutes (run rtl_check_2), where it had been killed for
+  memory.
+* Placement at the frozen outline: the current RTL, placed from an empty
+  build folder, is at +8.9 ps after global placement and +0.1 ps after
+  repair (runs/real_place_8.rst).
+* Every scan chain ends on a valid, active or busy flag that reset defines,
+  and the four-state reset simulation passes on the placed netlist
+  (real_place_7). The lockup latch stays DLLx1 through placement repair,
+  and the floorplan check passes on `3_3_repair.odb`.
+* The clock tree keeps leaves of at most 16 registers within 40 um, puts no
+  register on an upper net and halves trunk nets over 45 ps at SS. On the
+  placement of real_route_4 no clock pin was over 60 ps at TT and skew fell
+  from 140.9 to 79.1 ps at SS when the tree was built (run clock_tree_1a);
+  on the placement of real_place_7 no clock pin was over 60 ps at TT on
+  the global route's parasitics either, but skew was 139.8 ps at SS, from a
+  late tail behind leaf cuts and one factor clock gate, and the repair added
+  8,865 hold buffers (runs/clock_tree_1.rst, runs/real_route_5_tree.rst).
+* The ECO stage runs in rounds on sign-off's own parasitics and timing, and
+  the router's DRT-1231 was traced to wires cut on a gcell line inside a
+  pin's M2 strap. One round on real_route_4's ECO result took sign-off to
+  setup -2.9 ps at SS (2 endpoints) and hold -0.4 ps at FF (2 endpoints)
+  (runs/eco_1.rst).
+* `make views` writes the hand-off views, and the views check passes at SS
+  and FF on real_route_4 (runs/views_1.rst). The integration datasheet is
+  doc/integration.rst.
+* The bench judges the ports in every cycle and has the reset runs of the
+  test plan (specification, section 14). Mutants stay at 25 of 30 (bar 26),
+  with every survivor analysed in runs/mutants_3.rst.
+
+Slack, clocks, mutants and the four-state reset simulation of a final
+netlist stay open in signoff/pending until a whole `make signoff` judges
+them.
 
 The targets against measured results are given in the following table.
 
@@ -72,12 +90,12 @@ The targets against measured results are given in the following table.
 |---|---|---|---|
 | Latency, last input RE to first output RE | constant, at most 4,568 cycles at one lane | 4,400 in every symbol of every run | bench, `4d71576` |
 | Symbol spacing, input back to back | at most 8,928 cycles | 7,024 | bench `back_to_back`, `4d71576` |
-| Output against the reference model | bit for bit | every beat of 12 runs; gate level 24 of 24 items | bench and gatesim, real_route_4 |
-| Synthesized cells (estimate about 50,000) | size check: 150,000 | 93,848 at one lane; 103,519 placed | real_route_4, `4d71576` |
+| Output against the reference model | bit for bit | every beat of 12 runs and 3 reset runs, ports judged in every cycle; gate level 24 of 24 items | bench, mutants_3; gatesim, real_route_4 |
+| Synthesized cells (estimate about 50,000) | size check: 150,000 | 92,857 at one lane for the current RTL; 93,848 and 103,519 placed in real_route_4 | real_place_8; real_route_4 |
 | SLVT share | at most 28% of cells | 6.72% of 103,519 | real_route_4 |
-| Lane and tap-solver register fanout after placement | at most 24 sinks | 19 | real_place_5, real_route_4 |
+| Lane and tap-solver register fanout after placement | at most 24 sinks | 20 | real_place_8 |
 | Lane stage use after routing | 60% to 100% of the period | 75.5% to 93.4% at SS, extracted | real_route_4 |
-| Placed setup slack at SS, `func` | WNS at least -50 ps at placement | -0.06 ps (TNS -0.06 ps) after repair | real_place_5, `a21f70e` |
+| Placed setup slack at SS, `func` | WNS at least -50 ps at placement | +0.1 ps (TNS 0) after repair, +8.9 ps at global placement | real_place_8 |
 | Setup slack, `func` | at least 0 at every corner | -9.0 ps at SS (23 endpoints, TNS -85.3 ps); +124.1 ps at TT, +159.0 ps at FF | signoff, real_route_4 |
 | Hold slack, `func` | at least 0 at every corner | +1.5 ps at SS, -7.5 ps at TT (2 endpoints), -14.7 ps at FF (9 endpoints, TNS -46.9 ps) | signoff, real_route_4 |
 | Setup and hold slack, `shift` | at least 0 | setup +1,757 ps at SS; hold +1.5 ps at SS, -14.7 ps at FF (the same scan link as in `func`) | signoff, real_route_4 |
@@ -86,10 +104,10 @@ The targets against measured results are given in the following table.
 | DRC and LVS of the GDS | clean | DRC 0 violations on the 105 of 522 windows that the deck ran on, every database shape in the GDS; LVS 0 shorts, 0 opens | signoff, real_route_4 |
 | Static IR drop | at most 3% on each rail | VSS 2.86%, VDD 1.88%, 40 bump feed points a rail | signoff, real_route_4 |
 | Power on the workload | not specified | 65.5 mW (macros 46.6 mW) | signoff, real_route_4 |
-| Clock-pin slew at TT | at most 60 ps | 70.9 ps on 14 of 20,365 pins | signoff, real_route_4 |
-| Outline | 1.6:1 at 54% starting utilization | core 273.456 x 170.640 um (1.60:1), 54.00%; die 282.096 x 179.280 um, 50,574.2 um2 | real_route_4, `4d71576` |
+| Clock-pin slew at TT | at most 60 ps | 70.9 ps on 14 of 20,365 pins after routing and ECO; 40.8 ps with the new tree on global-route parasitics | signoff, real_route_4; real_route_5_tree |
+| Outline | frozen at 1.6:1 and 54% for the netlist of the freeze | core 273.456 x 170.640 um (1.60:1), die 282.096 x 179.280 um, 50,574.2 um2; 53.75% for the current netlist | real_place_8 |
 | Line and branch coverage | 90% | 99.6% lines, 99.5% branches | signoff coverage, real_route_4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 85% | signoff mutants, real_route_4; survivors in runs/mutants_2.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 85% | signoff mutants, mutants_3; survivors in runs/mutants_3.rst |
 | EVM after pass two (model, workload case) | not specified | -21.1 dB (pass one -16.8 dB, uncorrected +4.6 dB) | `python3 model/pnc_model.py --evm tests/cases/workload` |
 
 Open items are listed in signoff/pending and in the run records under runs/.
