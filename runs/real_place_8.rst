@@ -46,3 +46,17 @@ Most sinks of a lane register   19                  20
 with 50.1 ps to spare.
 
 The rtl check on this placed database is given in section 3.
+
+3 rtl check
+===========
+
+``signoff run signoff/pnc_top.toml --only rtl -D flow=... -D
+stage=3_3_repair -j 4`` on this placed database ended in 10.3 minutes::
+
+   PASS  rtl          6 of 6 items passed, 597 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+
+The check is known to end and pass on the placed netlist before the route.
+The CI gate, the floorplan check and ``signoff run --early`` were also run
+on this run's ``3_1_global.odb`` (section 4).
