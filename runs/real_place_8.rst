@@ -60,3 +60,10 @@ stage=3_3_repair -j 4`` on this placed database ended in 10.3 minutes::
 The check is known to end and pass on the placed netlist before the route.
 The CI gate, the floorplan check and ``signoff run --early`` were also run
 on this run's ``3_1_global.odb`` (section 4).
+
+4 CI checks on the global placement
+===================================
+
+``scripts/flow_gate.tcl`` and ``scripts/check_floorplan.tcl`` passed on
+``3_1_global.odb``, and ``signoff run --early`` on it passed lock,
+placement, exceptions, constrained and sdc (5 checks, 320 s at ``-j 3``).
