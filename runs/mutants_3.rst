@@ -183,3 +183,12 @@ mutants check then takes its runs from a start of zeros.
   (``--only gatesim -D flow=/var/cache/pnc/b11/flow``), and passed 24 of 24
   items in 2,334 s, so the new checks also hold on the synthesized and
   final netlists from three random starts and from all ones.
+
+6 Current RTL
+=============
+
+The check was run once more on the RTL with both changes after the freeze
+(slicer table, factor select), the bench of this record and ``patience =
+4`` (out folder ``build/signoff/mutants_head``, ``-j 5``, 708 s). Bench (16
+of 16) and coverage passed, and mutants again caught 25 of 30 (17 of 20 in
+control), with one other proved equivalent.
