@@ -118,7 +118,21 @@ proc nets_cut_inside_pins {block} {
 
 set input  [expr {[info exists ::env(ECO_INPUT)]  ? $::env(ECO_INPUT)  : "5_2_route"}]
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival, which at_mean_arrival picks when the SDC is read. Read with the
+# database, before the parasitics, it picked a register 19 ps earlier at SS
+# than the one that sign-off picks on its own extraction, and the session
+# saw +16.2 ps where sign-off found -2.9 ps at a clock gate's enable from
+# s_grid_tvalid (eco_1, 5_3_eco_2). Read after the SPEFs it saw -3.1 ps,
+# and hold -0.35 ps against sign-off's -0.35 ps. So the stage is loaded
+# with an empty SDC, and the flow's SDC is read once the SPEFs are in.
+set flow_sdc $::env(FLOW_SDC)
+file mkdir $build_dir/eco
+set empty_sdc $build_dir/eco/empty.sdc
+close [open $empty_sdc w]
+set ::env(FLOW_SDC) $empty_sdc
 load_stage $input
+set ::env(FLOW_SDC) $flow_sdc
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -140,6 +154,7 @@ foreach corner {slow typical fast} name {SS TT FF} {
     if {![file exists $spef]} { error "eco: no $spef" }
     read_spef -corner $corner $spef
 }
+read_sdc $flow_sdc
 report_stage ${output}_before
 
 # ============================================================================
@@ -249,8 +264,8 @@ puts "Flops clocked later for setup: [llength [concat {*}[dict values $skew_grou
 
 # A BUFx2 or BUFx3 on a path that still misses setup, with more than 100 ps
 # of slew at its output, becomes a BUFx4f of the same Vt. repair_timing
-# takes no clock-gate enable as an endpoint. Note that this session did not
-# see sign-off's miss at a gate's enable from s_grid_tvalid either.
+# takes no clock-gate enable as an endpoint, and this step is what mends a
+# miss there, such as eco_1's at a gate's enable from s_grid_tvalid.
 set upsized 0
 if {"setup" in $repairs} {
     foreach cell [get_cells -filter "ref_name =~ BUFx2_* || ref_name =~ BUFx3_*" *] {
