@@ -54,7 +54,11 @@ clock_tree_1c          pnc_top      4_1_cts         -114.0    -58,233    -109.9 
 eco_1                  pnc_top      5_3_eco_2       -2.9      -3         -0.4       0         0        28,348
 real_place_8           pnc_top      3_3_repair      +0.1      0          -14.5      n/a       n/a      26,795
 real_route_5_tree      pnc_top      5_1_grt         -60.6     -15,657    -17.1      0         n/a      n/a
+eco_2                  pnc_top      5_3_eco_3 (1)   +0.3      0          +5.0       n/a       n/a      28,349
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
+
+(1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
+its input (``runs/eco_2.rst``).
 
 2 Records
 =========
@@ -108,3 +112,5 @@ real_route_5_tree      pnc_top      5_1_grt         -60.6     -15,657    -17.1  
   cycle, and the reset runs (25 of 30, 17 of 20).
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.
+* ``eco_2.rst``: the ECO session's port budgets counted from the register
+  that sign-off uses, and the clock-gate enable miss of ``eco_1``.
