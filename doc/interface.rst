@@ -416,7 +416,8 @@ buffer 1 and uses T1.
 The APB4 slave has no wait states, so every access completes in its access
 phase with ``pready`` high. ``pprot`` is ignored. The address is decoded in
 full, so each register has exactly one byte address. ``pslverr`` and
-``prdata`` are valid in the access phase.
+``prdata`` are valid in the access phase and hold their values until the
+next access phase begins. During an APB reset they read 1 and 0.
 
 5.2 Register map
 ----------------

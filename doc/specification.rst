@@ -1328,10 +1328,12 @@ below.
   view of releases and spacing leaves two cycles of slack.
 - ``m_sym_tvalid`` is high exactly in the output cycles of the schedule.
 - ``pready`` is 1.
+- ``prdata`` and ``pslverr`` keep their values outside access phases while
+  ``presetn`` is high.
 
-``m_sym_tdata`` and ``m_sym_tlast`` are judged in valid beats, and ``prdata``
-and ``pslverr`` in access phases, where the interface specification fixes
-them. ``scan_out`` is not judged, because the bench also runs on the
+``m_sym_tdata`` and ``m_sym_tlast`` are judged in valid beats, and the
+values of ``prdata`` and ``pslverr`` in access phases, where the interface
+specification fixes them. ``scan_out`` is not judged, because the bench also runs on the
 stitched netlist, where the chains drive it.
 
 14.3 Reset cases

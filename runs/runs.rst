@@ -110,6 +110,8 @@ its input (``runs/eco_2.rst``).
 * ``mutants_1.rst``, ``mutants_2.rst``: mutant scores and survivors.
 * ``mutants_3.rst``: every survivor examined again, the ports judged in every
   cycle, and the reset runs (25 of 30, 17 of 20).
+* ``mutants_4.rst``: the APB response held between accesses, checked by the
+  bench (25 of 30, 18 of 20).
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.
 * ``eco_2.rst``: the ECO session's port budgets counted from the register

@@ -750,6 +750,22 @@ module pnc_tb;
     if (apb_judging && pready !== 1'b1 && !failed) fail("pready low");
   end
 
+  // Response hold outside the access phase
+  logic [31:0] held_prdata;
+  logic        held_pslverr;
+  bit          held_sampled = 1'b0;
+
+  always @(negedge pclk) begin
+    if (apb_judging && held_sampled && presetn && !(psel && penable) && !failed) begin
+      if (prdata !== held_prdata || pslverr !== held_pslverr) begin
+        fail($sformatf("prdata %08h, pslverr %0b outside an access phase, after %08h, %0b", prdata, pslverr, held_prdata, held_pslverr));
+      end
+    end
+    held_prdata  = prdata;
+    held_pslverr = pslverr;
+    held_sampled = presetn;
+  end
+
   // One process drives the bus. Requests queued together go out back to
   // back, and an access queued behind an APB reset starts in the first pclk
   // cycle after the release.
