@@ -55,6 +55,9 @@ eco_1                  pnc_top      5_3_eco_2       -2.9      -3         -0.4   
 real_place_8           pnc_top      3_3_repair      +0.1      0          -14.5      n/a       n/a      26,795
 real_route_5_tree      pnc_top      5_1_grt         -60.6     -15,657    -17.1      0         n/a      n/a
 eco_2                  pnc_top      5_3_eco_3 (1)   +0.3      0          +5.0       n/a       n/a      28,349
+clock_tree_2a          pnc_top      4_2_cts_repair  -17.6     -17.6      -6.5       n/a       n/a      28,163
+clock_tree_2b          pnc_top      4_1_cts         -141.0    -31,597    -281.9     n/a       n/a      27,697
+clock_tree_2a_grt      pnc_top      5_1_grt         -46.8     -5,200     -6.3       0         n/a      28,209
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -116,3 +119,6 @@ its input (``runs/eco_2.rst``).
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.
 * ``eco_2.rst``: the ECO session's port budgets counted from the register
   that sign-off uses, and the clock-gate enable miss of ``eco_1``.
+* ``clock_tree_2.rst``: late branches moved up past parents that also drive
+  early ones, the tree's skew after ``4_2``, the gating check that it
+  costs and its global route (``clock_tree_2_ref`` to ``clock_tree_2a_grt``).
