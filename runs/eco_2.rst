@@ -11,13 +11,13 @@ slack run of ``5_3_eco_2``), and the ECO session did not see it. The two
 timings of that path were compared on the same database and the same SPEFs
 (``5_3_eco_2.odb`` of eco_1, sign-off's ``SS.spef`` and ``FF.spef``):
 
-==================================  ===========================================  ==========  =========
-Timing                              Reference register of the input budget       Ref. (ps)   Slack (ps)
-==================================  ===========================================  ==========  =========
-sign-off, func SS                   ``u_group_stage.feed_pass_two$_DFFE_PP_``     511.8       -2.9
-SDC read with the database          ``u_factor.g_multiplier[1].negate$_SDFF_PN0_``  492.6       +16.2
-SDC read after the SPEFs            ``u_sram_table.rdata[40]$_DFFE_PP_``           512.0       -3.1
-==================================  ===========================================  ==========  =========
+==================================  ================================================  ==========  ==========
+Timing                              Reference register of the input budget            Ref. (ps)   Slack (ps)
+==================================  ================================================  ==========  ==========
+sign-off, func SS                   ``u_group_stage.feed_pass_two$_DFFE_PP_``         511.8       -2.9
+SDC read with the database          ``u_factor.g_multiplier[1].negate$_SDFF_PN0_``    492.6       +16.2
+SDC read after the SPEFs            ``u_sram_table.rdata[40]$_DFFE_PP_``              512.0       -3.1
+==================================  ================================================  ==========  ==========
 
 The SDC counts every port budget from the register nearest the mean clock
 arrival (``at_mean_arrival``, 'signoff help timing'). It picks that

@@ -58,10 +58,14 @@ eco_2                  pnc_top      5_3_eco_3 (1)   +0.3      0          +5.0   
 clock_tree_2a          pnc_top      4_2_cts_repair  -17.6     -17.6      -6.5       n/a       n/a      28,163
 clock_tree_2b          pnc_top      4_1_cts         -141.0    -31,597    -281.9     n/a       n/a      27,697
 clock_tree_2a_grt      pnc_top      5_1_grt         -46.8     -5,200     -6.3       0         n/a      28,209
+real_route_6           pnc_top      5_3_eco (2)     +0.6      0          +5.0       0         0        28,327
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
 its input (``runs/eco_2.rst``).
+
+(2) Sign-off's slack check of the ECO result (setup at SS, hold at every
+corner, both modes); the whole sign-off of this layout has not run yet.
 
 2 Records
 =========
@@ -119,6 +123,8 @@ its input (``runs/eco_2.rst``).
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.
 * ``eco_2.rst``: the ECO session's port budgets counted from the register
   that sign-off uses, and the clock-gate enable miss of ``eco_1``.
+* ``real_route_6.rst``: ``make signoff`` of the current RTL from an empty
+  build folder, through the tree, the routes and three ECO rounds.
 * ``clock_tree_2.rst``: late branches moved up past parents that also drive
   early ones, the tree's skew after ``4_2``, the gating check that it
   costs and its global route (``clock_tree_2_ref`` to ``clock_tree_2a_grt``).

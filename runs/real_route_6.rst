@@ -1,0 +1,162 @@
+===================================================================
+real_route_6: make signoff of the current RTL from an empty build
+===================================================================
+
+1 Run
+=====
+
+The build folder of this run (``/var/cache/pnc/n2``) began empty. Synthesis
+and placement ran with ``FLOW_CORES=6`` from the main checkout at
+``aa6affe`` (run real_place_8). A clean clone then ran ``make signoff
+FLOW_CORES=8 SIGNOFF_ARGS=--record`` in the same build folder from
+``e5a6f6f``. Every stage through placement was kept, since the content
+stamps of its inputs were unchanged (the stamps name the build folder, so
+their paths were rewritten from the absolute folder to ``build/flow`` first,
+and the file times set back behind each stage's database). The tree, the
+global route and the detailed route were built by that make run. The ECO
+change of ``bb8100f`` (runs/eco_2.rst) was pulled into the clone before the
+ECO stage began, and make was then restarted with ``make views FLOW_CORES=8
+ECO_SIGNOFF_CORES=6`` once the detailed route was saved, so that the
+committed views could be rebuilt from this layout before sign-off runs.
+
+The stages took the following wall-clock times.
+
+=================  ==========  ============================================
+Stage              Minutes     Note
+=================  ==========  ============================================
+Synthesis          15          real_place_8
+Floorplan, place   34          real_place_8, 6 threads
+Tree (4_1)         11          8 threads from here on
+Tree repair (4_2)  10
+Global route       25
+Detailed route     80          seven iterations to no violation
+=================  ==========  ============================================
+
+2 Tree
+======
+
+The tree stage log gives::
+
+   Registers moved from upper nets to leaves: 28, new leaf buffers for the rest: 0
+   Trunk buffers copied for slew: 84, gates sized to ICGx5: 10
+   Trim window 555.9 +- 20.0 ps at SS over 20082 registers
+   Latency trim: 22 buffers bypassed, 37 added
+   Scan links within one leaf net: 4712 of 20272 before, 17387 after
+
+The repair added 40 setup buffers, resized 56 cells and added 7,666 hold
+buffers for 3,582 endpoints, and ended at setup +2.2 ps and hold +1.1 ps
+(design area 28,271 um2, 61% of the core). The clock report of the repaired
+tree, on placement parasitics with clock wires on M5, is given in the
+following table.
+
+=====  ======  =========  ========  ========  ========  ========
+Mode   Corner  Sinks      Min (ps)  Mean      Max       Skew
+=====  ======  =========  ========  ========  ========  ========
+func   SS      20,082     532.4     559.5     652.8     120.3
+func   FF      20,082     319.8     342.0     397.8     78.0
+shift  SS      1,732      550.1     591.1     616.5     66.5
+func   SS      8 macros   469.8     489.3     529.1     59.3
+func   SS      209 pclk   234.3     259.0     269.1     34.9
+=====  ======  =========  ========  ========  ========  ========
+
+Half of the ``clk`` registers are clocked by 554.8 ps at SS, 90% by 585.1
+ps and 99% by 623.2 ps. The late tail sits under two Yosys clock gates
+(``_154344_`` and ``_154345_``) whose registers are spread across the die.
+The leaf cuts and trunk halving put up to four split-buffer levels with
+wires of up to 100 um under them, where other branches of the same gates
+have two.
+
+3 Routing
+=========
+
+The global route had no overflow after its extra rounds. Its repair added
+564 hold buffers, and on the global route's parasitics the session read
+setup -52.6 ps (TNS -4,868 ps, a tap-solver path from ``fit_busy`` to
+``stage1_digits[19]``) and hold -7.6 ps. The detailed route reached no
+violation in seven iterations (29,921, 3,658, 2,293, 40, 6, 6, 0), with no
+unrouted net and no antenna violation, and 833 mm of wire (M2 152, M3 242,
+M4 216, M5 113, M6 108 and M7 5 mm).
+
+4 ECO
+=====
+
+Sign-off's slack check of ``5_2_route`` (455 s at ``-j 6``) found::
+
+   setup/func/SS: -0.017839 ns, u_refit.stage3_column[1]$_DFF_P_/QN to refit_b0[66]$_SDFF_PN0_/D; 23 of 42053 endpoints miss
+   hold/func/SS: -0.014202 ns, scan_in[5] to u_group_stage.weight_buffer[1][1]$_DFF_P_/SI; 5 of 41897 endpoints miss
+   hold/func/TT: -0.005279 ns, scan_in[5] to u_group_stage.weight_buffer[1][1]$_DFF_P_/SI; 7 of 41897 endpoints miss
+   hold/func/FF: -0.011266 ns, u_out_reorder.store[2][1106]$_DFF_P_/QN to u_out_reorder.store[2][490]$_DFF_P_/SI; 38 of 41897 endpoints miss
+
+and the same hold misses in ``shift``. The ECO session read setup -17.8 ps
+and hold -12.5 ps on sign-off's parasitics, as sign-off did, now that it
+reads the SDC after the SPEFs (runs/eco_2.rst). The rounds are given in the
+following table. Each sign-off row is the slack check of the round's
+input, and each session row the ECO session's own timing after its
+repairs. The minutes are those of the sign-off check, the repair session
+and the route.
+
+=======================  ===========================  ===========================
+Figure                   Round 1 (``5_2_route``)      Round 2 (``5_3_eco_1``)
+=======================  ===========================  ===========================
+Sign-off setup, SS       -17.8 ps, 23 endpoints       met
+Sign-off hold, SS        -14.2 ps, 5 endpoints        -8.7 ps, 1 endpoint
+Sign-off hold, TT        -5.3 ps, 7 endpoints         -17.9 ps, 1 endpoint
+Sign-off hold, FF        -11.3 ps, 38 endpoints       -22.1 ps, 1 endpoint
+Repairs                  11 slew buffers, 9 cells     8 hold buffers
+                         resized, 154 hold buffers
+Cells changed            174                          8
+Nets rerouted            332 and 106 cut in a pin     15 and 56 cut in a pin
+Session after repair     setup +0.6, hold +5.0 ps     setup +0.6, hold +5.0 ps
+Router iterations        1,819, 98, 48, 6, 6, 0       431, 35, 21, 6, 6, 0
+Minutes of each step     8, 10, 48                    21, 12, 54
+=======================  ===========================  ===========================
+
+The one hold miss after round 1 is a scan link (``u_lane0.l2_prescaled_imag[7]``
+to ``u_grid_writer.mac_channel[21]/SI``) whose capture flop is clocked 63 ps
+after its launch at FF, behind the factor gate ``_154347_`` in the tree's
+late tail. Round 1's session had judged every hold check at 5 ps or more,
+on the parasitics of the route before it, so the miss came with the
+rerouted wires. Why it moved by at least 27 ps was not examined.
+
+Sign-off's slack check of ``5_3_eco_2`` (890 s at ``-j 6``) passed every
+timing item of both modes at SS, TT and FF, 48 of 48, with worst setup
++0.6 ps and worst hold +5.0 ps::
+
+   FAIL  slack        48 of 49 items passed, 890 s
+           fail pending/*: nothing fails under the pending row pnc_top:slack: remove the row
+   figures: period_ns=1 setup_slack_ns=0.000586 hold_slack_ns=0.005002
+
+The worst slack of each item is given in the following table.
+
+=====  ======  ==========  ==================================================
+Mode   Corner  Slack (ps)  Worst path
+=====  ======  ==========  ==================================================
+func   SS      +0.6        setup, ``u_group_stage.feed_count[5]`` to ``feed_y[18]``
+func   TT      +163.5      setup, ``s_grid_tlast`` to the gate ``_154345_``
+func   FF      +257.2      setup, the same
+func   SS      +9.0        hold, ``s_chan_tdata[21]`` to ``u_table_writer.word_ring[309]``
+func   TT      +7.6        hold, ``u_sram_grid_a0.wdata_q[85]`` to ``decision_data[109]/SI``
+func   FF      +5.0        hold, ``bank_read_data[299]`` to ``u_group_stage.grid_buffer[1][299]``
+shift  SS      +4,920      setup, ``u_regs.response_data[30]`` to ``scan_lockup_14_1``
+shift  all     as func     hold
+=====  ======  ==========  ==================================================
+
+The one failing item is the pending list's own consistency, so the slack row
+was removed from signoff/pending. ``flow/eco_round.sh`` counts that item as
+a miss too, so round 3 ran its repair session on ``5_3_eco_2``. The session
+read setup +0.6 ps and hold +5.0 ps, changed no cell, and closed the loop
+without a route. The script should read only the timing items, and will
+once the ECO stage runs again for another reason, since a change to it
+makes every round of this run stale.
+
+5 State
+=======
+
+At the time of this record the run had built ``5_3_eco.odb`` and was in
+the finish stage. The finish, the GDS, the hand-off views and the whole
+``signoff run`` of this layout have not yet run, so no figure of this
+record except the slack check above is a sign-off figure of the final
+layout. The rest of ``make signoff`` (the project's own checks on the
+final layout, the views check and the whole sign-off with ``--record``)
+follows in the same build folder, where every stage that this record
+describes is kept on its content stamps.

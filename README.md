@@ -42,8 +42,15 @@ built from a clean clone at `a706886`. Sign-off ended in SIGNOFF FAIL with
 (clock-pin slew 70.9 ps at TT on 14 pins), mutants and rtl were open. The
 table below gives its figures. That layout is older than the RTL changes
 above and than the flow changes below, so no whole sign-off has yet judged
-the current repository, and `make signoff` from an empty build folder has
-not been run on it.
+the current repository.
+
+**Current run.** `make signoff` of the current RTL from an empty build
+folder (run real_route_6, runs/real_route_6.rst) has built the tree, the
+global route (no overflow), the detailed route (no violation) and three ECO
+rounds. Sign-off's slack check of the ECO result passes every setup and
+hold item of both modes at SS, TT and FF (worst setup +0.6 ps, worst hold
++5.0 ps), so the slack row is off the pending list. The finish, the GDS,
+the views and the whole sign-off of that layout have not run yet.
 
 **Since real_route_4.** Each part of the flow was changed at the cause of a
 miss and tried on its own, as the records give:
@@ -72,17 +79,25 @@ miss and tried on its own, as the records give:
   the router's DRT-1231 was traced to wires cut on a gcell line inside a
   pin's M2 strap. One round on real_route_4's ECO result took sign-off to
   setup -2.9 ps at SS (2 endpoints) and hold -0.4 ps at FF (2 endpoints)
-  (runs/eco_1.rst).
+  (runs/eco_1.rst). The ECO session now reads its SDC after sign-off's
+  SPEFs, so that its port budgets count from the register that sign-off
+  uses, and it sees and mends the clock-gate enable miss (runs/eco_2.rst).
+* A latency trim that moves late branches up past shared parents cut the
+  skew at SS from 120.3 to 40.3 ps and the hold buffers from 7,677 to 6,147
+  on the current placement, but costs a gate enable from `s_grid_tlast`
+  17.6 ps. It is kept out of the flow until that has a rule
+  (runs/clock_tree_2.rst).
 * `make views` writes the hand-off views, and the views check passes at SS
   and FF on real_route_4 (runs/views_1.rst). The integration datasheet is
   doc/integration.rst.
 * The bench judges the ports in every cycle and has the reset runs of the
-  test plan (specification, section 14). Mutants stay at 25 of 30 (bar 26),
-  with every survivor analysed in runs/mutants_3.rst.
+  test plan (specification, section 14), and it holds `prdata` and
+  `pslverr` between APB accesses. Mutants stay at 25 of 30 over all
+  modules (bar 26) and are 18 of 20 in control (runs/mutants_3.rst,
+  runs/mutants_4.rst).
 
-Slack, clocks, mutants and the four-state reset simulation of a final
-netlist stay open in signoff/pending until a whole `make signoff` judges
-them.
+Clocks, mutants and the four-state reset simulation of a final netlist stay
+open in signoff/pending until a whole `make signoff` judges them.
 
 The targets against measured results are given in the following table.
 
@@ -96,9 +111,9 @@ The targets against measured results are given in the following table.
 | Lane and tap-solver register fanout after placement | at most 24 sinks | 20 | real_place_8 |
 | Lane stage use after routing | 60% to 100% of the period | 75.5% to 93.4% at SS, extracted | real_route_4 |
 | Placed setup slack at SS, `func` | WNS at least -50 ps at placement | +0.1 ps (TNS 0) after repair, +8.9 ps at global placement | real_place_8 |
-| Setup slack, `func` | at least 0 at every corner | -9.0 ps at SS (23 endpoints, TNS -85.3 ps); +124.1 ps at TT, +159.0 ps at FF | signoff, real_route_4 |
-| Hold slack, `func` | at least 0 at every corner | +1.5 ps at SS, -7.5 ps at TT (2 endpoints), -14.7 ps at FF (9 endpoints, TNS -46.9 ps) | signoff, real_route_4 |
-| Setup and hold slack, `shift` | at least 0 | setup +1,757 ps at SS; hold +1.5 ps at SS, -14.7 ps at FF (the same scan link as in `func`) | signoff, real_route_4 |
+| Setup slack, `func` | at least 0 at every corner | +0.6 ps at SS, +163.5 ps at TT, +257.2 ps at FF (sign-off's slack check of the ECO result; whole sign-off not yet run) | real_route_6, flow of `bb8100f` |
+| Hold slack, `func` | at least 0 at every corner | +9.0 ps at SS, +7.6 ps at TT, +5.0 ps at FF (the same check) | real_route_6 |
+| Setup and hold slack, `shift` | at least 0 | setup +4,920 ps at SS; hold +9.0, +7.6 and +5.0 ps at SS, TT and FF (the same check) | real_route_6 |
 | Global route overflow | none before detailed route | 0 after 4 extra rounds | real_route_4 |
 | Detailed route violations | none | 0 after 7 iterations (28,833 after the first), and 0 after the ECO; sign-off's routing check: 0 violations, 0 shorts, 0 of 106,275 nets open | real_route_4 |
 | DRC and LVS of the GDS | clean | DRC 0 violations on the 105 of 522 windows that the deck ran on, every database shape in the GDS; LVS 0 shorts, 0 opens | signoff, real_route_4 |
@@ -107,7 +122,7 @@ The targets against measured results are given in the following table.
 | Clock-pin slew at TT | at most 60 ps | 70.9 ps on 14 of 20,365 pins after routing and ECO; 40.8 ps with the new tree on global-route parasitics | signoff, real_route_4; real_route_5_tree |
 | Outline | frozen at 1.6:1 and 54% for the netlist of the freeze | core 273.456 x 170.640 um (1.60:1), die 282.096 x 179.280 um, 50,574.2 um2; 53.75% for the current netlist | real_place_8 |
 | Line and branch coverage | 90% | 99.6% lines, 99.5% branches | signoff coverage, real_route_4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 85% | signoff mutants, mutants_3; survivors in runs/mutants_3.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 90% | signoff mutants, mutants_4; survivors in runs/mutants_3.rst |
 | EVM after pass two (model, workload case) | not specified | -21.1 dB (pass one -16.8 dB, uncorrected +4.6 dB) | `python3 model/pnc_model.py --evm tests/cases/workload` |
 
 Open items are listed in signoff/pending and in the run records under runs/.
