@@ -149,14 +149,28 @@ without a route. The script should read only the timing items, and will
 once the ECO stage runs again for another reason, since a change to it
 makes every round of this run stale.
 
-5 State
+5 Reset simulation of the final netlist
+=======================================
+
+``scripts/reset_xsim.py`` was run on ``6_final.v`` of this run as soon as
+the finish stage had written it (51 s)::
+
+   XSIM ID read 504e4301 at 455.3 ns
+   XSIM PASS at 755.3 ns
+   reset_xsim: PASS
+
+Every chain now ends on a flag that reset defines, so ``scan_out`` is known
+after reset on a final netlist, where it had been unknown in real_route_3
+and real_route_4. The row was removed from signoff/pending.
+
+6 State
 =======
 
-At the time of this record the run had built ``5_3_eco.odb`` and was in
-the finish stage. The finish, the GDS, the hand-off views and the whole
-``signoff run`` of this layout have not yet run, so no figure of this
-record except the slack check above is a sign-off figure of the final
-layout. The rest of ``make signoff`` (the project's own checks on the
+At the time of this record the run had built ``6_final.odb``, the GDS and
+part of the hand-off views. The views check, the project's other checks on
+the final layout and the whole ``signoff run`` of this layout have not yet
+run, so no figure of this record except the slack check above is a
+sign-off figure of the final layout. The rest of ``make signoff`` (the project's own checks on the
 final layout, the views check and the whole sign-off with ``--record``)
 follows in the same build folder, where every stage that this record
 describes is kept on its content stamps.

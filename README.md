@@ -49,8 +49,9 @@ folder (run real_route_6, runs/real_route_6.rst) has built the tree, the
 global route (no overflow), the detailed route (no violation) and three ECO
 rounds. Sign-off's slack check of the ECO result passes every setup and
 hold item of both modes at SS, TT and FF (worst setup +0.6 ps, worst hold
-+5.0 ps), so the slack row is off the pending list. The finish, the GDS,
-the views and the whole sign-off of that layout have not run yet.
++5.0 ps), so the slack row is off the pending list. The four-state reset
+simulation passes on its final netlist, so that row is off too. The views
+check and the whole sign-off of that layout have not run yet.
 
 **Since real_route_4.** Each part of the flow was changed at the cause of a
 miss and tried on its own, as the records give:
@@ -96,8 +97,8 @@ miss and tried on its own, as the records give:
   modules (bar 26) and are 18 of 20 in control (runs/mutants_3.rst,
   runs/mutants_4.rst).
 
-Clocks, mutants and the four-state reset simulation of a final netlist stay
-open in signoff/pending until a whole `make signoff` judges them.
+Clocks and mutants stay open in signoff/pending until a whole `make
+signoff` judges them.
 
 The targets against measured results are given in the following table.
 
