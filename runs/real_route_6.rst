@@ -174,3 +174,6 @@ sign-off figure of the final layout. The rest of ``make signoff`` (the project's
 final layout, the views check and the whole sign-off with ``--record``)
 follows in the same build folder, where every stage that this record
 describes is kept on its content stamps.
+
+The routed-layout picture of ``6_final.def`` (``flow/image.py`` with
+``picture=route``, as ``make route-image`` runs it) is runs/real_route_6.png.

@@ -11,12 +11,12 @@ review of the plan in doc/design_review.rst, and what chip integration needs
 (outline, pins, power feed, clocks, resets, port budgets, scan and hand-off
 views) in the Buttercup-PNC integration datasheet, doc/integration.rst.
 
-![Routed layout of pnc_top, run real_route_4](runs/real_route_4.png)
+![Routed layout of pnc_top, run real_route_6](runs/real_route_6.png)
 
-The picture shows the layout that `make signoff` built (run real_route_4,
-wires on M2 to M7 by layer, the power mesh left out): the eight macros in
-four facing pairs along the north edge, M6 across them, and the logic in
-the south band and the corners.
+The picture shows the routed layout of run real_route_6 (`make route-image`
+on its `6_final.def`, wires on M2 to M7 by layer, the power mesh left out):
+the eight macros in four facing pairs along the north edge, M6 across them,
+and the logic in the south band and the corners.
 
 ## Status
 
