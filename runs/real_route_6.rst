@@ -175,5 +175,9 @@ final layout, the views check and the whole sign-off with ``--record``)
 follows in the same build folder, where every stage that this record
 describes is kept on its content stamps.
 
+``make views`` then wrote the hand-off views of this layout (11.5 minutes
+after the GDS), and the committed LEF and Liberty models were replaced by
+them (``make views-update``). The pin list was unchanged.
+
 The routed-layout picture of ``6_final.def`` (``flow/image.py`` with
 ``picture=route``, as ``make route-image`` runs it) is runs/real_route_6.png.

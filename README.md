@@ -172,4 +172,5 @@ clock-to-output differ by more than 5 ps and 5%. The LEF, the pin list and
 the two Liberty files are committed under views/, and sign-off's rebuilt
 check holds them equal to the ones just built. After a new final database,
 `make views-update` rebuilds them and copies them there. The committed
-views come from run real_route_4 (runs/views_1.rst).
+views come from run real_route_6 (`make views` on its final database; the
+views check of real_route_4 is in runs/views_1.rst).
