@@ -167,10 +167,11 @@ and real_route_4. The row was removed from signoff/pending.
 =======
 
 At the time of this record the run had built ``6_final.odb``, the GDS and
-part of the hand-off views. The views check, the project's other checks on
-the final layout and the whole ``signoff run`` of this layout have not yet
-run, so no figure of this record except the slack check above is a
-sign-off figure of the final layout. The rest of ``make signoff`` (the project's own checks on the
+the hand-off views, and the reset simulation and the views check had passed
+on them (section 5 and below). The project's other checks on the final
+layout and the whole ``signoff run`` of this layout have not yet run, so no
+figure of this record except the slack check above is a sign-off figure of
+the final layout. The rest of ``make signoff`` (the project's own checks on the
 final layout, the views check and the whole sign-off with ``--record``)
 follows in the same build folder, where every stage that this record
 describes is kept on its content stamps.
@@ -178,6 +179,20 @@ describes is kept on its content stamps.
 ``make views`` then wrote the hand-off views of this layout (11.5 minutes
 after the GDS), and the committed LEF and Liberty models were replaced by
 them (``make views-update``). The pin list was unchanged.
+
+The views check (``scripts/check_views.py``, as ``make signoff`` runs it,
+here with 4 threads in 3.0 minutes) passed at SS and FF::
+
+   SS: setup 304 arcs +0.00 ps, hold 304 arcs +0.00 ps, clock_to_output 120 arcs -1.79 ps
+   FF: setup 304 arcs +0.00 ps, hold 304 arcs +0.00 ps, clock_to_output 120 arcs -2.17 ps
+   check_views: every arc within 5 ps or 5% at SS and FF
+
+The earliest clock-to-output, which the check shows and does not judge,
+differs on ``s_chan_tready``: the models give 937.1 ps at SS and 556.4 ps
+at FF for its fall, where the layout gives 831.5 and 498.7 ps. A top level
+that times hold on that port from the models would be 106 ps (SS) and 58
+ps (FF) optimistic. This was not examined further, and the integration
+datasheet does not yet say it.
 
 The routed-layout picture of ``6_final.def`` (``flow/image.py`` with
 ``picture=route``, as ``make route-image`` runs it) is runs/real_route_6.png.
