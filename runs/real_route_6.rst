@@ -194,5 +194,23 @@ that times hold on that port from the models would be 106 ps (SS) and 58
 ps (FF) optimistic. This was not examined further, and the integration
 datasheet does not yet say it.
 
+The project's own final checks (``scripts/final_checks.sh``, 8 threads)
+were started on the final layout before this record was written. These
+passed: fanout (at most 20 sinks), floorplan, utilization (60.71% of the
+core), SLVT (7.04% of 103,831 cells), stage use (7 stages within 0.6 to 1.0
+of the period), the clock report and the reset paths. The scan-shift
+simulation and the reset simulation of that script had not ended. The
+clock report on the final SPEF is given in the following table.
+
+=====  ======  =========  ========  ========  ========  ========
+Mode   Corner  Sinks      Min (ps)  Mean      Max       Skew
+=====  ======  =========  ========  ========  ========  ========
+func   SS      20,082     508.1     545.0     633.0     124.9
+func   FF      20,082     310.8     332.7     382.9     72.1
+shift  SS      1,732      526.2     567.8     590.1     63.9
+func   SS      8 macros   441.0     467.7     516.5     75.5
+func   SS      209 pclk   204.9     224.2     232.4     27.6
+=====  ======  =========  ========  ========  ========  ========
+
 The routed-layout picture of ``6_final.def`` (``flow/image.py`` with
 ``picture=route``, as ``make route-image`` runs it) is runs/real_route_6.png.
