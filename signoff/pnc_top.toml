@@ -145,24 +145,27 @@ reason = "no register bit is stored for these write-data bits, strobes and prote
 
 # Four-phase handshake levels, each into a two-flop synchronizer, and the
 # core-ready level read by the status register
+#
+# Names are the final netlist's. Synthesis names each flop after the net on
+# its output, which is the parent's net where the register drives a port of
+# its module (u_regs.u_config_send.data_hold is u_regs.config_hold).
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.config_need", "u_regs.u_config_receive.acknowledge", "u_regs.u_config_send.request",
-          "u_regs.u_status_receive.acknowledge", "u_regs.u_status_send.request",
-          "u_rst_sync_core.sync_rst_n"]
+from   = ["u_regs.config_need", "u_regs.config_acknowledge", "u_regs.config_request",
+          "u_regs.status_acknowledge", "u_regs.status_request", "core_rst_n"]
 reason = "single-bit levels that change only when the other side has seen the last change"
 
 # Data held by the sending side from its request until the acknowledge returns
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.u_status_send.data_hold"]
+from   = ["u_regs.status_hold"]
 to     = ["u_regs.status_copy"]
 reason = "status words are held stable while the synchronized request loads them"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.u_config_send.data_hold"]
-to     = ["u_regs.config_mod", "u_regs.config_offset", "u_regs.config_spacing"]
+from   = ["u_regs.config_hold"]
+to     = ["config_mod", "config_offset", "config_spacing"]
 reason = "configuration words are held stable while the synchronized request loads them"
 
 # The stitch puts a lockup latch where a chain passes from pclk to clk flops
