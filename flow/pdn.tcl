@@ -60,8 +60,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The rows stop 1.08 um below the macros, so a halo of 1.08 would end on the
+# last row's VSS rail and strip its vias to M5 across the whole macro row.
+# The bottom halo of 0.945 ends between two rails.
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
-    -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+    -halo {1.08 0.945 1.08 1.08} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
