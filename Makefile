@@ -6,7 +6,7 @@
 SHELL   := /bin/bash
 SIGNOFF := signoff run signoff/pnc_top.toml
 
-.PHONY: all ci vectors test-model bench mutants early final-checks signoff clean
+.PHONY: all ci vectors test-model bench mutants mutant-proofs early final-checks signoff clean
 
 all: place
 
@@ -33,6 +33,10 @@ MUTANTS_CORES ?= 6
 mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(MUTANTS_CORES) \
 	  --out build/signoff/mutants
+
+# Equivalence proofs of the surviving mutants 9 and 24 (one thread each)
+mutant-proofs:
+	python3 tests/formal/mutant_proofs.py --build build/mutant_proofs
 
 # ============================================================================
 # Constraints on the placed database
