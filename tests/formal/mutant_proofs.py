@@ -279,7 +279,7 @@ setundef -zero
 def run(command, log, cwd=None):
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd).returncode
-    if status != 0 and not command[0] == "sby":
+    if status != 0 and command[0] != "sby":
         sys.exit(f"error: {command[0]} failed, see {log}")
     return status
 
