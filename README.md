@@ -95,7 +95,9 @@ miss and tried on its own, as the records give:
   test plan (specification, section 14), and it holds `prdata` and
   `pslverr` between APB accesses. Mutants stay at 25 of 30 over all
   modules (bar 26) and are 18 of 20 in control (runs/mutants_3.rst,
-  runs/mutants_4.rst).
+  runs/mutants_4.rst). Survivors 9 and 24 are proved equivalent by the
+  project's own check (`make mutant-proofs`, runs/mutant_proofs_1.rst),
+  which the mutants check does not count.
 
 Clocks and mutants stay open in signoff/pending until a whole `make
 signoff` judges them.
@@ -147,8 +149,10 @@ model/gen_cases.py), `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (through 6_final.gds), `make route-image` (the
 routed-layout picture), `make final-checks` (the
 project's own checks on the final layout, scripts/final_checks.sh),
-`make clock-corners` (insertion delay and skew of the final layout at SS, TT
-and FF, one openroad session a corner, on sign-off's parasitics) and
+`make mutant-proofs` (formal proofs that mutants 9 and 24 change no
+output of their module), `make clock-corners` (insertion delay and skew of
+the final layout at SS, TT and FF, one openroad session a corner, on
+sign-off's parasitics) and
 `make signoff`, which rebuilds everything to GDS and the hand-off views, runs
 those checks, the views check and the whole `signoff run
 signoff/pnc_top.toml`, and fails if any of them fails. Its sign-off
