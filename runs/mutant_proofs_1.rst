@@ -8,7 +8,7 @@ mutant_proofs_1: equivalence proofs of mutants 9 and 24
 Two survivors of the mutants check's draw over all modules are equivalent
 by the argument of the record mutants_3 (section 3), but the check's own
 proof stops at its processor limit of 20 s before it decides them, and
-``patience`` does not change that limit (mutants_3, section 2).
+``patience`` does not change that limit (mutants_5).
 ``make mutant-proofs`` proves both with the project's own formal check,
 ``tests/formal/mutant_proofs.py``. The mutants are given in the following
 table, numbered as in the draw of mutants_4.

@@ -59,6 +59,7 @@ clock_tree_2a          pnc_top      4_2_cts_repair  -17.6     -17.6      -6.5   
 clock_tree_2b          pnc_top      4_1_cts         -141.0    -31,597    -281.9     n/a       n/a      27,697
 clock_tree_2a_grt      pnc_top      5_1_grt         -46.8     -5,200     -6.3       0         n/a      28,209
 real_route_6           pnc_top      5_3_eco (2)     +0.6      0          +5.0       0         0        28,327
+mutants_5              pnc_top      mutants (3)     n/a       n/a        n/a        n/a       n/a      n/a
 mutant_proofs_1        pnc_top      formal (3)      n/a       n/a        n/a        n/a       n/a      n/a
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
@@ -68,8 +69,9 @@ its input (``runs/eco_2.rst``).
 (2) Sign-off's slack check of the ECO result (setup at SS, hold at every
 corner, both modes); the whole sign-off of this layout has not run yet.
 
-(3) Equivalence proofs of mutants 9 and 24 on ``pnc_divider`` and
-``pnc_tap_solver`` (``make mutant-proofs``). No layout was made.
+(3) No layout was made: the mutants check at ``patience`` 40
+(``mutants_5``), and the equivalence proofs of mutants 9 and 24 on
+``pnc_divider`` and ``pnc_tap_solver`` (``mutant_proofs_1``).
 
 2 Records
 =========
@@ -123,6 +125,8 @@ corner, both modes); the whole sign-off of this layout has not run yet.
   cycle, and the reset runs (25 of 30, 17 of 20).
 * ``mutants_4.rst``: the APB response held between accesses, checked by the
   bench (25 of 30, 18 of 20).
+* ``mutants_5.rst``: the mutants check's proof limit, which ``patience``
+  does not change (25 of 30 at ``patience`` 40).
 * ``mutant_proofs_1.rst``: formal proofs that mutants 9 and 24 of the draw
   change no output of their module, and the check's two faulty inputs.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
