@@ -73,7 +73,7 @@ signoff: $(FLOW_BUILD)/6_final.gds views
 # .ci/run calls make -k -j 4 ci. The function checks then run beside
 # synthesis and placement, and the gate beside the early check, and every
 # target still runs when another fails.
-ci: test-model mutants flow-ci early
+ci: test-model mutants mutant-proofs flow-ci early
 
 clean:
 	rm -rf build/*
