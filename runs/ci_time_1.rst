@@ -155,3 +155,15 @@ of the branch with an empty build folder, on a machine that runs nothing
 else, and compare the total with the 63 minutes of the last landing. The
 function checks were not timed at ``-j 6``, and no synthesis or placement was
 run for this record.
+
+4 Measured
+==========
+
+CI ran ``.ci/run`` on the landing of commit ``d99b24e`` and passed in 2,626
+s (43.8 minutes), within the expected 43 to 49 minutes. By then the slicer
+thresholds were computed at elaboration, and the synthesis of that RTL took
+12:52 in Yosys (4.7 GB, ``real_route_6``'s build), of which ABC took 237 s
+and the ``opt_clean`` and ``opt_expr`` passes 438 s. Global placement of that
+build took 25 minutes at 6 threads. The two stages still set CI's floor, so
+the aim of 20 minutes stays out of reach without a CI placement that differs
+from the flow's.
