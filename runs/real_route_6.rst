@@ -214,3 +214,80 @@ func   SS      209 pclk   204.9     224.2     232.4     27.6
 
 The routed-layout picture of ``6_final.def`` (``flow/image.py`` with
 ``picture=route``, as ``make route-image`` runs it) is runs/real_route_6.png.
+
+7 Whole sign-off
+================
+
+``make signoff FLOW_CORES=8 SIGNOFF_ARGS=--record`` was then run in the
+clean clone at ``d99b24e``, in the same build folder, where every stage
+was kept on its content stamps (all stamps were checked with ``md5sum -c``
+first). Only the recipe ran, from 19:15 to 20:29: the project's own final
+checks (12 minutes), the views check (3 minutes) and ``signoff run`` at
+``-j 7`` (57 minutes). Every own check passed, the scan-shift simulation
+and the reset simulation among them, and so did the views check, as
+section 6 gives. Sign-off ended::
+
+   SIGNOFF FAIL pnc_top (not signed off): 25 passed; failed: crossings, ir; open: mutants, clocks; not applicable: frozen, antenna, levels, faults, record
+
+The checks that did not pass said::
+
+   FAIL  crossings    1 of 5 items passed, 285 s
+           fail unlisted/func: 160 crossings with no [[crossing]] entry: core_rst_n (clk) to u_regs.u_sync_core_ready.sync_stage1 (pclk), ...
+   FAIL  ir           1 of 2 items passed, 1783 s
+           fail drop/VSS: 4.1869 % (at most 3), 29.3 mV at clkbuf_0_clk (139.212, 89.64)
+   OPEN  clocks       14 of 16 items passed, 2282 s
+           fail port_skew/func/SS/clk: 0.075682 ns (at most 0.05), u_grid_writer.beat_data[31]$_DFF_P_/CLK at 0.5833, mean 0.5076; 26 of 969 port registers over
+           fail port_skew/func/TT/clk: 0.053253 ns (at most 0.05), u_grid_writer.beat_data[31]$_DFF_P_/CLK at 0.4343, mean 0.381; 18 of 969 port registers over
+   OPEN  mutants      1 of 2 items passed, 3432 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The causes are these.
+
+* crossings: the configuration's ``[[crossing]]`` entries named the
+  handshake registers by their RTL hierarchy. Since real_place_7 synthesis
+  names each flop after the net on its output, and that net takes the
+  parent's name where the register drives a port of its module
+  (``u_regs.u_config_send.data_hold`` is ``u_regs.config_hold``). The
+  entries now use the netlist's names, and ``signoff run --only crossings``
+  on this layout passes 5 of 5 items (142 s).
+* ir: the macro grid's halo ended on the VSS rail of the last row below the
+  macro row, which lost its via stacks under the macros (runs/ir_1.rst).
+  ``flow/pdn.tcl`` is fixed, and with the missing stacks copied into this
+  database the check gives 1.48% on VSS and 1.86% on VDD.
+* clocks: clock-pin slew now passes (30.5 ps at TT, 60 allowed), but the
+  ``clk`` registers at ports must lie within 50 ps of the mean arrival, and
+  the grid writer's port registers under the gates ``_154344_`` and
+  ``_154345_`` are 75.7 ps late at SS and 53.3 ps at TT. They are the late
+  branches that runs/clock_tree_2.rst describes.
+* mutants: the score of mutants_4, where the check's proof limit keeps two
+  equivalent survivors (runs/mutants_5.rst, runs/mutant_proofs_1.rst).
+
+The main figures of this run are given in the following table, from
+sign-off's report. Power is on the workload run at TT.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Setup slack, ``func``           +0.6 ps SS, +105.0 ps TT, +145.9 ps FF
+Hold slack, ``func``            +9.0 ps SS, +7.6 ps TT, +5.0 ps FF
+Setup slack, ``shift``          +1,721.7 ps SS, +1,801.5 ps TT, +1,843.1 ps FF
+Hold slack, ``shift``           as ``func``
+Mean ``clk`` arrival            507.6 ps SS, 381.0 ps TT, 310.4 ps FF
+Clock skew, clock-pin slew      118.5 ps (sign-off's figure), 30.5 ps at TT
+Port register skew              75.7 ps SS, 53.3 ps TT, 40.2 ps FF
+Power                           64.95 mW (macros 46.57, clock 5.83, leakage
+                                1.22)
+IR drop                         VSS 4.19%, VDD 1.86%
+Cells, area                     92,849 synthesized, 103,831 placed;
+                                16,906.5 um2 of cells, 60.71% of the core
+Wire, vias                      833.2 mm, 1,151,138
+DRC, LVS                        0 violations, 0 shorts, 0 of 106,589 nets
+                                open
+Coverage, mutants               99.64% lines, 99.54% branches; 25 of 30 and
+                                18 of 20
+==============================  ==============================================
+
+``runs/signoff.csv`` holds the figures that this run recorded. The
+crossings and ir fixes change the configuration and the power grid, so
+they reach a layout only through a new run from the pdn stage
+(``real_route_7``), which has not finished.

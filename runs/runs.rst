@@ -58,18 +58,22 @@ eco_2                  pnc_top      5_3_eco_3 (1)   +0.3      0          +5.0   
 clock_tree_2a          pnc_top      4_2_cts_repair  -17.6     -17.6      -6.5       n/a       n/a      28,163
 clock_tree_2b          pnc_top      4_1_cts         -141.0    -31,597    -281.9     n/a       n/a      27,697
 clock_tree_2a_grt      pnc_top      5_1_grt         -46.8     -5,200     -6.3       0         n/a      28,209
-real_route_6           pnc_top      5_3_eco (2)     +0.6      0          +5.0       0         0        28,327
-mutants_5              pnc_top      mutants (3)     n/a       n/a        n/a        n/a       n/a      n/a
-mutant_proofs_1        pnc_top      formal (3)      n/a       n/a        n/a        n/a       n/a      n/a
+real_route_6           pnc_top      6_final (2)     +0.6      0          +5.0       0         0        28,327
+ir_1                   pnc_top      6_final (3)     n/a       n/a        n/a        n/a       n/a      n/a
+mutants_5              pnc_top      mutants (4)     n/a       n/a        n/a        n/a       n/a      n/a
+mutant_proofs_1        pnc_top      formal (4)      n/a       n/a        n/a        n/a       n/a      n/a
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
 its input (``runs/eco_2.rst``).
 
-(2) Sign-off's slack check of the ECO result (setup at SS, hold at every
-corner, both modes); the whole sign-off of this layout has not run yet.
+(2) GDS and the whole sign-off (``runs/real_route_6.rst``, section 7):
+SIGNOFF FAIL with crossings and ir failed, clocks and mutants open.
 
-(3) No layout was made: the mutants check at ``patience`` 40
+(3) Sign-off's ir check alone, on a copy of ``real_route_6``'s final
+database with the via stacks of the new power grid added (VSS 1.48%).
+
+(4) No layout was made: the mutants check at ``patience`` 40
 (``mutants_5``), and the equivalence proofs of mutants 9 and 24 on
 ``pnc_divider`` and ``pnc_tap_solver`` (``mutant_proofs_1``).
 
@@ -125,6 +129,8 @@ corner, both modes); the whole sign-off of this layout has not run yet.
   cycle, and the reset runs (25 of 30, 17 of 20).
 * ``mutants_4.rst``: the APB response held between accesses, checked by the
   bench (25 of 30, 18 of 20).
+* ``ir_1.rst``: the VSS rail below the macro row, cut off from the M5
+  straps by the macro grid's halo.
 * ``mutants_5.rst``: the mutants check's proof limit, which ``patience``
   does not change (25 of 30 at ``patience`` 40).
 * ``mutant_proofs_1.rst``: formal proofs that mutants 9 and 24 of the draw
