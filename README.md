@@ -11,124 +11,90 @@ review of the plan in doc/design_review.rst, and what chip integration needs
 (outline, pins, power feed, clocks, resets, port budgets, scan and hand-off
 views) in the Buttercup-PNC integration datasheet, doc/integration.rst.
 
-![Routed layout of pnc_top, run real_route_6](runs/real_route_6.png)
+<img src="runs/real_route_6.png" width="480" alt="Routed layout of pnc_top, run real_route_6">
 
 The picture shows the routed layout of run real_route_6 (`make route-image`
 on its `6_final.def`, wires on M2 to M7 by layer, the power mesh left out):
-the eight macros in four facing pairs along the north edge, M6 across them,
-and the logic in the south band and the corners.
+the eight macros in four facing pairs along the north edge and the logic in
+the south band and the corners.
 
 ## Status
 
-The block is not signed off. The RTL, the reference model, the testbench and the
-constraints are complete at full size with `LANES` = 1, chosen after the trial
-syntheses because one lane comes nearer the 50,000-cell estimate; the planned
-size is corrected to the measured count in the specification (section 12).
+**The block is not signed off, and release 1.0 has not been named.** The
+last whole sign-off judged run real_route_6, which `make signoff` built at
+commit `d99b24e` in a build folder that began empty (runs/real_route_6.rst).
+It ended in SIGNOFF FAIL with 25 checks passed. Setup and hold slack in
+both modes at SS, TT and FF, routing, DRC, LVS, the rtl and equivalence
+proofs, gate-level simulation, electrical rules, power and coverage passed,
+and so did every check of the project's own (`make final-checks`) and the
+views check. Four checks did not pass:
+
+| Check | Result in real_route_6 | State of the repository |
+|---|---|---|
+| crossings | failed: 160 crossings unlisted, because the `[[crossing]]` entries named the RTL's registers and the netlist names them after their output nets | entries renamed (`a644a55`); `signoff run --only crossings` on the same layout passes 5 of 5 |
+| ir | failed: VSS 4.19% (limit 3%) on the last row below the macros, whose rail the macro grid's halo left without via stacks (runs/ir_1.rst) | halo fixed in flow/pdn.tcl (`451395d`); with those via stacks the same layout reads VSS 1.48%, VDD 1.86% |
+| clocks | open: clock-pin slew passes (30.5 ps at TT), but 26 of 969 port registers of the grid writer are up to 75.7 ps from the mean arrival at SS (limit 50 ps) | open in signoff/pending; the latency trim of runs/clock_tree_2.rst removes that tail and is being tried with a check of each gate's enable slack |
+| mutants | open: 25 of 30 over all modules (bar 26), 18 of 20 in control | open in signoff/pending as a tool row: the check's equivalence proof stops at 20 s whatever `patience` is (runs/mutants_5.rst), and `make mutant-proofs` stands in for it on the two equivalent survivors (runs/mutant_proofs_1.rst) |
+
+The crossings and ir fixes reach a layout only through a new run from the
+power-grid stage. That run (real_route_7) was started from an empty build
+folder at `451395d` and had not finished when this was written, so no
+layout of the current repository has been signed off.
+
+Closed since the sign-off of real_route_4 (runs/real_route_4.rst), each at
+its cause: the rtl check ends and proves all 21,007 registers of the RTL, since the
+slicer's thresholds are a table built at elaboration and synthesis keeps
+the flops' names (rtl_check_1, rtl_check_2); setup and hold pass at every
+corner in both modes after the ECO stage, which now runs in rounds on
+sign-off's own parasitics (eco_1, eco_2); the clock tree keeps every clock
+pin under 60 ps at TT (clock_tree_1); every scan chain ends on a register
+that reset defines, so the four-state reset simulation passes; the lockup
+latch stays DLLx1 and the floorplan check passes at every stage; and the
+ECO stage's router no longer stops on DRT-1231 (eco_1).
 
 **RTL freeze.** The RTL is frozen at commit `4d71576` (specification,
-section 13), and two changes have been made since, each for a failing
-sign-off check and without a change of function: the lane's slicer reads
-its thresholds from a table built at elaboration, and the factor unit
-selects its reciprocal operand with `issue_round_scale`. From the freeze on
-a change to rtl/ names in its commit message the report or failing test
-that calls for it. The die outline is frozen at 282.096 um x 179.280 um,
-50,574.2 um2 (specification, section 12.4), and the floorplan stage sets it.
-
-**Last whole sign-off.** The last layout that the whole `signoff run` has
-judged is run real_route_4 (runs/real_route_4.rst), which `make signoff`
-built from a clean clone at `a706886`. Sign-off ended in SIGNOFF FAIL with
-21 checks passed: routing, drc, lvs and electrical pass, and slack (setup
--9.0 ps at SS on 23 endpoints, hold -14.7 ps at FF on 9), clocks
-(clock-pin slew 70.9 ps at TT on 14 pins), mutants and rtl were open. The
-table below gives its figures. That layout is older than the RTL changes
-above and than the flow changes below, so no whole sign-off has yet judged
-the current repository.
-
-**Current run.** `make signoff` of the current RTL from an empty build
-folder (run real_route_6, runs/real_route_6.rst) has built the tree, the
-global route (no overflow), the detailed route (no violation) and three ECO
-rounds. Sign-off's slack check of the ECO result passes every setup and
-hold item of both modes at SS, TT and FF (worst setup +0.6 ps, worst hold
-+5.0 ps), so the slack row is off the pending list. The four-state reset
-simulation passes on its final netlist, so that row is off too. The views
-check and the whole sign-off of that layout have not run yet.
-
-**Since real_route_4.** Each part of the flow was changed at the cause of a
-miss and tried on its own, as the records give:
-
-* Synthesis maps register arrays to flops before Yosys's memory passes and
-  names every flop after its RTL bit. The rtl check proves all 21,007
-  registers, 94 outputs and 1,112 macro inputs of the synthesis of the
-  current RTL in 10 minutes (run rtl_check_2), where it had been killed for
-  memory.
-* Placement at the frozen outline: the current RTL, placed from an empty
-  build folder, is at +8.9 ps after global placement and +0.1 ps after
-  repair (runs/real_place_8.rst).
-* Every scan chain ends on a valid, active or busy flag that reset defines,
-  and the four-state reset simulation passes on the placed netlist
-  (real_place_7). The lockup latch stays DLLx1 through placement repair,
-  and the floorplan check passes on `3_3_repair.odb`.
-* The clock tree keeps leaves of at most 16 registers within 40 um, puts no
-  register on an upper net and halves trunk nets over 45 ps at SS. On the
-  placement of real_route_4 no clock pin was over 60 ps at TT and skew fell
-  from 140.9 to 79.1 ps at SS when the tree was built (run clock_tree_1a);
-  on the placement of real_place_7 no clock pin was over 60 ps at TT on
-  the global route's parasitics either, but skew was 139.8 ps at SS, from a
-  late tail behind leaf cuts and one factor clock gate, and the repair added
-  8,865 hold buffers (runs/clock_tree_1.rst, runs/real_route_5_tree.rst).
-* The ECO stage runs in rounds on sign-off's own parasitics and timing, and
-  the router's DRT-1231 was traced to wires cut on a gcell line inside a
-  pin's M2 strap. One round on real_route_4's ECO result took sign-off to
-  setup -2.9 ps at SS (2 endpoints) and hold -0.4 ps at FF (2 endpoints)
-  (runs/eco_1.rst). The ECO session now reads its SDC after sign-off's
-  SPEFs, so that its port budgets count from the register that sign-off
-  uses, and it sees and mends the clock-gate enable miss (runs/eco_2.rst).
-* A latency trim that moves late branches up past shared parents cut the
-  skew at SS from 120.3 to 40.3 ps and the hold buffers from 7,677 to 6,147
-  on the current placement, but costs a gate enable from `s_grid_tlast`
-  17.6 ps. It is kept out of the flow until that has a rule
-  (runs/clock_tree_2.rst).
-* `make views` writes the hand-off views, and the views check passes at SS
-  and FF on real_route_4 (runs/views_1.rst). The integration datasheet is
-  doc/integration.rst.
-* The bench judges the ports in every cycle and has the reset runs of the
-  test plan (specification, section 14), and it holds `prdata` and
-  `pslverr` between APB accesses. Mutants stay at 25 of 30 over all
-  modules (bar 26) and are 18 of 20 in control (runs/mutants_3.rst,
-  runs/mutants_4.rst). Survivors 9 and 24 are proved equivalent by the
-  project's own check (`make mutant-proofs`, runs/mutant_proofs_1.rst),
-  which the mutants check does not count.
-
-Clocks and mutants stay open in signoff/pending until a whole `make
-signoff` judges them.
+section 13). Two changes have been made since, each for a failing sign-off
+check and without a change of function: the slicer reads its thresholds
+from a table built at elaboration, and the factor unit selects its
+reciprocal operand with `issue_round_scale`. The die outline is frozen at
+282.096 um x 179.280 um, 50,574.2 um2 (specification, section 12.4). The
+RTL, the reference model, the testbench and the constraints are complete
+at full size with `LANES` = 1, which comes nearest the cell estimate; the
+planned size is corrected to the measured count in the specification
+(section 12).
 
 The targets against measured results are given in the following table.
+Unless a row says otherwise, a figure comes from the whole sign-off of run
+real_route_6 at `d99b24e`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, last input RE to first output RE | constant, at most 4,568 cycles at one lane | 4,400 in every symbol of every run | bench, `4d71576` |
-| Symbol spacing, input back to back | at most 8,928 cycles | 7,024 | bench `back_to_back`, `4d71576` |
-| Output against the reference model | bit for bit | every beat of 12 runs and 3 reset runs, ports judged in every cycle; gate level 24 of 24 items | bench, mutants_3; gatesim, real_route_4 |
-| Synthesized cells (estimate about 50,000) | size check: 150,000 | 92,857 at one lane for the current RTL; 93,848 and 103,519 placed in real_route_4 | real_place_8; real_route_4 |
-| SLVT share | at most 28% of cells | 6.72% of 103,519 | real_route_4 |
-| Lane and tap-solver register fanout after placement | at most 24 sinks | 20 | real_place_8 |
-| Lane stage use after routing | 60% to 100% of the period | 75.5% to 93.4% at SS, extracted | real_route_4 |
-| Placed setup slack at SS, `func` | WNS at least -50 ps at placement | +0.1 ps (TNS 0) after repair, +8.9 ps at global placement | real_place_8 |
-| Setup slack, `func` | at least 0 at every corner | +0.6 ps at SS, +163.5 ps at TT, +257.2 ps at FF (sign-off's slack check of the ECO result; whole sign-off not yet run) | real_route_6, flow of `bb8100f` |
-| Hold slack, `func` | at least 0 at every corner | +9.0 ps at SS, +7.6 ps at TT, +5.0 ps at FF (the same check) | real_route_6 |
-| Setup and hold slack, `shift` | at least 0 | setup +4,920 ps at SS; hold +9.0, +7.6 and +5.0 ps at SS, TT and FF (the same check) | real_route_6 |
-| Global route overflow | none before detailed route | 0 after 4 extra rounds | real_route_4 |
-| Detailed route violations | none | 0 after 7 iterations (28,833 after the first), and 0 after the ECO; sign-off's routing check: 0 violations, 0 shorts, 0 of 106,275 nets open | real_route_4 |
-| DRC and LVS of the GDS | clean | DRC 0 violations on the 105 of 522 windows that the deck ran on, every database shape in the GDS; LVS 0 shorts, 0 opens | signoff, real_route_4 |
-| Static IR drop | at most 3% on each rail | VSS 2.86%, VDD 1.88%, 40 bump feed points a rail | signoff, real_route_4 |
-| Power on the workload | not specified | 65.5 mW (macros 46.6 mW) | signoff, real_route_4 |
-| Clock-pin slew at TT | at most 60 ps | 70.9 ps on 14 of 20,365 pins after routing and ECO; 40.8 ps with the new tree on global-route parasitics | signoff, real_route_4; real_route_5_tree |
-| Outline | frozen at 1.6:1 and 54% for the netlist of the freeze | core 273.456 x 170.640 um (1.60:1), die 282.096 x 179.280 um, 50,574.2 um2; 53.75% for the current netlist | real_place_8 |
-| Line and branch coverage | 90% | 99.6% lines, 99.5% branches | signoff coverage, real_route_4 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 90% | signoff mutants, mutants_4; survivors in runs/mutants_3.rst |
+| Latency, last input RE to first output RE | constant, at most 4,568 cycles at one lane | 4,400 in every symbol of every run | bench, real_route_6, `d99b24e` |
+| Symbol spacing, input back to back | at most 8,928 cycles | 7,024 | bench `back_to_back`, real_route_6, `d99b24e` |
+| Output against the reference model | bit for bit | every beat of 12 runs and 3 reset runs, ports judged in every cycle; gate level 24 of 24 items | bench and gatesim, real_route_6, `d99b24e` |
+| Synthesized cells (estimate about 50,000) | size check: 150,000 | 92,849 synthesized (86,636 without buffers and ties), 103,831 placed | real_route_6, `d99b24e` |
+| SLVT share | at most 28% of cells | 7.04% of 103,831 | final checks, real_route_6, `d99b24e` |
+| Lane and tap-solver register fanout | at most 24 sinks | 20 | final checks, real_route_6, `d99b24e` |
+| Lane stage use after routing | 60% to 100% of the period | 79.5% to 93.2% at SS, extracted | final checks, real_route_6, `d99b24e` |
+| Placed setup slack at SS, `func` | WNS at least -50 ps at placement | +0.1 ps (TNS 0) after repair, +8.9 ps at global placement | real_place_8, `aa6affe` |
+| Setup slack, `func` | at least 0 at every corner | +0.6 ps at SS, +105.0 ps at TT, +145.9 ps at FF | real_route_6, `d99b24e` |
+| Hold slack, `func` | at least 0 at every corner | +9.0 ps at SS, +7.6 ps at TT, +5.0 ps at FF | real_route_6, `d99b24e` |
+| Setup and hold slack, `shift` | at least 0 | setup +1,721.7 ps at SS; hold as in `func` | real_route_6, `d99b24e` |
+| Global route overflow | none before detailed route | 0 | real_route_6, `d99b24e` |
+| Routing | no violation | 0 after 7 detailed-route iterations and after 3 ECO rounds; sign-off: 0 violations, 0 shorts, 0 of 106,587 signal nets open | real_route_6, `d99b24e` |
+| DRC and LVS of the GDS | clean | DRC 0 violations on the 105 of 522 windows that the deck ran on, every database shape in the GDS; LVS 0 shorts, 0 of 106,589 nets open | real_route_6, `d99b24e` |
+| Static IR drop | at most 3% on each rail | **VSS 4.19%**, VDD 1.86%, 40 bump feed points a rail; VSS 1.48% with the grid fix | real_route_6, `d99b24e`; ir_1, `451395d` |
+| Power on the workload | not specified | 64.95 mW at TT (macros 46.57 mW, clock 5.83 mW) | real_route_6, `d99b24e` |
+| Clock-pin slew at TT | at most 60 ps | 30.5 ps | real_route_6, `d99b24e` |
+| Port registers against the mean clock arrival | within 50 ps | **75.7 ps at SS**, 53.3 ps at TT, 40.2 ps at FF | real_route_6, `d99b24e` |
+| Clock skew and insertion, `clk` | not specified | 124.9 ps at SS (508.1 to 633.0 ps), 72.1 ps at FF | final checks, real_route_6, `d99b24e` |
+| Outline | frozen at 1.6:1 and 54% for the netlist of the freeze | core 273.456 x 170.640 um (1.60:1), die 282.096 x 179.280 um, 50,574.2 um2; 60.71% of the core used after routing | real_route_6, `d99b24e` |
+| Line and branch coverage | 90% | 99.64% lines, 99.54% branches | real_route_6, `d99b24e` |
+| Mutants caught | 85% of 30, 70% of 20 in control | **83.3%** and 90% | real_route_6, `d99b24e`; survivors in runs/mutants_3.rst |
 | EVM after pass two (model, workload case) | not specified | -21.1 dB (pass one -16.8 dB, uncorrected +4.6 dB) | `python3 model/pnc_model.py --evm tests/cases/workload` |
 
-Open items are listed in signoff/pending and in the run records under runs/.
+Open items are listed in signoff/pending and in the run records under
+runs/, whose table (runs/runs.rst) lists every run.
 
 ## Use
 
