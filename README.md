@@ -77,9 +77,9 @@ real_route_6 at `d99b24e`.
 | Lane and tap-solver register fanout | at most 24 sinks | 20 | final checks, real_route_6, `d99b24e` |
 | Lane stage use after routing | 60% to 100% of the period | 79.5% to 93.2% at SS, extracted | final checks, real_route_6, `d99b24e` |
 | Placed setup slack at SS, `func` | WNS at least -50 ps at placement | +0.1 ps (TNS 0) after repair, +8.9 ps at global placement | real_place_8, `aa6affe` |
-| Setup slack, `func` | at least 0 at every corner | +0.6 ps at SS, +105.0 ps at TT, +145.9 ps at FF | real_route_6, `d99b24e` |
+| Setup slack, `func` | at least 0 at every corner | +0.6 ps at SS; +105.0 ps at TT and +145.9 ps at FF at outputs, +163.5 and +257.2 ps at registers | real_route_6, `d99b24e` |
 | Hold slack, `func` | at least 0 at every corner | +9.0 ps at SS, +7.6 ps at TT, +5.0 ps at FF | real_route_6, `d99b24e` |
-| Setup and hold slack, `shift` | at least 0 | setup +1,721.7 ps at SS; hold as in `func` | real_route_6, `d99b24e` |
+| Setup and hold slack, `shift` | at least 0 | setup +1,721.7 ps at SS at outputs, +4,920 ps at registers; hold as in `func` | real_route_6, `d99b24e` |
 | Global route overflow | none before detailed route | 0 | real_route_6, `d99b24e` |
 | Routing | no violation | 0 after 7 detailed-route iterations and after 3 ECO rounds; sign-off: 0 violations, 0 shorts, 0 of 106,587 signal nets open | real_route_6, `d99b24e` |
 | DRC and LVS of the GDS | clean | DRC 0 violations on the 105 of 522 windows that the deck ran on, every database shape in the GDS; LVS 0 shorts, 0 of 106,589 nets open | real_route_6, `d99b24e` |
@@ -92,6 +92,19 @@ real_route_6 at `d99b24e`.
 | Line and branch coverage | 90% | 99.64% lines, 99.54% branches | real_route_6, `d99b24e` |
 | Mutants caught | 85% of 30, 70% of 20 in control | **83.3%** and 90% | real_route_6, `d99b24e`; survivors in runs/mutants_3.rst |
 | EVM after pass two (model, workload case) | not specified | -21.1 dB (pass one -16.8 dB, uncorrected +4.6 dB) | `python3 model/pnc_model.py --evm tests/cases/workload` |
+
+The worst paths of real_route_6 at SS and FF in `func`, from sign-off's
+slack check on its extracted parasitics, are given in the following table.
+
+| Check | Corner | Slack | Path |
+|---|---|---|---|
+| Setup | SS | +0.6 ps | `u_group_stage.feed_count[5]` to `feed_y[18]` |
+| Setup | FF | +257.2 ps | port `s_grid_tlast` to the enable of clock gate `_154345_` |
+| Output setup | SS | +26.6 ps | port `rst_n` to port `s_grid_tready` |
+| Output setup | FF | +145.9 ps | port `rst_n` to port `s_chan_tready` |
+| Hold | SS | +9.0 ps | port `s_chan_tdata[21]` to `u_table_writer.word_ring[309]` |
+| Hold | FF | +5.0 ps | `bank_read_data[299]` to `u_group_stage.grid_buffer[1][299]` |
+| Output hold | FF | +34.2 ps | `m_sym_tdata[26]` to its port |
 
 Open items are listed in signoff/pending and in the run records under
 runs/, whose table (runs/runs.rst) lists every run.
