@@ -1229,6 +1229,17 @@ passes sign-off's routing, drc, lvs and electrical checks; setup is
 functional crossings from ``pclk`` to ``clk`` are no longer held to a hold
 check in scan shift (section 8.1).
 
+The RTL with the two changes below, built by ``make signoff`` at commit
+``d99b24e`` in a build folder that began empty (run ``real_route_6``),
+passes sign-off's slack check in both modes at SS, TT and FF. Setup is
++0.6 ps at SS, from ``u_group_stage.feed_count[5]`` to ``feed_y[18]``, and
+hold is +5.0 ps at FF, from ``bank_read_data[299]`` to
+``u_group_stage.grid_buffer[1][299]``. Routing, DRC, LVS, the rtl and
+equivalence proofs and gate-level simulation pass. Sign-off failed on the
+names of the crossing registers and on the VSS drop below the macro row
+(4.19%), both since fixed outside the RTL, and the port registers' clock
+skew (75.7 ps at SS) and the mutant score stay open.
+
 Line and branch coverage of the frozen RTL are 99.6% and 99.5%, from
 ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of
 commit ``4d71576``, which also caught 25 of 30 mutants (17 of 20 in control
