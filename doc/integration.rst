@@ -14,10 +14,11 @@ registers are specified in the Buttercup-PNC specification and the
 Buttercup-PNC interface specification.
 
 The block is not signed off. Every measured figure below comes from run |run|,
-the best routed layout so far, which ``make signoff`` built from a clean
-checkout and the whole sign-off then judged (its run record gives the
-details). Each figure stands once, in a table whose introduction names the
-run. Figures on paths through the SRAMs rest on the macro's typical-only
+the best routed layout so far, which ``make signoff`` built in an empty build
+folder and the whole sign-off then judged (its run record gives the
+details), unless its table names another run. Each figure stands once, in a
+table whose introduction names the run. Figures on paths through the SRAMs,
+and the power and drop of the SRAMs, rest on the macro's typical-only
 Liberty view and are estimates. The misses that still stand are listed in
 section 10.
 
@@ -132,7 +133,7 @@ as sign-off's routing check measured it.
 =====  =====  =====  =====  =====  =====  ======  ======  =========
 M2     M3     M4     M5     M6     M7     M8, M9  Total   Vias
 =====  =====  =====  =====  =====  =====  ======  ======  =========
-147.7  244.5  217.0  108.6  103.0  9.0    0       829.8   1,156,124
+149.4  242.6  217.2  110.9  107.7  5.4    0       833.2   1,151,138
 =====  =====  =====  =====  =====  =====  ======  ======  =========
 
 3 Pins
@@ -198,10 +199,10 @@ the first and the last pin centre and the mean pitch in um.
      - ``pclk``, ``presetn``, ``paddr[0:11]``, ``psel``, ``penable``,
        ``pwrite``, ``pwdata[0:31]``, ``pstrb[0:3]``, ``pprot[0:2]``,
        ``prdata[0:31]``, ``pready``, ``pslverr``
-     - 124
+     - 90
      - 126.924
      - 267.996
-     - 1.147
+     - 1.585
 
 The placed pin list of the hand-off (section 9) gives every pin's position.
 
@@ -253,7 +254,7 @@ straps of one rail.
      - VSS
      - 1.6
      - y = 10.72 + 10.8 n, n = 0 to 15
-     - x = 4.52 to 276.12
+     - x = 7.104 to 270.720
 
 The M9 straps are the block's supply pins. The SoC feeds them from its
 flip-chip bumps, either by placing bump pads on them or by an M9 mesh of its
@@ -280,19 +281,30 @@ to the cells, and it is shared between the levels, because their drops add.
 The block's own drop is measured from ideal sources at the feed points of
 section 4.2, so the SoC's share (package, bumps and any SoC grid above the
 feed points) is what the block leaves. The shares in run |run| are given in
-the following table, as sign-off's ir check measured them on the workload.
+the following table, as sign-off's ir check measured them on the workload at
+0.7 V, beside the VSS rail of run ir_1 (the same layout with the via stacks
+of the corrected grid added, judged by the ir check alone).
 
-=====  =====  ===================  ===================
-Rail   Limit  Block (worst cell)   Left for the SoC
-=====  =====  ===================  ===================
-VDD    3%     1.882% (13.2 mV)     1.118% (7.8 mV)
-VSS    3%     2.864% (20.1 mV)     0.136% (1.0 mV)
-=====  =====  ===================  ===================
+==================  =====  ===================  ===================
+Rail                Limit  Block (worst cell)   Left for the SoC
+==================  =====  ===================  ===================
+VDD, |run|          3%     1.86% (13.0 mV)      1.14% (8.0 mV)
+VSS, |run|          3%     4.19% (29.3 mV)      -1.19% (-8.3 mV)
+VSS, ir_1           3%     1.48% (10.4 mV)      1.52% (10.6 mV)
+==================  =====  ===================  ===================
 
-Note that the block leaves the SoC about 1 mV on VSS. The worst VSS point is a
-clock leaf buffer (``clkbuf_leaf_7_clk_group``) just south of
-``u_sram_grid_b0``, at (138.996, 89.640), and the worst VDD point a hold
-buffer in the pin channel of grid slot 0, at (121.797, 154.710).
+The VSS drop of run |run| fails the limit on its own. Its worst point is the
+root buffer of the ``clk`` tree (``clkbuf_0_clk``) at (139.212, 89.640), on
+the VSS rail of the last full row below the macro row. The bottom halo of
+the macro grid ended on that rail, so the grid gave it no via stack to M5
+under the macro row, and it was fed only through the M1 and M2 rails
+beyond the ends of the row. ``flow/pdn.tcl`` now ends the halo between that
+rail and the VDD rail above it, and the rail gets the same via stacks as
+every other full rail. This correction reaches a routed layout only through
+a new run from the power-grid stage, so the ir_1 row stands for the
+corrected grid until then. The worst VDD point of run |run|, and the worst
+VSS point of run ir_1, is a hold buffer (``hold12756``) in the pin channel
+of grid slot 0, at (122.661, 142.830).
 
 4.4 Power
 ---------
@@ -303,14 +315,16 @@ power check with the final parasitics, is given in the following table, in mW.
 ======  ======  ==========  ==========  =============  =======
 Total   Macros  Clock tree  Registers   Combinational  Leakage
 ======  ======  ==========  ==========  =============  =======
-65.5    46.6    6.9         5.9         6.1            1.2
+64.95   46.57   5.83        6.43        6.12           1.22
 ======  ======  ==========  ==========  =============  =======
 
 The macros, clock tree, registers and combinational logic add up to the total,
-and the leakage is part of them. Note that the macros' figure is well above
-the 8 x 3 mW that the specification takes for the SRAMs in the drop analysis.
-Which of the two the ir check used was not examined, so the drop near the
-macro row may be optimistic.
+and the leakage is part of them. The macros' figure comes from their
+typical-only Liberty view, and the activity from a simulation without cell
+delays, so glitch power is left out. Note that the macros' figure, 5.82 mW
+for each, is well above the 3 mW that the specification takes for each SRAM
+in the drop analysis. Sign-off's ir check took the power check's figures,
+so the drops of section 4.3 include the higher SRAM power.
 
 5 Clocks
 ========
@@ -351,54 +365,57 @@ against skew between the two ports.
 5.2 Insertion delay and skew
 ----------------------------
 
-Clock latency was measured on the final database of run |run| with sign-off's
-parasitics, by ``make clock-corners`` (``scripts/clock_report.tcl`` in one
-openroad session for each corner, with only that corner's Liberty and SPEF
-loaded). The figure is the late arrival of the rising edge at each sink from a
-rising edge at the clock port, behind the constraints' driving cell
-(``BUFx4_ASAP7_75t_R``) and with their 5% late derate, so a nominal figure is
-about 1/1.05 of it. The results are given in the following table, in ps.
+Clock latency was measured on the final database of run |run| with its
+extracted parasitics by ``scripts/clock_report.tcl``, at SS and FF in the
+project's final checks (one openroad session for both corners) and at TT in
+the TT session of ``make clock-corners``, which loads only that corner's
+Liberty and SPEF. The SS session of ``make clock-corners``, also run, gives
+the same SS figures as the final checks. The figure is the late arrival of the
+rising edge at each sink from a rising edge at the clock port, behind the
+constraints' driving cell (``BUFx4_ASAP7_75t_R``) and with their 5% late
+derate, so a nominal figure is about 1/1.05 of it. The results are given in
+the following table, in ps.
 
 ======  ======  ===========  ======  =====  =====  =====  =====
 Corner  Clock   Sinks        Count   Min    Mean   Max    Skew
 ======  ======  ===========  ======  =====  =====  =====  =====
-SS      clk     registers    20,155  457.8  513.2  585.4  127.6
-SS      clk     macros       8       405.6  422.4  440.0  34.4
-SS      pclk    registers    209     187.6  229.2  243.5  55.9
-TT      clk     registers    20,155  346.1  389.6  454.5  108.3
-TT      clk     macros       8       314.2  323.3  337.2  23.0
-TT      pclk    registers    209     142.9  174.9  190.0  47.2
-FF      clk     registers    20,155  283.7  321.2  380.9  97.1
-FF      clk     macros       8       262.7  267.9  279.5  16.9
-FF      pclk    registers    209     118.6  145.0  160.7  42.1
+SS      clk     registers    20,082  508.1  545.0  633.0  124.9
+SS      clk     macros       8       441.0  467.7  516.5  75.5
+SS      pclk    registers    209     204.9  224.2  232.4  27.6
+TT      clk     registers    20,082  383.3  408.7  472.0  88.6
+TT      clk     macros       8       338.2  356.9  394.0  55.8
+TT      pclk    registers    209     156.9  169.7  175.7  18.8
+FF      clk     registers    20,082  310.8  332.7  382.9  72.1
+FF      clk     macros       8       279.9  294.2  324.4  44.5
+FF      pclk    registers    209     130.6  140.5  145.4  14.8
 ======  ======  ===========  ======  =====  =====  =====  =====
 
-The macros' clock pins are placed on the register tree about 90 ps early at
+The macros' clock pins are placed on the register tree about 80 ps early at
 SS, on purpose, so that their 50 ps input hold is met without rows of hold
-buffers. In ``shift`` the tree is the same. There the session times only the
-1,733 registers that no clock gate feeds, since OpenSTA passes no edge through
+buffers. In ``shift`` the tree is the same. There the sessions time only the
+1,732 registers that no clock gate feeds, since OpenSTA passes no edge through
 a gate whose test pin is held at 1, and their arrivals lie inside the ``func``
 range.
 
 Sign-off's clocks check computes its own mean arrival at the registers, which
 is the reference of every port budget (section 7.3). Its means in run |run|
-are given in the following table, in ps. They are about 2.5% below the nominal
+are given in the following table, in ps. They are about 2% below the nominal
 means of the table above, and the difference in method was not examined.
 
 ======  ======  ======
 Corner  clk     pclk
 ======  ======  ======
-SS      476.4   212.6
-TT      361.9   162.4
-FF      298.5   134.8
+SS      507.6   208.4
+TT      381.0   158.0
+FF      310.4   131.0
 ======  ======  ======
 
 5.3 Clock-pin slew
 ------------------
 
-The clock-pin slew must stay within 60 ps at TT. In run |run| 14 of the 20,365
-clock pins miss it, the worst at 70.9 ps on ``u_out_reorder.store[0][73]``.
-This miss is listed in section 10.
+The clock-pin slew must stay within 60 ps at TT. In run |run| sign-off's
+clocks check found every one of the 20,292 clock pins that it judges within
+it, the worst at 30.5 ps on ``u_out_reorder.store[0][486]``.
 
 6 Resets
 ========
@@ -445,9 +462,9 @@ in the following table.
 ==================  ===========
 Output              Slack (ps)
 ==================  ===========
-``s_grid_tready``   +101.9
-``s_chan_tready``   +62.0
-``m_sym_tvalid``    +90.1
+``s_grid_tready``   +26.6
+``s_chan_tready``   +37.8
+``m_sym_tvalid``    +55.0
 ==================  ===========
 
 6.2 One domain in reset
@@ -572,32 +589,76 @@ ps for ``pclk``).
 ======  ===========  ============
 Corner  ``clk``      ``pclk``
 ======  ===========  ============
-SS      45.6         37.8
-TT      45.8         29.2
-FF      46.9         24.2
+SS      75.7         16.8
+TT      53.3         11.3
+FF      40.2         8.7
 ======  ===========  ============
+
+The ``clk`` figure misses the limit at SS and TT. The port registers that miss
+it, 26 of 969 at SS and 18 at TT, are grid writer registers clocked late, the
+worst being ``u_grid_writer.beat_data[31]`` at 583.3 ps against the mean of
+507.6 ps at SS. They sit under the clock gates ``_154344_`` and ``_154345_``,
+whose branches are the latest of the tree. This miss is listed in section 10.
+The 43 ``pclk`` port registers are well within their limit.
 
 7.4 Slack
 ---------
 
 The worst slack of run |run| at sign-off, on extracted parasitics with 5%
-on-chip variation, is given in the following table, in ps.
+on-chip variation, is given in the following table, in ps. Setup includes
+the output paths against their output delay.
 
 =====  ======  ========  =======
 Mode   Corner  Setup     Hold
 =====  ======  ========  =======
-func   SS      -9.0      +1.5
-func   TT      +124.1    -7.5
-func   FF      +159.0    -14.7
-shift  SS      +1,757.0  +1.5
-shift  TT      +1,820.6  -7.5
-shift  FF      +1,856.3  -14.7
+func   SS      +0.6      +9.0
+func   TT      +105.0    +7.6
+func   FF      +145.9    +5.0
+shift  SS      +1,721.7  +9.0
+shift  TT      +1,801.5  +7.6
+shift  FF      +1,843.1  +5.0
 =====  ======  ========  =======
 
-Setup misses on 23 endpoints at SS, the worst inside the refit. Hold misses on
-2 endpoints at TT and 9 at FF, the worst on the scan link from
-``u_sram_grid_b0.rdata[68]`` to ``u_grid_writer.read_pilot[0]``. No worst path
-involves a port.
+Every setup and hold check of both modes passes at SS, TT and FF. The paths
+that set these figures are given in the following table. Hold is set by the
+same paths in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Check
+     - Corners
+     - Worst path
+   * - Setup, ``func``
+     - SS
+     - ``u_group_stage.feed_count[5]`` to ``feed_y[18]``
+   * - Setup, ``func``
+     - TT
+     - ``rst_n`` to ``s_grid_tready``, the reset gating of section 6.1
+   * - Setup, ``func``
+     - FF
+     - ``rst_n`` to ``s_chan_tready``
+   * - Setup, ``shift``
+     - SS, TT
+     - ``rst_n`` to ``s_grid_tready``
+   * - Setup, ``shift``
+     - FF
+     - ``rst_n`` to ``s_chan_tready``
+   * - Hold
+     - SS
+     - input ``s_chan_tdata[21]`` to ``u_table_writer.word_ring[309]``
+   * - Hold
+     - TT
+     - scan link from ``u_sram_grid_a0.wdata_q[85]`` to ``decision_data[109]``
+   * - Hold
+     - FF
+     - ``bank_read_data[299]`` to ``u_group_stage.grid_buffer[1][299]``
+
+Inside the block the worst setup path at TT and FF runs from the input
+``s_grid_tlast`` to the enable of the clock gate ``_154345_``, with +163.5 ps
+at TT and +257.2 ps at FF. In ``shift`` it runs from
+``u_regs.response_data[30]`` to the lockup latch, with +4,920 ps at SS.
 
 8 Test
 ======
@@ -638,7 +699,7 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Its flops are
 inverts the chain and a chain of odd length inverts from input to output. Each
 chain is reordered after the clock tree so that the flops of one leaf net
 follow each other. Only the four flops of the two reset synchronizers stay
-outside the chains. One lockup latch (``DLLx1``) sits in chain 13, where it
+outside the chains. One lockup latch (``DLLx1``) sits in chain 14, where it
 passes from ``pclk`` flops to ``clk`` flops.
 
 The chains of run |run|, from the chain report that the reorder after the
@@ -646,33 +707,27 @@ clock tree writes (``reports/scan_chains.rpt`` in the build folder), are given
 in the following table. The chain report of the final build is the reference
 for pattern generation, because the chains follow placement.
 
-=======  ======  =========  ==========
-Chain    Flops   Clocks     Inverting
-=======  ======  =========  ==========
-0        1,272   clk        no
-1        1,272   clk        no
-2        1,272   clk        no
-3        1,273   clk        yes
-4        1,273   clk        yes
-5        1,272   clk        no
-6        1,272   clk        no
-7        1,273   clk        yes
-8        1,273   clk        yes
-9        1,273   clk        yes
-10       1,272   clk        no
-11       1,273   clk        yes
-12       1,273   clk        yes
-13       1,272   pclk, clk  no
-14       1,273   clk        yes
-15       1,272   clk        no
-=======  ======  =========  ==========
+==========================  ======================  =========  ==========
+Chains                      Elements                Clocks     Inverting
+==========================  ======================  =========  ==========
+0 to 13, 15                 1,268 flops each        clk        no
+14                          207 ``pclk`` flops,     pclk, clk  yes
+                            the lockup latch and
+                            1,060 ``clk`` flops
+==========================  ======================  =========  ==========
 
-A gate-level shift of every chain passed on the final netlist of run |run|
-(``scripts/scan_shift_sim.py``). After a functional reset ``scan_out`` is
-unknown, because each chain ends on a flop without reset (section 10).
+The chains hold 20,287 flops. A gate-level shift of 1,316 bits through each
+of the 16 chains, 48 beyond the longest, passed on the final netlist of run
+|run| (``scripts/scan_shift_sim.py``). After a functional reset
+``scan_out`` is known, because every chain ends on a flop that reset
+defines. The four-state reset simulation of the final netlist
+(``scripts/reset_xsim.py``) passed in the same run.
 
 9 Hand-off views
 ================
+
+9.1 Views
+---------
 
 ``make views`` writes the views from the final layout. They are listed in the
 following table, with what each rests on.
@@ -686,14 +741,15 @@ following table, with what each rests on.
      - Rests on
    * - Abstract LEF
      - none
-     - The final layout's outline, signal pins (section 3) and M9 supply
-       straps (section 4.1)
+     - The final layout's outline, signal pins (section 3) and M8 and M9
+       supply straps (section 4.1)
    * - Liberty
      - ``func`` at SS and FF
      - The final netlist, its extracted parasitics and ``func.sdc``. Arcs
        that pass through an SRAM are estimates, because the macro has a
-       typical view only, derated by 10% in the constraints. There is no TT
-       view and no ``shift`` view.
+       typical view only, derated by 10% in the constraints. Each output
+       arc carries one clock-to-output, that of the latest path (section
+       9.2). There is no TT view and no ``shift`` view.
    * - Netlist
      - none
      - The final netlist, with the scan chains and the clock tree
@@ -716,12 +772,56 @@ following table, with what each rests on.
      - none
      - Each pin's name, edge, layer and position from the final database
 
+9.2 Models against the layout
+-----------------------------
+
+The views check that ``make signoff`` runs (``scripts/check_views.py``) times
+the stream and symbol ports through each Liberty model and through the
+extracted final layout, and fails if a setup, hold or clock-to-output figure
+differs by more than 5 ps and 5%. In run |run| it passed at SS and FF, as
+given in the following table, where each difference is the model's figure less
+the layout's, in ps.
+
+======  ==========  ==========  ==========  ==========  =================
+Corner  Setup arcs  Worst       Hold arcs   Worst       Clock-to-output
+                    difference              difference  arcs, worst
+======  ==========  ==========  ==========  ==========  =================
+SS      304         0.00        304         0.00        120, -1.79
+FF      304         0.00        304         0.00        120, -2.17
+======  ==========  ==========  ==========  ==========  =================
+
+A Liberty model carries one clock-to-output for each arc, that of the latest
+path, and a top level that reads the model takes it for the earliest path
+too. The check also shows the layout's earliest clock-to-output beside the
+model's figure, without judging it. At ``s_chan_tready`` the two differ
+widely, as given in the following table, in ps. Why this output's earliest
+path is so much shorter was not examined.
+
+======  ======  ================  =======  ==========
+Corner  Edge    Layout, earliest  Model    Difference
+======  ======  ================  =======  ==========
+SS      rise    830.7             932.6    101.9
+SS      fall    831.5             937.1    105.7
+FF      rise    495.6             550.9    55.3
+FF      fall    498.7             556.4    57.6
+======  ======  ================  =======  ==========
+
+A top level that times hold at ``s_chan_tready`` from the models is
+therefore optimistic by up to 106 ps at SS and 58 ps at FF. It must time hold
+at that port from the layout's figures above. At every other output the
+layout's earliest clock-to-output lies 19.8 to 25.6 ps below the model's
+figure at SS and 11.1 to 14.9 ps below it at FF. That is within 5% of the
+figure, so the check passes those arcs, but a hold check from the models is
+optimistic there by as much. This hazard is listed in section 10.
+
 10 Misses that stand
 ====================
 
-The block is not signed off. The misses of run |run| that stand, as
-``signoff/pending`` lists them, are given in the following table. Work on the
-first three will change the layout, and with it the views.
+The block is not signed off. The whole sign-off of run |run| ended in
+``SIGNOFF FAIL`` with 25 checks passed, and every one of the project's own
+checks and the views check passed. The misses that stand for run |run| are
+given in the following table. The correction of the drop and any correction
+of the port-register skew will change the layout, and with it the views.
 
 .. list-table::
    :header-rows: 1
@@ -729,21 +829,35 @@ first three will change the layout, and with it the views.
 
    * - Miss
      - State
-   * - Slack
-     - Setup at SS and hold at TT and FF in both modes (section 7.4). A
-       second ECO round on sign-off's parasitics is the next step.
-   * - Clock-pin slew
-     - 14 clock pins over 60 ps at TT (section 5.3)
-   * - Four-state reset simulation
-     - ``scan_out`` is unknown after reset (section 8.2)
+   * - IR drop
+     - VSS 4.19% against 3% (section 4.3). The power grid is corrected in
+       the flow, and the same layout with the corrected grid's via stacks
+       reads 1.48% (run ir_1), but no routed layout has the corrected grid
+       yet.
+   * - Clock-domain crossings
+     - The whole sign-off failed on 160 crossings that its configuration
+       did not list, because the configuration named the handshake
+       registers by their RTL hierarchy where the netlist names them after
+       their output nets. The configuration now uses the netlist's names,
+       and the crossings check alone (``signoff run --only crossings``)
+       passes 5 of 5 items on this layout. The design did not change.
+   * - Port-register skew
+     - Open. 26 of the 969 ``clk`` port registers are up to 75.7 ps from
+       the mean arrival at SS and 18 up to 53.3 ps at TT, against 50 ps
+       (section 7.3).
    * - Mutants
-     - 25 of 30 caught (83.3%) against a bar of 85%, and 17 of 20 in
-       control logic
-   * - RTL check
-     - Sign-off's read of the RTL is stopped by the kernel at about 31 GB
-   * - Placement floorplan check
-     - Placement repair sizes the lockup latch to ``DLLx2``, and the stage
-       after the clock tree restores ``DLLx1``, so the check fails on the
-       placed database and passes on the final one
+     - Open. 25 of 30 caught (83.3%) against a bar of 85%, and 18 of 20
+       in control logic. The check's equivalence proof stops at 20 s of
+       CPU, so two survivors that separate proofs show to change no output
+       of their modules still count as missed.
+   * - Earliest clock-to-output
+     - The Liberty models give the latest clock-to-output only. At
+       ``s_chan_tready`` the layout's earliest is up to 106 ps (SS) and 58
+       ps (FF) below it, so hold at that port must be timed from the
+       layout's figures (section 9.2). At the other outputs the difference
+       is up to 25.6 ps (SS) and 14.9 ps (FF).
 
-.. |run| replace:: real_route_4
+Figures on paths through the SRAMs, and the SRAMs' power and drop, remain
+estimates, because the macro has a typical-only Liberty view.
+
+.. |run| replace:: real_route_6
