@@ -475,11 +475,16 @@ puts "Trunk buffers copied for slew: $trunk_splits, gates sized to ICGx5: $gates
 # ============================================================================
 
 # The builder balances gated and free branches with chains of delay
-# buffers and overshoots by up to 100 ps. A buffer that drives a single
-# tree cell is bypassed where every register below it stays within the
-# window after, and a buffer is added ahead of a branch that lies wholly
-# below the window. A buffer that drives a register is never bypassed,
-# since the register would then hang on an upper net.
+# buffers below the port and below the coarse gates, and the leaf cuts and
+# trunk copies above add delay that differs from branch to branch. A branch
+# that lies wholly above the window is moved up one level, from its
+# parent's output to the parent's input, where every register below it
+# stays within the window after. The parent may drive other branches, so a
+# late gate or branch leaves its delay chain without its early siblings,
+# and a copy under a gate can skip a level that its sibling groups do not
+# have. A buffer that drives a register is never skipped, nor a gate or a
+# port buffer. A buffer is added ahead of a branch that lies wholly below
+# the window.
 walk_tree
 set registers {}
 foreach parent [array names children] {
@@ -492,9 +497,46 @@ set trim_window 20.0
 set trim_step   20.0
 puts [format "Trim window %.1f +- %.1f ps at SS over %d registers" $trim_target $trim_window [llength $registers]]
 
-set bypassed 0
+proc skippable {parent} {
+    if {$parent eq "NULL" || ![regexp {^BUF} [[$parent getMaster] getName]]} { return 0 }
+    if {[net_driver [[$parent findITerm A] getNet]] eq "NULL"} { return 0 }
+    set output_net [[$parent findITerm Y] getNet]
+    if {[llength [$output_net getBTerms]]} { return 0 }
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal] && [is_register_clock $iterm]} { return 0 }
+    }
+    return 1
+}
+
+# A gate that moves up sees its clock earlier by the skipped delay, and its
+# enable has that much less time, which repair can't recover where the
+# enable comes straight from an input port. A branch moves only where every
+# gate in it keeps this much gating slack after.
+set gate_margin 10.0
+
+proc gating_slack {inst} {
+    global children
+    set worst ""
+    set queue [list $inst]
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set cell [lindex $queue $index]
+        if {[regexp {^ICG} [[$cell getMaster] getName]]} {
+            set slack [get_property [iterm_pin [$cell findITerm ENA]] slack_max]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+        }
+        if {![info exists children($cell)]} continue
+        foreach child $children($cell) {
+            if {[lindex $child 0] ne "register"} { lappend queue $child }
+        }
+    }
+    return $worst
+}
+
+set moved_up 0
+set removed  0
 set added    0
-for {set pass 0} {$pass < 6} {incr pass} {
+set gate_held 0
+for {set pass 0} {$pass < 10} {incr pass} {
     walk_tree
     set marked [dict create]
     set changes 0
@@ -502,35 +544,31 @@ for {set pass 0} {$pass < 6} {incr pass} {
         if {[dict exists $marked $inst] || ![info exists span($inst)]} continue
         lassign $span($inst) low high
         set input  [clock_input $inst]
-        set output [clock_output $inst]
-        set load_count 0
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isInputSignal]} { incr load_count }
-        }
-        set single_cell 0
-        if {$load_count == 1} {
-            foreach iterm [[$output getNet] getITerms] {
-                if {[$iterm isInputSignal] && [is_tree_input $iterm]} { set single_cell 1 }
-            }
-        }
-        if {[regexp {^BUF} [[$inst getMaster] getName]] && $single_cell \
-                && ![llength [[$output getNet] getBTerms]]} {
-            set delay [expr {[slow_arrival [iterm_pin $output]] - [slow_arrival [iterm_pin $input]]}]
-            if {$high > $trim_target + $trim_window && $low - $delay >= $trim_target - $trim_window} {
-                set in_net  [$input getNet]
-                set out_net [$output getNet]
-                foreach iterm [$out_net getITerms] {
-                    if {[$iterm isInputSignal]} { set load $iterm }
-                }
-                mark_subtree [$load getInst]
-                $load disconnect
+        set parent [net_driver [$input getNet]]
+        if {$high > $trim_target + $trim_window && [skippable $parent]} {
+            set delay [expr {[slow_arrival [iterm_pin [$parent findITerm Y]]] \
+                             - [slow_arrival [iterm_pin [$parent findITerm A]]]}]
+            set gating [gating_slack $inst]
+            if {$gating ne "" && $gating - $delay < $gate_margin} {
+                incr gate_held
+            } elseif {$low - $delay >= $trim_target - $trim_window} {
+                mark_subtree $inst
+                set out_net [$input getNet]
                 $input disconnect
-                $output disconnect
-                $load connect $in_net
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $out_net
-                incr bypassed
+                $input connect [[$parent findITerm A] getNet]
+                incr moved_up
                 incr changes
+                set loads 0
+                foreach iterm [$out_net getITerms] {
+                    if {[$iterm isInputSignal]} { incr loads }
+                }
+                if {!$loads} {
+                    [$parent findITerm A] disconnect
+                    [$parent findITerm Y] disconnect
+                    odb::dbInst_destroy $parent
+                    odb::dbNet_destroy $out_net
+                    incr removed
+                }
                 continue
             }
         }
@@ -551,10 +589,11 @@ for {set pass 0} {$pass < 6} {incr pass} {
             incr changes
         }
     }
+    puts "Trim pass $pass: $changes branches changed"
     if {!$changes} break
     estimate_parasitics -placement
 }
-puts "Latency trim: $bypassed buffers bypassed, $added added"
+puts "Latency trim: $moved_up branches moved up a level, $removed buffers left without loads removed, $added added, $gate_held moves held for gating slack"
 
 # ============================================================================
 # Macro clock taps
