@@ -508,34 +508,9 @@ proc skippable {parent} {
     return 1
 }
 
-# A gate that moves up sees its clock earlier by the skipped delay, and its
-# enable has that much less time, which repair can't recover where the
-# enable comes straight from an input port. A branch moves only where every
-# gate in it keeps this much gating slack after.
-set gate_margin 10.0
-
-proc gating_slack {inst} {
-    global children
-    set worst ""
-    set queue [list $inst]
-    for {set index 0} {$index < [llength $queue]} {incr index} {
-        set cell [lindex $queue $index]
-        if {[regexp {^ICG} [[$cell getMaster] getName]]} {
-            set slack [get_property [iterm_pin [$cell findITerm ENA]] slack_max]
-            if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
-        }
-        if {![info exists children($cell)]} continue
-        foreach child $children($cell) {
-            if {[lindex $child 0] ne "register"} { lappend queue $child }
-        }
-    }
-    return $worst
-}
-
 set moved_up 0
 set removed  0
 set added    0
-set gate_held 0
 for {set pass 0} {$pass < 10} {incr pass} {
     walk_tree
     set marked [dict create]
@@ -548,10 +523,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
         if {$high > $trim_target + $trim_window && [skippable $parent]} {
             set delay [expr {[slow_arrival [iterm_pin [$parent findITerm Y]]] \
                              - [slow_arrival [iterm_pin [$parent findITerm A]]]}]
-            set gating [gating_slack $inst]
-            if {$gating ne "" && $gating - $delay < $gate_margin} {
-                incr gate_held
-            } elseif {$low - $delay >= $trim_target - $trim_window} {
+            if {$low - $delay >= $trim_target - $trim_window} {
                 mark_subtree $inst
                 set out_net [$input getNet]
                 $input disconnect
@@ -593,7 +565,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
     if {!$changes} break
     estimate_parasitics -placement
 }
-puts "Latency trim: $moved_up branches moved up a level, $removed buffers left without loads removed, $added added, $gate_held moves held for gating slack"
+puts "Latency trim: $moved_up branches moved up a level, $removed buffers left without loads removed, $added added"
 
 # ============================================================================
 # Macro clock taps
