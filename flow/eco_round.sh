@@ -40,6 +40,10 @@ items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]
 if not items:
     sys.exit("eco_round: sign-off's slack check has no items")
 for item in items:
+    # A pending row with nothing under it fails as its own item, which no
+    # repair can mend
+    if item["name"].startswith("pending/"):
+        continue
     if item["status"] != "pass":
         print(f'{item["name"]}: {item["text"].split(" [")[0]}')
 EOF
