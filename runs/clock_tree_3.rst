@@ -1,0 +1,72 @@
+==============================================
+clock_tree_3: a gating-slack bound on the trim
+==============================================
+
+1 Run
+=====
+
+The latency trim of ``clock_tree_2a`` moves late branches up and took the
+skew at SS from 120.3 to 40.3 ps, but it moved the gate ``_154345_`` three
+levels up its delay chain, so that the gate's enable from the port
+``s_grid_tlast`` missed by 17.6 ps after ``4_2`` (runs/clock_tree_2.rst).
+Meanwhile the whole sign-off of ``real_route_6``, built without the trim,
+failed on the port registers' skew against the mean arrival (75.7 ps at
+SS, 50 allowed), on the late branches that the trim moves up.
+
+This trial (commit ``0f55cd2`` on the branch of this record) bounds the
+trim: a branch moves only where every clock gate in it keeps 10 ps of
+setup slack at its enable after the move, counting the skipped delay. The
+tree stage (``flow/cts.tcl``) was run by hand with 4 threads on
+``real_route_6``'s placed database (``3_3_repair.odb``) in a build folder
+of its own.
+
+2 Result
+========
+
+The trim did not settle, and its passes grew::
+
+   Trim window 555.9 +- 20.0 ps at SS over 20082 registers
+   Trim pass 0: 49 branches changed
+   ...
+   Trim pass 5: 80 branches changed
+   Trim pass 6: 113 branches changed
+   Trim pass 7: 0 branches changed
+   Latency trim: 330 branches moved up a level, 101 buffers left without loads removed, 38 added, 273 moves held for gating slack
+
+After ``4_1`` the stage report gave WNS -553.7 ps (TNS -210.6 ns) and a
+worst hold of -689.1 ps, against -169.1 ps and -98.1 ps for the tree of ``real_route_6``.
+A path to ``refit_b1[56]`` timed on the stage's database shows the cause::
+
+   91  105.70  505.03  263.16  475.83 ^ u_gate_refit.u_icg/GCLK (ICGx3_ASAP7_75t_R)
+
+The bound held the refit's gate where it was, and the trim then moved the
+branches below that gate up one level at a time until 91 of them hung on
+the gate's own output, a load of 105.7 fF with a slew of 505 ps at SS. The
+trim checks the arrival of the branch that moves, but not the load of the
+net that receives it, so the held gate's output took every branch below
+it. ``clock_tree_2b``, which held gates with a port-driven enable in place,
+failed the same way (runs/clock_tree_2.rst, section 5).
+
+=================================  ================  ================
+Figure after ``4_1``               ``real_route_6``  with the bound
+=================================  ================  ================
+WNS, TNS at SS                     -169.1 ps, -6.1   -553.7 ps, -210.6
+                                   ns                ns
+Worst hold                         -98.1 ps          -689.1 ps
+Load on ``u_gate_refit.u_icg``     not recorded      91 pins, 105.7 fF
+=================================  ================  ================
+
+3 Decision
+==========
+
+The bound is not kept. The flow takes the trim of ``clock_tree_2a`` as it
+was tried (``d85cf3b``), since its tree kept every register clock pin under
+60 ps at TT and left one gating check 17.6 ps short, which the ECO rounds
+are to repair. A trim that holds any gate must also bound the load of the
+net that a moved branch joins, and that has not been tried.
+
+4 Open
+======
+
+The repair stage after the tree was stopped for this trial, and nothing
+after ``4_1`` was run.
