@@ -33,13 +33,15 @@ views check. Four checks did not pass:
 |---|---|---|
 | crossings | failed: 160 crossings unlisted, because the `[[crossing]]` entries named the RTL's registers and the netlist names them after their output nets | entries renamed (`a644a55`); `signoff run --only crossings` on the same layout passes 5 of 5 |
 | ir | failed: VSS 4.19% (limit 3%) on the last row below the macros, whose rail the macro grid's halo left without via stacks (runs/ir_1.rst) | halo fixed in flow/pdn.tcl (`451395d`); with those via stacks the same layout reads VSS 1.48%, VDD 1.86% |
-| clocks | open: clock-pin slew passes (30.5 ps at TT), but 26 of 969 port registers of the grid writer are up to 75.7 ps from the mean arrival at SS (limit 50 ps) | open in signoff/pending; the latency trim of runs/clock_tree_2.rst removes that tail and is being tried with a check of each gate's enable slack |
+| clocks | open: clock-pin slew passes (30.5 ps at TT), but 26 of 969 port registers of the grid writer are up to 75.7 ps from the mean arrival at SS (limit 50 ps) | open in signoff/pending; the latency trim of runs/clock_tree_2.rst, which removes that tail (40.3 ps of skew at SS after the tree stage) and leaves one gate enable 17.6 ps short for the ECO stage, is in the flow (`d85cf3b`); a bound on the gates' enable slack failed (runs/clock_tree_3.rst) |
 | mutants | open: 25 of 30 over all modules (bar 26), 18 of 20 in control | open in signoff/pending as a tool row: the check's equivalence proof stops at 20 s whatever `patience` is (runs/mutants_5.rst), and `make mutant-proofs` stands in for it on the two equivalent survivors (runs/mutant_proofs_1.rst) |
 
 The crossings and ir fixes reach a layout only through a new run from the
-power-grid stage. That run (real_route_7) was started from an empty build
-folder at `451395d` and had not finished when this was written, so no
-layout of the current repository has been signed off.
+power-grid stage. That run (real_route_7) began in an empty build folder
+with `make signoff` at `451395d`, and make was restarted at the tree stage
+at `348de22`, which adds the trim, while every earlier stage stayed on its
+content stamps. It had not finished when this was written, so no layout of
+the current repository has been signed off.
 
 Closed since the sign-off of real_route_4 (runs/real_route_4.rst), each at
 its cause: the rtl check ends and proves all 21,007 registers of the RTL, since the
