@@ -794,8 +794,11 @@ A Liberty model carries one clock-to-output for each arc, that of the latest
 path, and a top level that reads the model takes it for the earliest path
 too. The check also shows the layout's earliest clock-to-output beside the
 model's figure, without judging it. At ``s_chan_tready`` the two differ
-widely, as given in the following table, in ps. Why this output's earliest
-path is so much shorter was not examined.
+widely, as given in the following table, in ps. The port is driven by
+logic from several registers, and at SS its earliest path starts at
+``u_table_writer.taken_end``, clocked at 495.2 ps, and its latest at
+``u_sequencer.bank_claimed[0]``, clocked at 567.9 ps and one cell deeper
+(``sta`` on the views' netlist and SS SPEF of run |run|).
 
 ======  ======  ================  =======  ==========
 Corner  Edge    Layout, earliest  Model    Difference
