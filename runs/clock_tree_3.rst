@@ -56,17 +56,41 @@ Worst hold                         -98.1 ps          -689.1 ps
 Load on ``u_gate_refit.u_icg``     not recorded      91 pins, 105.7 fF
 =================================  ================  ================
 
-3 Decision
+3 Load bound
+============
+
+A second trial (``clock_tree_4``, commit ``458812f`` on the same branch)
+added a bound of 12 loads on the net that takes a moved branch, and was run
+the same way. The trim then ended after nine passes::
+
+   Latency trim: 298 branches moved up a level, 83 buffers left without loads removed, 38 added, 366 moves held for gating slack, 338 for load
+
+``scripts/clock_report.tcl`` on its ``4_1_cts.odb`` gave the ``clk``
+registers 536.2 to 677.0 ps at SS, 140.8 ps of skew, where the tree of
+``clock_tree_2a`` had 38.7 ps after ``4_1`` and that of ``real_route_6``
+119.5 ps. Held gates keep their late branches whole, and the load bound
+stops the branches below them from moving up, so the late tail stays.
+
+=================================  ================  ================  ================
+Figure after ``4_1``               ``real_route_6``  gating bound      gating and load
+=================================  ================  ================  ================
+WNS at SS                          -169.1 ps         -553.7 ps         -157.2 ps
+TNS at SS                          -6.1 ns           -210.6 ns         -9.0 ns
+Worst hold                         -98.1 ps          -689.1 ps         -144.4 ps
+Skew of ``clk`` registers, SS      119.5 ps          not measured      140.8 ps
+=================================  ================  ================  ================
+
+4 Decision
 ==========
 
-The bound is not kept. The flow takes the trim of ``clock_tree_2a`` as it
+Neither bound is kept. The flow takes the trim of ``clock_tree_2a`` as it
 was tried (``d85cf3b``), since its tree kept every register clock pin under
 60 ps at TT and left one gating check 17.6 ps short, which the ECO rounds
-are to repair. A trim that holds any gate must also bound the load of the
-net that a moved branch joins, and that has not been tried.
+are to repair. A trim that holds a gate must still bring that gate's registers into the
+window, for example by delaying the other branches instead, and that has
+not been tried.
 
-4 Open
+5 Open
 ======
 
-The repair stage after the tree was stopped for this trial, and nothing
-after ``4_1`` was run.
+The repair stage after the tree was not run for either trial.

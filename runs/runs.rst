@@ -63,6 +63,7 @@ ir_1                   pnc_top      6_final (3)     n/a       n/a        n/a    
 mutants_5              pnc_top      mutants (4)     n/a       n/a        n/a        n/a       n/a      n/a
 mutant_proofs_1        pnc_top      formal (4)      n/a       n/a        n/a        n/a       n/a      n/a
 clock_tree_3           pnc_top      4_1_cts         -553.7    -210,612   -689.1     n/a       n/a      n/a
+clock_tree_4           pnc_top      4_1_cts         -157.2    -8,988     -144.4     n/a       n/a      n/a
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -132,8 +133,8 @@ database with the via stacks of the new power grid added (VSS 1.48%).
   bench (25 of 30, 18 of 20).
 * ``ir_1.rst``: the VSS rail below the macro row, cut off from the M5
   straps by the macro grid's halo.
-* ``clock_tree_3.rst``: a bound on the gates' enable slack in the latency
-  trim, and the held gate's output that took every branch below it.
+* ``clock_tree_3.rst``: bounds on the gates' enable slack and on the load
+  of a net in the latency trim (``clock_tree_3``, ``clock_tree_4``).
 * ``mutants_5.rst``: the mutants check's proof limit, which ``patience``
   does not change (25 of 30 at ``patience`` 40).
 * ``mutant_proofs_1.rst``: formal proofs that mutants 9 and 24 of the draw
