@@ -13,7 +13,7 @@ Meanwhile the whole sign-off of ``real_route_6``, built without the trim,
 failed on the port registers' skew against the mean arrival (75.7 ps at
 SS, 50 allowed), on the late branches that the trim moves up.
 
-This trial (commit ``0f55cd2`` on the branch of this record) bounds the
+This trial (commit ``0f55cd2``) bounds the
 trim: a branch moves only where every clock gate in it keeps 10 ps of
 setup slack at its enable after the move, counting the skipped delay. The
 tree stage (``flow/cts.tcl``) was run by hand with 4 threads on
@@ -59,9 +59,22 @@ Load on ``u_gate_refit.u_icg``     not recorded      91 pins, 105.7 fF
 3 Load bound
 ============
 
-A second trial (``clock_tree_4``, commit ``458812f`` on the same branch)
-added a bound of 12 loads on the net that takes a moved branch, and was run
-the same way. The trim then ended after nine passes::
+A second trial (``clock_tree_4``) added a bound of 12 loads on the net that
+takes a moved branch to the trim of ``0f55cd2``, and was run the same way.
+The change was::
+
+   set new_net [[$parent findITerm A] getNet]
+   set new_loads 1
+   foreach iterm [$new_net getITerms] {
+       if {[$iterm isInputSignal]} { incr new_loads }
+   }
+   if {$gating ne "" && $gating - $delay < $gate_margin} {
+       incr gate_held
+   } elseif {$new_loads > $trim_max_loads} {
+       incr load_held
+   } elseif {$low - $delay >= $trim_target - $trim_window} {
+
+The trim then ended after nine passes::
 
    Latency trim: 298 branches moved up a level, 83 buffers left without loads removed, 38 added, 366 moves held for gating slack, 338 for load
 
