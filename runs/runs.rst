@@ -64,6 +64,7 @@ mutants_5              pnc_top      mutants (4)     n/a       n/a        n/a    
 mutant_proofs_1        pnc_top      formal (4)      n/a       n/a        n/a        n/a       n/a      n/a
 clock_tree_3           pnc_top      4_1_cts         -553.7    -210,612   -689.1     n/a       n/a      n/a
 clock_tree_4           pnc_top      4_1_cts         -157.2    -8,988     -144.4     n/a       n/a      n/a
+real_route_7           pnc_top      5_1_grt (5)     -48.9     -5,242     -7.2       0         n/a      n/a
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -78,6 +79,9 @@ database with the via stacks of the new power grid added (VSS 1.48%).
 (4) No layout was made: the mutants check at ``patience`` 40
 (``mutants_5``), and the equivalence proofs of mutants 9 and 24 on
 ``pnc_divider`` and ``pnc_tap_solver`` (``mutant_proofs_1``).
+
+(5) Still running when this table was written; the figures are the
+global route's stage report (``runs/real_route_7.rst``).
 
 2 Records
 =========
@@ -135,6 +139,8 @@ database with the via stacks of the new power grid added (VSS 1.48%).
   straps by the macro grid's halo.
 * ``clock_tree_3.rst``: bounds on the gates' enable slack and on the load
   of a net in the latency trim (``clock_tree_3``, ``clock_tree_4``).
+* ``real_route_7.rst``: ``make signoff`` with the grid, crossing and tree
+  fixes, from an empty build folder.
 * ``mutants_5.rst``: the mutants check's proof limit, which ``patience``
   does not change (25 of 30 at ``patience`` 40).
 * ``mutant_proofs_1.rst``: formal proofs that mutants 9 and 24 of the draw
