@@ -33,7 +33,7 @@ views check. Four checks did not pass:
 |---|---|---|
 | crossings | failed: 160 crossings unlisted, because the `[[crossing]]` entries named the RTL's registers and the netlist names them after their output nets | entries renamed (`a644a55`); `signoff run --only crossings` on the same layout passes 5 of 5 |
 | ir | failed: VSS 4.19% (limit 3%) on the last row below the macros, whose rail the macro grid's halo left without via stacks (runs/ir_1.rst) | halo fixed in flow/pdn.tcl (`451395d`); with those via stacks the same layout reads VSS 1.48%, VDD 1.86% |
-| clocks | open: clock-pin slew passes (30.5 ps at TT), but 26 of 969 port registers of the grid writer are up to 75.7 ps from the mean arrival at SS (limit 50 ps) | open in signoff/pending; the latency trim of runs/clock_tree_2.rst, which removes that tail (40.3 ps of skew at SS after the tree stage) and leaves one gate enable 17.6 ps short for the ECO stage, is in the flow (`d85cf3b`); a bound on the gates' enable slack failed (runs/clock_tree_3.rst) |
+| clocks | open: clock-pin slew passes (30.5 ps at TT), but 26 of 969 port registers are up to 75.7 ps from the mean arrival at SS (limit 50 ps), the worst in the grid writer | open in signoff/pending; the latency trim of runs/clock_tree_2.rst, which removes that tail (40.3 ps of skew at SS after the tree stage) and leaves one gate enable 17.6 ps short for the ECO stage, is in the flow (`d85cf3b`); a bound on the gates' enable slack failed (runs/clock_tree_3.rst) |
 | mutants | open: 25 of 30 over all modules (bar 26), 18 of 20 in control | open in signoff/pending as a tool row: the check's equivalence proof stops at 20 s whatever `patience` is (runs/mutants_5.rst), and `make mutant-proofs` stands in for it on the two equivalent survivors (runs/mutant_proofs_1.rst) |
 
 The crossings and ir fixes reach a layout only through a new run from the
@@ -52,7 +52,7 @@ sign-off's own parasitics (eco_1, eco_2); the clock tree keeps every clock
 pin under 60 ps at TT (clock_tree_1); every scan chain ends on a register
 that reset defines, so the four-state reset simulation passes; the lockup
 latch stays DLLx1 and the floorplan check passes at every stage; and the
-ECO stage's router no longer stops on DRT-1231 (eco_1).
+ECO stage's router no longer stops on DRT-1231 (eco_1; none in the two routed ECO rounds of real_route_6).
 
 **RTL freeze.** The RTL is frozen at commit `4d71576` (specification,
 section 13). Two changes have been made since, each for a failing sign-off
