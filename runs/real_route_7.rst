@@ -29,6 +29,8 @@ Stitch to repair   4
 Tree (4_1)         19          restarted at 20:58; the trim's passes
 Tree repair (4_2)  9           6,152 hold buffers
 Global route       30          0 overflow, 640 hold buffers
+Detailed route     74          seven iterations to no violation
+ECO round 1        61          sign-off's slack 8 minutes, route 31
 =================  ==========  ============================================
 
 2 Tree
@@ -58,9 +60,62 @@ Worst hold after global     -7.6 ps               -7.2 ps
 route
 ==========================  ====================  ====================
 
-3 State
+3 Routing and ECO
+=================
+
+The detailed router went from 29,300 violations after its first iteration
+to 0 after the seventh (3,709, 2,300, 68, 6, 5). Sign-off's slack check of
+the routed database (the first ECO round's input) gave::
+
+   fail setup/func/SS: -0.027927 ns (at least 0), u_tap_solver.fit_busy$_SDFF_PN0_/QN to u_tap_solver.stage1_digits[19]$_DFF_P_/D; 14 of 42053 endpoints miss, by 0.1106 ns in all
+   fail hold/func/SS: -0.009842 ns (at least 0), s_chan_tdata[0] to u_table_writer.word_ring[288]$_DFF_P_/D; 34 of 41897 endpoints miss, by 0.1477 ns in all
+   fail hold/func/FF: -0.012166 ns (at least 0), s_chan_tdata[10] to u_table_writer.word_ring[298]$_DFF_P_/D; 90 of 41897 endpoints miss, by 0.4471 ns in all
+
+The clock-gating check of ``_154345_``, 17.6 ps short after ``4_2`` on
+placement estimates, passed on sign-off's extraction of the routed
+database, with 40.4 ps of setup slack at SS (from ``s_grid_tvalid``). The
+first round resized or added 293 cells, 260 of them hold buffers, and
+rerouted them with no violation. Sign-off's check of its result gave one
+miss::
+
+   fail hold/func/FF: -0.002244 ns (at least 0), u_out_reorder.beat_pick[0][5]$_SDFF_PN0_/QN to u_out_reorder.store[1][536]$_DFF_P_/SI; 1 of 41897 endpoints miss, by 0.002244 ns in all
+
+and the same endpoint in ``shift``. Every setup item passed in both modes.
+
+4 Clocks
+========
+
+Sign-off's clocks check was run alone on the routed database (``signoff
+run --only clocks -D stage=5_2_route -j 3``, 2,691 s). Every item passed,
+and the only failure was the pending row that no longer had anything under
+it, so the row was removed::
+
+   pass port_skew/func/SS/clk 0.025407 ns (at most 0.05), u_grid_writer.beat_data[31]$_DFF_P_/CLK at 0.5262, mean 0.5008; 0 of 969 port registers over
+   pass slew/func/TT 29.702 ps (at most 60), u_grid_writer.beat_data[12]$_DFF_P_/CLK; 0 of 20292 pins over
+   fail pending/* nothing fails under the pending row pnc_top:clocks: remove the row
+
+====================================  ================  ================
+Figure (sign-off's clocks check)      ``real_route_6``  ``real_route_7``
+====================================  ================  ================
+Port registers from the mean, SS      75.7 ps           25.4 ps
+Port registers from the mean, TT      53.3 ps           18.0 ps
+Port registers from the mean, FF      40.2 ps           15.6 ps
+Clock-pin slew at TT                  30.5 ps           29.7 ps
+Clock skew (sign-off's figure)        118.5 ps          67.8 ps
+Mean ``clk`` arrival at SS            507.6 ps          500.8 ps
+====================================  ================  ================
+
+The ECO rounds add no clock buffer unless a register's slack calls for it,
+and the first round added none, so the tree of the final layout is
+expected to be the same. Only the whole sign-off of the final layout can
+show that.
+
+5 State
 =======
 
-At the time of this record the detailed route was running. The ECO
-rounds, the GDS, the views and the whole sign-off follow in the same
-build folder.
+At the time of this record the second ECO round was repairing the hold
+miss above. The route of its changes, the third round's check, the GDS,
+the views and the whole sign-off follow in the same build folder. The
+clone was pulled to ``844f1f1`` during the second round; every commit
+since ``348de22`` changes only documents and ``signoff/pending``, and every
+content stamp was checked after the pull.

@@ -64,7 +64,7 @@ mutants_5              pnc_top      mutants (4)     n/a       n/a        n/a    
 mutant_proofs_1        pnc_top      formal (4)      n/a       n/a        n/a        n/a       n/a      n/a
 clock_tree_3           pnc_top      4_1_cts         -553.7    -210,612   -689.1     n/a       n/a      n/a
 clock_tree_4           pnc_top      4_1_cts         -157.2    -8,988     -144.4     n/a       n/a      n/a
-real_route_7           pnc_top      5_1_grt (5)     -48.9     -5,242     -7.2       0         n/a      n/a
+real_route_7           pnc_top      5_3_eco_1 (5)   +1.0      0          -2.2       0         0        28,230
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -80,8 +80,9 @@ database with the via stacks of the new power grid added (VSS 1.48%).
 (``mutants_5``), and the equivalence proofs of mutants 9 and 24 on
 ``pnc_divider`` and ``pnc_tap_solver`` (``mutant_proofs_1``).
 
-(5) Still running when this table was written; the figures are the
-global route's stage report (``runs/real_route_7.rst``).
+(5) Still running when this table was written: sign-off's slack check of
+the first ECO round's result, where every setup item passed and one hold
+endpoint missed at FF (``runs/real_route_7.rst``).
 
 2 Records
 =========

@@ -33,15 +33,18 @@ views check. Four checks did not pass:
 |---|---|---|
 | crossings | failed: 160 crossings unlisted, because the `[[crossing]]` entries named the RTL's registers and the netlist names them after their output nets | entries renamed (`a644a55`); `signoff run --only crossings` on the same layout passes 5 of 5 |
 | ir | failed: VSS 4.19% (limit 3%) on the last row below the macros, whose rail the macro grid's halo left without via stacks (runs/ir_1.rst) | halo fixed in flow/pdn.tcl (`451395d`); with those via stacks the same layout reads VSS 1.48%, VDD 1.86% |
-| clocks | open: clock-pin slew passes (30.5 ps at TT), but 26 of 969 port registers are up to 75.7 ps from the mean arrival at SS (limit 50 ps), the worst in the grid writer | open in signoff/pending; the latency trim of runs/clock_tree_2.rst, which removes that tail (40.3 ps of skew at SS after the tree stage) and leaves one gate enable 17.6 ps short for the ECO stage, is in the flow (`d85cf3b`); a bound on the gates' enable slack failed (runs/clock_tree_3.rst) |
+| clocks | open: clock-pin slew passes (30.5 ps at TT), but 26 of 969 port registers are up to 75.7 ps from the mean arrival at SS (limit 50 ps), the worst in the grid writer | the latency trim of runs/clock_tree_2.rst is in the flow (`d85cf3b`), and on real_route_7's routed database the clocks check passes every item (port registers within 25.4 ps at SS, clock-pin slew 29.7 ps at TT), so the pending row is removed; bounds on the trim failed (runs/clock_tree_3.rst) |
 | mutants | open: 25 of 30 over all modules (bar 26), 18 of 20 in control | open in signoff/pending as a tool row: the check's equivalence proof stops at 20 s whatever `patience` is (runs/mutants_5.rst), and `make mutant-proofs` stands in for it on the two equivalent survivors (runs/mutant_proofs_1.rst) |
 
 The crossings and ir fixes reach a layout only through a new run from the
 power-grid stage. That run (real_route_7) began in an empty build folder
 with `make signoff` at `451395d`, and make was restarted at the tree stage
 at `348de22`, which adds the trim, while every earlier stage stayed on its
-content stamps. It had not finished when this was written, so no layout of
-the current repository has been signed off.
+content stamps. When this was written it had routed with no violation,
+and sign-off's slack check of its first ECO round passed every setup item
+in both modes (+1.0 ps at SS) and missed hold at FF by 2.2 ps on one scan
+endpoint, which the second round was repairing (runs/real_route_7.rst).
+No layout of the current repository has yet had the whole sign-off.
 
 Closed since the sign-off of real_route_4 (runs/real_route_4.rst), each at
 its cause: the rtl check ends and proves all 21,007 registers of the RTL, since the
