@@ -110,12 +110,32 @@ and the first round added none, so the tree of the final layout is
 expected to be the same. Only the whole sign-off of the final layout can
 show that.
 
-5 State
+5 Second and third ECO rounds
+=============================
+
+The second round added 4 hold buffers and rerouted them with no violation
+(59 minutes, 01:10). The third round's slack check of that database
+passed every item and closed the loop::
+
+   PASS  slack        48 of 48 items passed, 689 s
+
+==============  ==========  ==========  ==========  ==========
+Mode, check     SS (ps)     TT (ps)     FF (ps)     Worst path at SS
+==============  ==========  ==========  ==========  ==========
+func setup      +1.0        +121.8      +157.2      ``u_factor.stage2_dest[1]`` to ``u_factor.d_im[8]``
+func hold       +6.0        +8.4        +5.1        ``u_grid_writer.read_pipe[2]`` to ``u_refit.column1[1]`` (SI)
+shift setup     +1,747.8    +1,818.3    +1,854.4    outputs; registers +4,919.9
+shift hold      +6.0        +8.4        +5.1        as ``func``
+==============  ==========  ==========  ==========  ==========
+
+The setup figures at TT and FF are sign-off's, which include the outputs;
+the gating check of ``_154345_`` has +178.4 ps at TT and +256.3 ps at FF.
+
+6 State
 =======
 
-At the time of this record the second ECO round was repairing the hold
-miss above. The route of its changes, the third round's check, the GDS,
-the views and the whole sign-off follow in the same build folder. The
+At the time of this record the final stage was running. The GDS, the
+views and the whole sign-off follow in the same build folder. The
 clone was pulled to ``844f1f1`` during the second round; every commit
 since ``348de22`` changes only documents and ``signoff/pending``, and every
 content stamp was checked after the pull.

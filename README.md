@@ -41,10 +41,11 @@ power-grid stage. That run (real_route_7) began in an empty build folder
 with `make signoff` at `451395d`, and make was restarted at the tree stage
 at `348de22`, which adds the trim, while every earlier stage stayed on its
 content stamps. When this was written it had routed with no violation,
-and sign-off's slack check of its first ECO round passed every setup item
-in both modes (+1.0 ps at SS) and missed hold at FF by 2.2 ps on one scan
-endpoint, which the second round was repairing (runs/real_route_7.rst).
-No layout of the current repository has yet had the whole sign-off.
+and after two ECO rounds sign-off's slack check passed all 48 items of
+both modes at SS, TT and FF (setup +1.0 ps at SS, hold +5.1 ps at FF;
+runs/real_route_7.rst). Its GDS, views and whole sign-off were still to
+come, so no layout of the current repository has yet had the whole
+sign-off.
 
 Closed since the sign-off of real_route_4 (runs/real_route_4.rst), each at
 its cause: the rtl check ends and proves all 21,007 registers of the RTL, since the
