@@ -139,3 +139,45 @@ views and the whole sign-off follow in the same build folder. The
 clone was pulled to ``844f1f1`` during the second round; every commit
 since ``348de22`` changes only documents and ``signoff/pending``, and every
 content stamp was checked after the pull.
+
+7 Whole sign-off
+================
+
+The third round closed the ECO loop, and make wrote the final database, the
+GDS and the views (01:36). The committed LEF and Liberty models were
+replaced by the views of this layout (``ee84bc0``, ``make views-update``
+in effect) and the clone was pulled to that commit before the sign-off
+step; every content stamp still matched. Every own final check passed
+(SLVT 7.14% of 102,493 cells, 7 lane stages within 0.6 to 1.0 of the
+period, 16 chains shifting 1,316 bits, the four-state reset simulation),
+and the views check passed at SS and FF (clock-to-output within -1.73 and
+-2.24 ps; the earliest clock-to-output of ``s_chan_tready``, shown and not
+judged, is 118.9 ps before the model's at SS and 59.4 ps at FF). The
+clock report on the final SPEF gave the ``clk`` registers 506.6 to 582.7
+ps at SS (76.1 ps of skew, 124.9 in ``real_route_6``) and 302.8 to 365.6
+ps at FF. ``signoff run`` at ``-j 10`` took 48 minutes and ended::
+
+   SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+=============================  ============================================
+Figure                         Value
+=============================  ============================================
+Setup slack, ``func``          +1.0 ps SS, +121.8 ps TT, +157.2 ps FF
+Hold slack, ``func``           +6.0 ps SS, +8.4 ps TT, +5.1 ps FF
+Setup, hold, ``shift``         +1,747.8 ps at SS (outputs); hold as ``func``
+Mean ``clk`` arrival           500.9 ps SS, 375.3 ps TT, 305.4 ps FF
+Port-register skew, slew       22.8 ps at SS, 29.7 ps at TT
+Clock skew (sign-off)          67.8 ps
+IR drop                        1.86% (13.0 mV), worst rail
+Power on the workload, TT      64.96 mW (macros 46.57, clock 5.88,
+                               leakage 1.22)
+Cells                          92,849 synthesized, 102,493 placed,
+                               16,810.1 um2, 60.50% of the core
+Wire, vias                     830.6 mm, 1,144,751
+DRC, LVS, routing              0 violations, 0 shorts, 0 opens
+Coverage, mutants              99.64% lines, 99.54% branches; 25 of 30
+                               and 18 of 20 (tool row)
+=============================  ============================================
+
+``runs/signoff.csv`` holds the figures this run recorded. The release run
+(``signoff run --release``) has not been run on it.

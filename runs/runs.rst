@@ -64,7 +64,7 @@ mutants_5              pnc_top      mutants (4)     n/a       n/a        n/a    
 mutant_proofs_1        pnc_top      formal (4)      n/a       n/a        n/a        n/a       n/a      n/a
 clock_tree_3           pnc_top      4_1_cts         -553.7    -210,612   -689.1     n/a       n/a      n/a
 clock_tree_4           pnc_top      4_1_cts         -157.2    -8,988     -144.4     n/a       n/a      n/a
-real_route_7           pnc_top      5_3_eco_2 (5)   +1.0      0          +5.1       0         0        28,230
+real_route_7           pnc_top      6_final (5)     +1.0      0          +5.1       0         0        28,230
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -80,9 +80,8 @@ database with the via stacks of the new power grid added (VSS 1.48%).
 (``mutants_5``), and the equivalence proofs of mutants 9 and 24 on
 ``pnc_divider`` and ``pnc_tap_solver`` (``mutant_proofs_1``).
 
-(5) Still running when this table was written: sign-off's slack check of
-the second ECO round's result, where every item of both modes passed at
-SS, TT and FF (``runs/real_route_7.rst``). Area is the ECO session's.
+(5) GDS and the whole sign-off (``runs/real_route_7.rst``, section 7):
+SIGNOFF OPEN, 28 checks passed, mutants open as a tool row.
 
 2 Records
 =========

@@ -11,17 +11,32 @@ review of the plan in doc/design_review.rst, and what chip integration needs
 (outline, pins, power feed, clocks, resets, port budgets, scan and hand-off
 views) in the Buttercup-PNC integration datasheet, doc/integration.rst.
 
-<img src="runs/real_route_6.png" width="480" alt="Routed layout of pnc_top, run real_route_6">
+<img src="runs/real_route_7.png" width="480" alt="Routed layout of pnc_top, run real_route_7">
 
-The picture shows the routed layout of run real_route_6 (`make route-image`
+The picture shows the routed layout of run real_route_7 (`make route-image`
 on its `6_final.def`, wires on M2 to M7 by layer, the power mesh left out):
 the eight macros in four facing pairs along the north edge and the logic in
 the south band and the corners.
 
 ## Status
 
-**The block is not signed off, and release 1.0 has not been named.** The
-last whole sign-off judged run real_route_6, which `make signoff` built at
+**Latest whole sign-off: run real_route_7, SIGNOFF OPEN.** `make signoff`
+from an empty build folder (commit `451395d`, restarted at the tree stage at
+`348de22`; its sign-off step ran at `ee84bc0`, which adds only documents,
+the pending row's removal and the views rebuilt from this layout) ended in
+`SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants`. Every
+check passed, crossings, IR drop (worst rail 1.86%) and clocks (port
+registers within 22.8 ps of the mean at SS, clock-pin slew 29.7 ps at TT)
+among them, and so did the project's own final checks and the views check
+(runs/real_route_7.rst). The one open item is the mutants row of
+signoff/pending, a tool row: the check's equivalence proof stops at 20 s
+whatever `patience` is, and `make mutant-proofs` stands in for it. The
+block is therefore not signed off, and release 1.0 has not been named: its
+`signoff run --release` has not been run. Rows of the table below marked
+real_route_7 come from that run; the rest still give real_route_6.
+
+**Previous whole sign-off: run real_route_6, SIGNOFF FAIL.** Run
+real_route_6 `make signoff` built at
 commit `d99b24e` in a build folder that began empty (runs/real_route_6.rst).
 It ended in SIGNOFF FAIL with 25 checks passed. Setup and hold slack in
 both modes at SS, TT and FF, routing, DRC, LVS, the rtl and equivalence
@@ -36,16 +51,8 @@ views check. Four checks did not pass:
 | clocks | open: clock-pin slew passes (30.5 ps at TT), but 26 of 969 port registers are up to 75.7 ps from the mean arrival at SS (limit 50 ps), the worst in the grid writer | the latency trim of runs/clock_tree_2.rst is in the flow (`d85cf3b`), and on real_route_7's routed database the clocks check passes every item (port registers within 25.4 ps at SS, clock-pin slew 29.7 ps at TT), so the pending row is removed; bounds on the trim failed (runs/clock_tree_3.rst) |
 | mutants | open: 25 of 30 over all modules (bar 26), 18 of 20 in control | open in signoff/pending as a tool row: the check's equivalence proof stops at 20 s whatever `patience` is (runs/mutants_5.rst), and `make mutant-proofs` stands in for it on the two equivalent survivors (runs/mutant_proofs_1.rst) |
 
-The crossings and ir fixes reach a layout only through a new run from the
-power-grid stage. That run (real_route_7) began in an empty build folder
-with `make signoff` at `451395d`, and make was restarted at the tree stage
-at `348de22`, which adds the trim, while every earlier stage stayed on its
-content stamps. When this was written it had routed with no violation,
-and after two ECO rounds sign-off's slack check passed all 48 items of
-both modes at SS, TT and FF (setup +1.0 ps at SS, hold +5.1 ps at FF;
-runs/real_route_7.rst). Its GDS, views and whole sign-off were still to
-come, so no layout of the current repository has yet had the whole
-sign-off.
+The crossings, ir and clocks fixes reached a layout in run real_route_7,
+whose whole sign-off passes all three (above).
 
 Closed since the sign-off of real_route_4 (runs/real_route_4.rst), each at
 its cause: the rtl check ends and proves all 21,007 registers of the RTL, since the
@@ -83,16 +90,16 @@ real_route_6 at `d99b24e`.
 | Lane and tap-solver register fanout | at most 24 sinks | 20 | final checks, real_route_6, `d99b24e` |
 | Lane stage use after routing | 60% to 100% of the period | 79.5% to 93.2% at SS, extracted | final checks, real_route_6, `d99b24e` |
 | Placed setup slack at SS, `func` | WNS at least -50 ps at placement | +0.1 ps (TNS 0) after repair, +8.9 ps at global placement | real_place_8, `aa6affe` |
-| Setup slack, `func` | at least 0 at every corner | +0.6 ps at SS; +105.0 ps at TT and +145.9 ps at FF at outputs, +163.5 and +257.2 ps at registers | real_route_6, `d99b24e` |
-| Hold slack, `func` | at least 0 at every corner | +9.0 ps at SS, +7.6 ps at TT, +5.0 ps at FF | real_route_6, `d99b24e` |
-| Setup and hold slack, `shift` | at least 0 | setup +1,721.7 ps at SS at outputs, +4,920 ps at registers; hold as in `func` | real_route_6, `d99b24e` |
+| Setup slack, `func` | at least 0 at every corner | +1.0 ps at SS; +121.8 ps at TT and +157.2 ps at FF, outputs included | real_route_7, `ee84bc0` |
+| Hold slack, `func` | at least 0 at every corner | +6.0 ps at SS, +8.4 ps at TT, +5.1 ps at FF | real_route_7, `ee84bc0` |
+| Setup and hold slack, `shift` | at least 0 | setup +1,747.8 ps at SS, outputs included; hold as in `func` | real_route_7, `ee84bc0` |
 | Global route overflow | none before detailed route | 0 | real_route_6, `d99b24e` |
 | Routing | no violation | 0 after 7 detailed-route iterations and after 3 ECO rounds; sign-off: 0 violations, 0 shorts, 0 of 106,587 signal nets open | real_route_6, `d99b24e` |
 | DRC and LVS of the GDS | clean | DRC 0 violations on the 105 of 522 windows that the deck ran on, every database shape in the GDS; LVS 0 shorts, 0 of 106,589 nets open | real_route_6, `d99b24e` |
-| Static IR drop | at most 3% on each rail | **VSS 4.19%**, VDD 1.86%, 40 bump feed points a rail; VSS 1.48% with the grid fix | real_route_6, `d99b24e`; ir_1, `451395d` |
-| Power on the workload | not specified | 64.95 mW at TT (macros 46.57 mW, clock 5.83 mW) | real_route_6, `d99b24e` |
-| Clock-pin slew at TT | at most 60 ps | 30.5 ps | real_route_6, `d99b24e` |
-| Port registers against the mean clock arrival | within 50 ps | **75.7 ps at SS**, 53.3 ps at TT, 40.2 ps at FF | real_route_6, `d99b24e` |
+| Static IR drop | at most 3% on each rail | worst rail 1.86% (13.0 mV), 40 bump feed points a rail; VSS was 4.19% in real_route_6 | real_route_7, `ee84bc0` |
+| Power on the workload | not specified | 64.96 mW at TT (macros 46.57 mW, clock 5.88 mW) | real_route_7, `ee84bc0` |
+| Clock-pin slew at TT | at most 60 ps | 29.7 ps | real_route_7, `ee84bc0` |
+| Port registers against the mean clock arrival | within 50 ps | 22.8 ps at SS (75.7 ps in real_route_6) | real_route_7, `ee84bc0` |
 | Clock skew and insertion, `clk` | not specified | 124.9 ps at SS (508.1 to 633.0 ps), 72.1 ps at FF | final checks, real_route_6, `d99b24e` |
 | Outline | frozen at 1.6:1 and 54% for the netlist of the freeze | core 273.456 x 170.640 um (1.60:1), die 282.096 x 179.280 um, 50,574.2 um2; 60.71% of the core used after routing | real_route_6, `d99b24e` |
 | Line and branch coverage | 90% | 99.64% lines, 99.54% branches | real_route_6, `d99b24e` |
