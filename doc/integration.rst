@@ -16,11 +16,10 @@ Buttercup-PNC interface specification.
 The block is not signed off. Every measured figure below comes from run |run|,
 the best routed layout so far, which ``make signoff`` built in an empty build
 folder and the whole sign-off then judged (its run record gives the
-details), unless its table names another run. Each figure stands once, in a
-table whose introduction names the run. Figures on paths through the SRAMs,
-and the power and drop of the SRAMs, rest on the macro's typical-only
-Liberty view and are estimates. The misses that still stand are listed in
-section 10.
+details). Each figure stands once, in a table whose introduction names the
+run. Figures on paths through the SRAMs, and the power and drop of the SRAMs,
+rest on the macro's typical-only Liberty view and are estimates. The misses
+that still stand are listed in section 10.
 
 2 Outline and layers
 ====================
@@ -133,7 +132,7 @@ as sign-off's routing check measured it.
 =====  =====  =====  =====  =====  =====  ======  ======  =========
 M2     M3     M4     M5     M6     M7     M8, M9  Total   Vias
 =====  =====  =====  =====  =====  =====  ======  ======  =========
-149.4  242.6  217.2  110.9  107.7  5.4    0       833.2   1,151,138
+149.1  244.2  216.3  108.6  107.7  4.8    0       830.6   1,144,751
 =====  =====  =====  =====  =====  =====  ======  ======  =========
 
 3 Pins
@@ -282,29 +281,18 @@ The block's own drop is measured from ideal sources at the feed points of
 section 4.2, so the SoC's share (package, bumps and any SoC grid above the
 feed points) is what the block leaves. The shares in run |run| are given in
 the following table, as sign-off's ir check measured them on the workload at
-0.7 V, beside the VSS rail of run ir_1 (the same layout with the via stacks
-of the corrected grid added, judged by the ir check alone).
+0.7 V.
 
-==================  =====  ===================  ===================
-Rail                Limit  Block (worst cell)   Left for the SoC
-==================  =====  ===================  ===================
-VDD, |run|          3%     1.86% (13.0 mV)      1.14% (8.0 mV)
-VSS, |run|          3%     4.19% (29.3 mV)      -1.19% (-8.3 mV)
-VSS, ir_1           3%     1.48% (10.4 mV)      1.52% (10.6 mV)
-==================  =====  ===================  ===================
+======  =====  ===================  ===================
+Rail    Limit  Block (worst cell)   Left for the SoC
+======  =====  ===================  ===================
+VDD     3%     1.86% (13.0 mV)      1.14% (8.0 mV)
+VSS     3%     1.61% (11.3 mV)      1.39% (9.7 mV)
+======  =====  ===================  ===================
 
-The VSS drop of run |run| fails the limit on its own. Its worst point is the
-root buffer of the ``clk`` tree (``clkbuf_0_clk``) at (139.212, 89.640), on
-the VSS rail of the last full row below the macro row. The bottom halo of
-the macro grid ended on that rail, so the grid gave it no via stack to M5
-under the macro row, and it was fed only through the M1 and M2 rails
-beyond the ends of the row. ``flow/pdn.tcl`` now ends the halo between that
-rail and the VDD rail above it, and the rail gets the same via stacks as
-every other full rail. This correction reaches a routed layout only through
-a new run from the power-grid stage, so the ir_1 row stands for the
-corrected grid until then. The worst VDD point of run |run|, and the worst
-VSS point of run ir_1, is a hold buffer (``hold12756``) in the pin channel
-of grid slot 0, at (122.661, 142.830).
+Both worst points lie in the pin channel of grid slot 0. On VDD it is the
+clock-tree buffer ``delaybuf_101_clk`` at (122.580, 142.830), and on VSS the
+hold buffer ``hold12800`` at (122.499, 142.560).
 
 4.4 Power
 ---------
@@ -315,7 +303,7 @@ power check with the final parasitics, is given in the following table, in mW.
 ======  ======  ==========  ==========  =============  =======
 Total   Macros  Clock tree  Registers   Combinational  Leakage
 ======  ======  ==========  ==========  =============  =======
-64.95   46.57   5.83        6.43        6.12           1.22
+64.96   46.57   5.88        6.44        6.08           1.22
 ======  ======  ==========  ==========  =============  =======
 
 The macros, clock tree, registers and combinational logic add up to the total,
@@ -369,28 +357,28 @@ Clock latency was measured on the final database of run |run| with its
 extracted parasitics by ``scripts/clock_report.tcl``, at SS and FF in the
 project's final checks (one openroad session for both corners) and at TT in
 the TT session of ``make clock-corners``, which loads only that corner's
-Liberty and SPEF. The SS session of ``make clock-corners``, also run, gives
-the same SS figures as the final checks. The figure is the late arrival of the
-rising edge at each sink from a rising edge at the clock port, behind the
-constraints' driving cell (``BUFx4_ASAP7_75t_R``) and with their 5% late
-derate, so a nominal figure is about 1/1.05 of it. The results are given in
-the following table, in ps.
+Liberty and sign-off's SPEF. The SS and FF sessions of ``make clock-corners``,
+also run, give the same figures as the final checks. The figure is the late
+arrival of the rising edge at each sink from a rising edge at the clock port,
+behind the constraints' driving cell (``BUFx4_ASAP7_75t_R``) and with their 5%
+late derate, so a nominal figure is about 1/1.05 of it. The results are given
+in the following table, in ps.
 
 ======  ======  ===========  ======  =====  =====  =====  =====
 Corner  Clock   Sinks        Count   Min    Mean   Max    Skew
 ======  ======  ===========  ======  =====  =====  =====  =====
-SS      clk     registers    20,082  508.1  545.0  633.0  124.9
-SS      clk     macros       8       441.0  467.7  516.5  75.5
-SS      pclk    registers    209     204.9  224.2  232.4  27.6
-TT      clk     registers    20,082  383.3  408.7  472.0  88.6
-TT      clk     macros       8       338.2  356.9  394.0  55.8
-TT      pclk    registers    209     156.9  169.7  175.7  18.8
-FF      clk     registers    20,082  310.8  332.7  382.9  72.1
-FF      clk     macros       8       279.9  294.2  324.4  44.5
-FF      pclk    registers    209     130.6  140.5  145.4  14.8
+SS      clk     registers    20,082  506.6  537.8  582.7  76.1
+SS      clk     macros       8       437.0  446.5  461.2  24.2
+SS      pclk    registers    209     205.2  225.2  233.0  27.9
+TT      clk     registers    20,082  381.2  402.6  442.9  61.8
+TT      clk     macros       8       333.8  340.7  352.8  19.0
+TT      pclk    registers    209     157.1  170.4  176.0  18.9
+FF      clk     registers    20,082  302.8  327.3  365.6  62.8
+FF      clk     macros       8       275.5  280.9  291.1  15.6
+FF      pclk    registers    209     130.8  140.9  145.6  14.7
 ======  ======  ===========  ======  =====  =====  =====  =====
 
-The macros' clock pins are placed on the register tree about 80 ps early at
+The macros' clock pins are placed on the register tree about 90 ps early at
 SS, on purpose, so that their 50 ps input hold is met without rows of hold
 buffers. In ``shift`` the tree is the same. There the sessions time only the
 1,732 registers that no clock gate feeds, since OpenSTA passes no edge through
@@ -405,9 +393,9 @@ means of the table above, and the difference in method was not examined.
 ======  ======  ======
 Corner  clk     pclk
 ======  ======  ======
-SS      507.6   208.4
-TT      381.0   158.0
-FF      310.4   131.0
+SS      500.9   209.2
+TT      375.3   158.6
+FF      305.4   131.5
 ======  ======  ======
 
 5.3 Clock-pin slew
@@ -415,7 +403,7 @@ FF      310.4   131.0
 
 The clock-pin slew must stay within 60 ps at TT. In run |run| sign-off's
 clocks check found every one of the 20,292 clock pins that it judges within
-it, the worst at 30.5 ps on ``u_out_reorder.store[0][486]``.
+it, the worst at 29.7 ps on ``u_grid_writer.beat_data[12]``.
 
 6 Resets
 ========
@@ -462,9 +450,9 @@ in the following table.
 ==================  ===========
 Output              Slack (ps)
 ==================  ===========
-``s_grid_tready``   +26.6
-``s_chan_tready``   +37.8
-``m_sym_tvalid``    +55.0
+``s_grid_tready``   +52.7
+``s_chan_tready``   +66.7
+``m_sym_tvalid``    +78.5
 ==================  ===========
 
 6.2 One domain in reset
@@ -589,17 +577,16 @@ ps for ``pclk``).
 ======  ===========  ============
 Corner  ``clk``      ``pclk``
 ======  ===========  ============
-SS      75.7         16.8
-TT      53.3         11.3
-FF      40.2         8.7
+SS      22.8         17.4
+TT      16.3         11.6
+FF      15.7         8.9
 ======  ===========  ============
 
-The ``clk`` figure misses the limit at SS and TT. The port registers that miss
-it, 26 of 969 at SS and 18 at TT, are grid writer registers clocked late, the
-worst being ``u_grid_writer.beat_data[31]`` at 583.3 ps against the mean of
-507.6 ps at SS. They sit under the clock gates ``_154344_`` and ``_154345_``,
-whose branches are the latest of the tree. This miss is listed in section 10.
-The 43 ``pclk`` port registers are well within their limit.
+Every one of the 969 ``clk`` port registers lies within the limit at every
+corner. At SS and TT the farthest is ``u_grid_writer.beat_data[31]``, clocked
+late (523.7 ps against the mean of 500.9 ps at SS), and at FF it is
+``u_refit.rebuilt_im[1][20]``, clocked early. The 43 ``pclk`` port registers
+are well within their limit.
 
 7.4 Slack
 ---------
@@ -611,12 +598,12 @@ the output paths against their output delay.
 =====  ======  ========  =======
 Mode   Corner  Setup     Hold
 =====  ======  ========  =======
-func   SS      +0.6      +9.0
-func   TT      +105.0    +7.6
-func   FF      +145.9    +5.0
-shift  SS      +1,721.7  +9.0
-shift  TT      +1,801.5  +7.6
-shift  FF      +1,843.1  +5.0
+func   SS      +1.0      +6.0
+func   TT      +121.8    +8.4
+func   FF      +157.2    +5.1
+shift  SS      +1,747.8  +6.0
+shift  TT      +1,818.3  +8.4
+shift  FF      +1,854.4  +5.1
 =====  ======  ========  =======
 
 Every setup and hold check of both modes passes at SS, TT and FF. The paths
@@ -632,7 +619,7 @@ same paths in both modes.
      - Worst path
    * - Setup, ``func``
      - SS
-     - ``u_group_stage.feed_count[5]`` to ``feed_y[18]``
+     - ``u_factor.stage2_dest[1]`` to ``u_factor.d_im[8]``
    * - Setup, ``func``
      - TT
      - ``rst_n`` to ``s_grid_tready``, the reset gating of section 6.1
@@ -647,18 +634,18 @@ same paths in both modes.
      - ``rst_n`` to ``s_chan_tready``
    * - Hold
      - SS
-     - input ``s_chan_tdata[21]`` to ``u_table_writer.word_ring[309]``
+     - scan link from ``u_grid_writer.read_pipe[2]`` to ``u_refit.column1[1]``
    * - Hold
      - TT
-     - scan link from ``u_sram_grid_a0.wdata_q[85]`` to ``decision_data[109]``
+     - input ``s_chan_tdata[11]`` to ``u_table_writer.word_ring[11]``
    * - Hold
      - FF
-     - ``bank_read_data[299]`` to ``u_group_stage.grid_buffer[1][299]``
+     - scan link from ``bank_read_data[116]`` to ``dec_read_data[115]``
 
-Inside the block the worst setup path at TT and FF runs from the input
-``s_grid_tlast`` to the enable of the clock gate ``_154345_``, with +163.5 ps
-at TT and +257.2 ps at FF. In ``shift`` it runs from
-``u_regs.response_data[30]`` to the lockup latch, with +4,920 ps at SS.
+Apart from the output paths, the worst setup path at TT and FF runs from the
+input ``s_grid_tvalid`` to the enable of the clock gate ``_154345_``, with
++178.4 ps at TT and +256.3 ps at FF. In ``shift`` it runs from
+``u_regs.response_data[30]`` to the lockup latch, with +4,919.9 ps at SS.
 
 8 Test
 ======
@@ -786,81 +773,68 @@ the layout's, in ps.
 Corner  Setup arcs  Worst       Hold arcs   Worst       Clock-to-output
                     difference              difference  arcs, worst
 ======  ==========  ==========  ==========  ==========  =================
-SS      304         0.00        304         0.00        120, -1.79
-FF      304         0.00        304         0.00        120, -2.17
+SS      304         0.00        304         0.00        120, -1.73
+FF      304         0.00        304         0.00        120, -2.24
 ======  ==========  ==========  ==========  ==========  =================
 
 A Liberty model carries one clock-to-output for each arc, that of the latest
 path, and a top level that reads the model takes it for the earliest path
 too. The check also shows the layout's earliest clock-to-output beside the
 model's figure, without judging it. At ``s_chan_tready`` the two differ
-widely, as given in the following table, in ps. The port is driven by
-logic from several registers, and at SS its earliest path starts at
-``u_table_writer.taken_end``, clocked at 495.2 ps, and its latest at
-``u_sequencer.bank_claimed[0]``, clocked at 567.9 ps and one cell deeper
-(``sta`` on the views' netlist and SS SPEF of run |run|).
+widely, as given in the following table, in ps. The port is driven through
+shared logic from several registers of the table writer and the sequencer,
+which are clocked within 1 ps of each other. At SS its earliest path starts
+at ``u_table_writer.held_first`` and takes 343.1 ps from the clock pin to the
+port, and its latest starts at ``u_sequencer.bank_table[0]`` and takes 493.3
+ps, one cell deeper and through slower cells (``sta`` on the views' netlist
+and SS SPEF of run |run|, with the 5% derates).
 
 ======  ======  ================  =======  ==========
 Corner  Edge    Layout, earliest  Model    Difference
 ======  ======  ================  =======  ==========
-SS      rise    830.7             932.6    101.9
-SS      fall    831.5             937.1    105.7
-FF      rise    495.6             550.9    55.3
-FF      fall    498.7             556.4    57.6
+SS      rise    796.5             904.9    108.3
+SS      fall    797.2             916.1    118.9
+FF      rise    477.3             530.3    53.1
+FF      fall    480.3             539.8    59.4
 ======  ======  ================  =======  ==========
 
 A top level that times hold at ``s_chan_tready`` from the models is
-therefore optimistic by up to 106 ps at SS and 58 ps at FF. It must time hold
+therefore optimistic by up to 119 ps at SS and 59 ps at FF. It must time hold
 at that port from the layout's figures above. At every other output the
-layout's earliest clock-to-output lies 19.8 to 25.6 ps below the model's
-figure at SS and 11.1 to 14.9 ps below it at FF. That is within 5% of the
-figure, so the check passes those arcs, but a hold check from the models is
-optimistic there by as much. This hazard is listed in section 10.
+layout's earliest clock-to-output lies 19.8 to 25.8 ps below the model's
+figure at SS and 11.4 to 14.4 ps below it at FF. That is within 5% of the
+figure, the margin that the check allows on the arcs it judges, but a hold
+check from the models is optimistic there by as much. This hazard is listed
+in section 10.
 
 10 Misses that stand
 ====================
 
 The block is not signed off. The whole sign-off of run |run| ended in
-``SIGNOFF FAIL`` with 25 checks passed, and every one of the project's own
-checks and the views check passed. The misses that stand for run |run| are
-given in the following table. The correction of the drop and any correction
-of the port-register skew will change the layout, and with it the views.
+``SIGNOFF OPEN`` with 28 checks passed and only the mutants check open, and
+every one of the project's own checks and the views check passed. What still
+stands for run |run| is given in the following table.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Miss
+   * - Item
      - State
-   * - IR drop
-     - VSS 4.19% against 3% (section 4.3). The power grid is corrected in
-       the flow, and the same layout with the corrected grid's via stacks
-       reads 1.48% (run ir_1), but no routed layout has the corrected grid
-       yet.
-   * - Clock-domain crossings
-     - The whole sign-off failed on 160 crossings that its configuration
-       did not list, because the configuration named the handshake
-       registers by their RTL hierarchy where the netlist names them after
-       their output nets. The configuration now uses the netlist's names,
-       and the crossings check alone (``signoff run --only crossings``)
-       passes 5 of 5 items on this layout. The design did not change.
-   * - Port-register skew
-     - Open. 26 of the 969 ``clk`` port registers are up to 75.7 ps from
-       the mean arrival at SS and 18 up to 53.3 ps at TT, against 50 ps
-       (section 7.3).
    * - Mutants
-     - Open. 25 of 30 caught (83.3%) against a bar of 85%, and 18 of 20
-       in control logic. The check's equivalence proof stops at 20 s of
-       CPU, so two survivors that separate proofs show to change no output
-       of their modules still count as missed.
+     - Open. 25 of 30 caught (83.3%) against a bar of 85%. In control logic
+       18 of 20 are caught (90%), which passes. The row stands in the
+       pending list as a limit of the check itself, whose equivalence proof
+       stops at 20 s of CPU, so two survivors that separate proofs show to
+       change no output of their modules still count as missed.
    * - Earliest clock-to-output
      - The Liberty models give the latest clock-to-output only. At
-       ``s_chan_tready`` the layout's earliest is up to 106 ps (SS) and 58
+       ``s_chan_tready`` the layout's earliest is up to 119 ps (SS) and 59
        ps (FF) below it, so hold at that port must be timed from the
        layout's figures (section 9.2). At the other outputs the difference
-       is up to 25.6 ps (SS) and 14.9 ps (FF).
+       is up to 25.8 ps (SS) and 14.4 ps (FF).
 
 Figures on paths through the SRAMs, and the SRAMs' power and drop, remain
 estimates, because the macro has a typical-only Liberty view.
 
-.. |run| replace:: real_route_6
+.. |run| replace:: real_route_7
