@@ -1240,6 +1240,16 @@ names of the crossing registers and on the VSS drop below the macro row
 (4.19%), both since fixed outside the RTL, and the port registers' clock
 skew (75.7 ps at SS) and the mutant score stay open.
 
+The same RTL, built again by ``make signoff`` from a build folder that began
+empty with the corrected power grid, the netlist names of the crossing
+registers and the clock tree's latency trim (run ``real_route_7``, commits
+``451395d`` to ``ee84bc0``), passes every sign-off check but mutants, which
+stays open as a fault of the tool. Setup is +1.0 ps at SS, from
+``u_factor.stage2_dest[1]`` to ``u_factor.d_im[8]``, and hold is +5.1 ps
+at FF, from ``bank_read_data[116]`` to the scan input of
+``dec_read_data[115]``. The worst rail drops 1.86%, and the port registers
+lie within 22.8 ps of the mean clock arrival at SS.
+
 Line and branch coverage of the frozen RTL are 99.6% and 99.5%, from
 ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of
 commit ``4d71576``, which also caught 25 of 30 mutants (17 of 20 in control

@@ -167,3 +167,13 @@ and the ``opt_clean`` and ``opt_expr`` passes 438 s. Global placement of that
 build took 25 minutes at 6 threads. The two stages still set CI's floor, so
 the aim of 20 minutes stays out of reach without a CI placement that differs
 from the flow's.
+
+5 Measured again
+================
+
+CI ran ``.ci/run`` on the landing of commit ``d5155f7`` and passed in 3,050
+s (50.8 minutes). Since the landing of ``d99b24e`` CI also runs ``make
+mutant-proofs`` (about two minutes of proofs, beside synthesis), so the
+longer total comes from the flow's part or from a busier machine. The stage
+times of that CI run are not on record, and the step that grew was not
+found.

@@ -65,6 +65,8 @@ mutant_proofs_1        pnc_top      formal (4)      n/a       n/a        n/a    
 clock_tree_3           pnc_top      4_1_cts         -553.7    -210,612   -689.1     n/a       n/a      n/a
 clock_tree_4           pnc_top      4_1_cts         -157.2    -8,988     -144.4     n/a       n/a      n/a
 real_route_7           pnc_top      6_final (5)     +1.0      0          +5.1       0         0        28,230
+mutants_6              pnc_top      mutants (4)     n/a       n/a        n/a        n/a       n/a      n/a
+release_1              pnc_top      6_final (6)     +1.0      0          +5.1       0         0        28,230
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -77,11 +79,15 @@ SIGNOFF FAIL with crossings and ir failed, clocks and mutants open.
 database with the via stacks of the new power grid added (VSS 1.48%).
 
 (4) No layout was made: the mutants check at ``patience`` 40
-(``mutants_5``), and the equivalence proofs of mutants 9 and 24 on
-``pnc_divider`` and ``pnc_tap_solver`` (``mutant_proofs_1``).
+(``mutants_5``), the equivalence proofs of mutants 9 and 24 on
+``pnc_divider`` and ``pnc_tap_solver`` (``mutant_proofs_1``), and the
+mutants check's tool row tried again (``mutants_6``).
 
 (5) GDS and the whole sign-off (``runs/real_route_7.rst``, section 7):
 SIGNOFF OPEN, 28 checks passed, mutants open as a tool row.
+
+(6) ``signoff run --release`` on ``real_route_7``'s build at ``d5155f7``
+(``runs/release_1.rst``): SIGNOFF FAIL, 29 checks passed, mutants failed.
 
 2 Records
 =========
@@ -145,6 +151,8 @@ SIGNOFF OPEN, 28 checks passed, mutants open as a tool row.
   does not change (25 of 30 at ``patience`` 40).
 * ``mutant_proofs_1.rst``: formal proofs that mutants 9 and 24 of the draw
   change no output of their module, and the check's two faulty inputs.
+* ``mutants_6.rst``: the mutants check's tool row tried again (25 of 30).
+* ``release_1.rst``: the release run of release 1.0.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.
 * ``eco_2.rst``: the ECO session's port budgets counted from the register

@@ -20,50 +20,47 @@ the south band and the corners.
 
 ## Status
 
-**Latest whole sign-off: run real_route_7, SIGNOFF OPEN.** `make signoff`
-from an empty build folder (commit `451395d`, restarted at the tree stage at
-`348de22`; its sign-off step ran at `ee84bc0`, which adds only documents,
-the pending row's removal and the views rebuilt from this layout) ended in
-`SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants`. Every
-check passed, crossings, IR drop (worst rail 1.86%) and clocks (port
-registers within 22.8 ps of the mean at SS, clock-pin slew 29.7 ps at TT)
-among them, and so did the project's own final checks and the views check
-(runs/real_route_7.rst). The one open item is the mutants row of
-signoff/pending, a tool row: the check's equivalence proof stops at 20 s
-whatever `patience` is, and `make mutant-proofs` stands in for it. The
-block is therefore not signed off, and release 1.0 has not been named: its
-`signoff run --release` has not been run. Rows of the table below marked
-real_route_7 come from that run; the rest still give real_route_6.
+**The block is not signed off.** Release 1.0 is the commit that brings
+this status. Its design, flow, constraints, views and sign-off
+configuration are those of run real_route_7, a `make signoff` from a clean
+checkout and an empty build folder, and the README's figures come from that
+run. `signoff run --release` on the same build at `d5155f7`, which differs
+from release 1.0 only in documents and run records, is run release_1. One
+item stays open, the mutant score, and it is a fault of the tool.
 
-**Previous whole sign-off: run real_route_6, SIGNOFF FAIL.** Run
-real_route_6 `make signoff` built at
-commit `d99b24e` in a build folder that began empty (runs/real_route_6.rst).
-It ended in SIGNOFF FAIL with 25 checks passed. Setup and hold slack in
-both modes at SS, TT and FF, routing, DRC, LVS, the rtl and equivalence
-proofs, gate-level simulation, electrical rules, power and coverage passed,
-and so did every check of the project's own (`make final-checks`) and the
-views check. Four checks did not pass:
-
-| Check | Result in real_route_6 | State of the repository |
+| Run | What ran | Verdict |
 |---|---|---|
-| crossings | failed: 160 crossings unlisted, because the `[[crossing]]` entries named the RTL's registers and the netlist names them after their output nets | entries renamed (`a644a55`); `signoff run --only crossings` on the same layout passes 5 of 5 |
-| ir | failed: VSS 4.19% (limit 3%) on the last row below the macros, whose rail the macro grid's halo left without via stacks (runs/ir_1.rst) | halo fixed in flow/pdn.tcl (`451395d`); with those via stacks the same layout reads VSS 1.48%, VDD 1.86% |
-| clocks | open: clock-pin slew passes (30.5 ps at TT), but 26 of 969 port registers are up to 75.7 ps from the mean arrival at SS (limit 50 ps), the worst in the grid writer | the latency trim of runs/clock_tree_2.rst is in the flow (`d85cf3b`), and on real_route_7's routed database the clocks check passes every item (port registers within 25.4 ps at SS, clock-pin slew 29.7 ps at TT), so the pending row is removed; bounds on the trim failed (runs/clock_tree_3.rst) |
-| mutants | open: 25 of 30 over all modules (bar 26), 18 of 20 in control | open in signoff/pending as a tool row: the check's equivalence proof stops at 20 s whatever `patience` is (runs/mutants_5.rst), and `make mutant-proofs` stands in for it on the two equivalent survivors (runs/mutant_proofs_1.rst) |
+| real_route_7 | `make signoff` in a clean clone with a build folder that began empty (commit `451395d`, restarted at the tree stage at `348de22`, sign-off step at `ee84bc0`, which adds only documents, the pending row's removal and the views rebuilt from this layout) | `SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants`, with the project's own final checks and the views check passed (runs/real_route_7.rst) |
+| release_1 | `signoff run --release` at `d5155f7` on that build, every content stamp matching | `SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants`, the record check finding all 20 figures of runs/signoff.csv again (runs/release_1.rst) |
 
-The crossings, ir and clocks fixes reached a layout in run real_route_7,
-whose whole sign-off passes all three (above).
+Closed, each at its cause and passing in real_route_7: setup and hold in
+both modes at SS, TT and FF (+1.0 ps setup at SS, +5.1 ps hold at FF), the
+clock tree's slew and port-register skew (29.7 ps at TT, 22.8 ps at SS),
+the rtl and equivalence proofs, crossings, IR drop (worst rail 1.86%),
+routing, DRC, LVS, electrical rules, power, coverage, gate-level
+simulation, the committed views (rebuilt check) and the project's own
+checks (reset simulation, scan shift, floorplan, SLVT share, stage use,
+fanout). The ECO stage's router no longer stops on DRT-1231 (runs/eco_1.rst).
 
-Closed since the sign-off of real_route_4 (runs/real_route_4.rst), each at
-its cause: the rtl check ends and proves all 21,007 registers of the RTL, since the
-slicer's thresholds are a table built at elaboration and synthesis keeps
-the flops' names (rtl_check_1, rtl_check_2); setup and hold pass at every
-corner in both modes after the ECO stage, which now runs in rounds on
-sign-off's own parasitics (eco_1, eco_2); the clock tree keeps every clock
-pin under 60 ps at TT (clock_tree_1); every scan chain ends on a register
-that reset defines, so the four-state reset simulation passes; the lockup
-latch stays DLLx1 and the floorplan check passes at every stage; and the
-ECO stage's router no longer stops on DRT-1231 (eco_1; none in the two routed ECO rounds of real_route_6).
+Open: the mutants check catches 25 of 30 (bar 26) and 18 of 20 in control
+(bar 14). Its equivalence proof stops at 20 s of processor time whatever
+`patience` is (runs/mutants_5.rst, tried again in runs/mutants_6.rst), so
+mutants 9 and 24, which `make mutant-proofs` proves to change no output of
+their modules (runs/mutant_proofs_1.rst), count as missed. The other three
+survivors change no port (runs/mutants_3.rst). The item stands in
+signoff/pending as a tool row. A release cannot pass with it, and the
+design and the draw are not changed to remove it.
+
+The whole sign-off before it, run real_route_6 at `d99b24e`, ended in
+SIGNOFF FAIL with 25 checks passed. Crossings failed because the
+configuration named the handshake registers by their RTL names, IR drop
+failed at 4.19% on a VSS rail that the macro grid's halo left without via
+stacks, and the port registers' clock skew (75.7 ps at SS) was open
+(runs/real_route_6.rst, runs/ir_1.rst). All three were fixed at their cause
+before real_route_7. The closures before that, from the sign-off of
+real_route_4, are recorded in runs/rtl_check_1.rst, runs/rtl_check_2.rst,
+runs/clock_tree_1.rst, runs/clock_tree_2.rst, runs/eco_1.rst and
+runs/eco_2.rst.
 
 **RTL freeze.** The RTL is frozen at commit `4d71576` (specification,
 section 13). Two changes have been made since, each for a failing sign-off
@@ -77,47 +74,48 @@ planned size is corrected to the measured count in the specification
 (section 12).
 
 The targets against measured results are given in the following table.
-Unless a row says otherwise, a figure comes from the whole sign-off of run
-real_route_6 at `d99b24e`.
+Each figure names its run. `ee84bc0` is the commit at which the sign-off
+step of real_route_7 ran (section Status).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, last input RE to first output RE | constant, at most 4,568 cycles at one lane | 4,400 in every symbol of every run | bench, real_route_6, `d99b24e` |
-| Symbol spacing, input back to back | at most 8,928 cycles | 7,024 | bench `back_to_back`, real_route_6, `d99b24e` |
-| Output against the reference model | bit for bit | every beat of 12 runs and 3 reset runs, ports judged in every cycle; gate level 24 of 24 items | bench and gatesim, real_route_6, `d99b24e` |
-| Synthesized cells (estimate about 50,000) | size check: 150,000 | 92,849 synthesized (86,636 without buffers and ties), 103,831 placed | real_route_6, `d99b24e` |
-| SLVT share | at most 28% of cells | 7.04% of 103,831 | final checks, real_route_6, `d99b24e` |
-| Lane and tap-solver register fanout | at most 24 sinks | 20 | final checks, real_route_6, `d99b24e` |
-| Lane stage use after routing | 60% to 100% of the period | 79.5% to 93.2% at SS, extracted | final checks, real_route_6, `d99b24e` |
-| Placed setup slack at SS, `func` | WNS at least -50 ps at placement | +0.1 ps (TNS 0) after repair, +8.9 ps at global placement | real_place_8, `aa6affe` |
+| Latency, last input RE to first output RE | constant, at most 4,568 cycles at one lane | 4,400 in every symbol of every run | bench, real_route_7, `ee84bc0` |
+| Symbol spacing, input back to back | at most 8,928 cycles | 7,024 | bench `back_to_back`, real_route_7, `ee84bc0` |
+| Output against the reference model | bit for bit | every beat of 12 runs and 3 reset runs, ports judged in every cycle; gate level 24 of 24 items | bench and gatesim, real_route_7, `ee84bc0` |
+| Synthesized cells (estimate about 50,000) | size check: 150,000 | 92,849 synthesized (86,636 without buffers and ties), 102,493 placed | real_route_7, `ee84bc0` |
+| SLVT share | at most 28% of cells | 7.14% of 102,493 | final checks, real_route_7, `ee84bc0` |
+| Lane and tap-solver register fanout | at most 24 sinks | 20 | final checks, real_route_7, `ee84bc0` |
+| Lane stage use after routing | 60% to 100% of the period | 79.3% to 92.8% at SS, extracted | final checks, real_route_7, `ee84bc0` |
+| Placed setup slack at SS, `func` | WNS at least -50 ps at placement | +0.1 ps (TNS 0) after repair, +8.9 ps at global placement | real_route_7, `ee84bc0` (as real_place_8, `aa6affe`) |
 | Setup slack, `func` | at least 0 at every corner | +1.0 ps at SS; +121.8 ps at TT and +157.2 ps at FF, outputs included | real_route_7, `ee84bc0` |
 | Hold slack, `func` | at least 0 at every corner | +6.0 ps at SS, +8.4 ps at TT, +5.1 ps at FF | real_route_7, `ee84bc0` |
 | Setup and hold slack, `shift` | at least 0 | setup +1,747.8 ps at SS, outputs included; hold as in `func` | real_route_7, `ee84bc0` |
-| Global route overflow | none before detailed route | 0 | real_route_6, `d99b24e` |
-| Routing | no violation | 0 after 7 detailed-route iterations and after 3 ECO rounds; sign-off: 0 violations, 0 shorts, 0 of 106,587 signal nets open | real_route_6, `d99b24e` |
-| DRC and LVS of the GDS | clean | DRC 0 violations on the 105 of 522 windows that the deck ran on, every database shape in the GDS; LVS 0 shorts, 0 of 106,589 nets open | real_route_6, `d99b24e` |
+| Global route overflow | none before detailed route | 0 | real_route_7, `ee84bc0` |
+| Routing | no violation | 0 after 7 detailed-route iterations and after 2 routed ECO rounds; sign-off: 0 violations, 0 shorts, 0 of 105,249 signal nets open | real_route_7, `ee84bc0` |
+| DRC and LVS of the GDS | clean | DRC 0 violations on the 105 of 522 windows that the deck ran on, every database shape in the GDS; LVS 0 shorts, 0 of 105,251 nets open | real_route_7, `ee84bc0` |
 | Static IR drop | at most 3% on each rail | worst rail 1.86% (13.0 mV), 40 bump feed points a rail; VSS was 4.19% in real_route_6 | real_route_7, `ee84bc0` |
 | Power on the workload | not specified | 64.96 mW at TT (macros 46.57 mW, clock 5.88 mW) | real_route_7, `ee84bc0` |
 | Clock-pin slew at TT | at most 60 ps | 29.7 ps | real_route_7, `ee84bc0` |
 | Port registers against the mean clock arrival | within 50 ps | 22.8 ps at SS (75.7 ps in real_route_6) | real_route_7, `ee84bc0` |
-| Clock skew and insertion, `clk` | not specified | 124.9 ps at SS (508.1 to 633.0 ps), 72.1 ps at FF | final checks, real_route_6, `d99b24e` |
-| Outline | frozen at 1.6:1 and 54% for the netlist of the freeze | core 273.456 x 170.640 um (1.60:1), die 282.096 x 179.280 um, 50,574.2 um2; 60.71% of the core used after routing | real_route_6, `d99b24e` |
-| Line and branch coverage | 90% | 99.64% lines, 99.54% branches | real_route_6, `d99b24e` |
-| Mutants caught | 85% of 30, 70% of 20 in control | **83.3%** and 90% | real_route_6, `d99b24e`; survivors in runs/mutants_3.rst |
+| Clock skew and insertion, `clk` | not specified | 76.1 ps at SS (506.6 to 582.7 ps), 62.8 ps at FF (302.8 to 365.6 ps); sign-off's clock skew 67.8 ps | final checks and sign-off, real_route_7, `ee84bc0` |
+| Outline | frozen at 1.6:1 and 54% for the netlist of the freeze | core 273.456 x 170.640 um (1.60:1), die 282.096 x 179.280 um, 50,574.2 um2; 60.50% of the core used after routing | real_route_7, `ee84bc0` |
+| Line and branch coverage | 90% | 99.64% lines, 99.54% branches | real_route_7, `ee84bc0` |
+| Mutants caught | 85% of 30, 70% of 20 in control | **83.3%** and 90% | real_route_7, `ee84bc0`; survivors in runs/mutants_3.rst |
 | EVM after pass two (model, workload case) | not specified | -21.1 dB (pass one -16.8 dB, uncorrected +4.6 dB) | `python3 model/pnc_model.py --evm tests/cases/workload` |
 
-The worst paths of real_route_6 at SS and FF in `func`, from sign-off's
+The worst paths of real_route_7 at SS and FF in `func`, from sign-off's
 slack check on its extracted parasitics, are given in the following table.
+`shift` has the same hold paths.
 
 | Check | Corner | Slack | Path |
 |---|---|---|---|
-| Setup | SS | +0.6 ps | `u_group_stage.feed_count[5]` to `feed_y[18]` |
-| Setup | FF | +257.2 ps | port `s_grid_tlast` to the enable of clock gate `_154345_` |
-| Output setup | SS | +26.6 ps | port `rst_n` to port `s_grid_tready` |
-| Output setup | FF | +145.9 ps | port `rst_n` to port `s_chan_tready` |
-| Hold | SS | +9.0 ps | port `s_chan_tdata[21]` to `u_table_writer.word_ring[309]` |
-| Hold | FF | +5.0 ps | `bank_read_data[299]` to `u_group_stage.grid_buffer[1][299]` |
-| Output hold | FF | +34.2 ps | `m_sym_tdata[26]` to its port |
+| Setup | SS | +1.0 ps | `u_factor.stage2_dest[1]` to `u_factor.d_im[8]` |
+| Setup | FF | +256.3 ps | port `s_grid_tvalid` to the enable of clock gate `_154345_` |
+| Output setup | SS | +52.7 ps | port `rst_n` to port `s_grid_tready` |
+| Output setup | FF | +157.2 ps | port `rst_n` to port `s_chan_tready` |
+| Hold | SS | +6.0 ps | `u_grid_writer.read_pipe[2]` to the scan input of `u_refit.column1[1]` |
+| Hold | FF | +5.1 ps | `bank_read_data[116]` to the scan input of `dec_read_data[115]` |
+| Output hold | FF | +42.2 ps | `u_regs.response_data[24]` to port `prdata[24]` |
 
 Open items are listed in signoff/pending and in the run records under
 runs/, whose table (runs/runs.rst) lists every run.
@@ -168,5 +166,8 @@ clock-to-output differ by more than 5 ps and 5%. The LEF, the pin list and
 the two Liberty files are committed under views/, and sign-off's rebuilt
 check holds them equal to the ones just built. After a new final database,
 `make views-update` rebuilds them and copies them there. The committed
-views come from run real_route_6 (`make views` on its final database; the
-views check of real_route_4 is in runs/views_1.rst).
+views come from run real_route_7 (`make views` on its final database,
+copied by `make views-update` at `ee84bc0`). The views check of that run
+passed at SS and FF, with clock-to-output within -1.73 ps and -2.24 ps of
+the layout (runs/real_route_7.rst, section 7); the check's own bad-input
+run is in runs/views_1.rst.
