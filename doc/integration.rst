@@ -813,9 +813,9 @@ in section 10.
 The block is not signed off. The whole sign-off of run |run| ended in
 ``SIGNOFF OPEN`` with 28 checks passed and only the mutants check open, and
 every one of the project's own checks and the views check passed. This
-datasheet describes release 1.0, whose layout is that of run |run|. The
-release run on that build (run release_1) failed on the mutants check
-alone, since a release allows no open item. What still stands for run |run| is given in
+datasheet describes release 1.0 (commit ``58891d7``), whose layout is that
+of run |run|. The release run on that build (run release_2) failed on the
+mutants check alone, since a release allows no open item. What still stands for run |run| is given in
 the following table.
 
 .. list-table::

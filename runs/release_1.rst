@@ -1,6 +1,6 @@
-=====================================
-release_1: the release run of pnc_top
-=====================================
+===========================================
+release_1, release_2: release runs of pnc_top
+===========================================
 
 1 Run
 =====
@@ -63,3 +63,24 @@ to change no output of their modules (runs/mutant_proofs_1.rst), count as
 missed. With both taken out of the draw the score would be 25 of 28
 (89.3%) against the bar of 85%. The other three survivors change no port
 (runs/mutants_3.rst, section 3).
+
+4 Release commit
+================
+
+The documents of ``d5155f7`` still gave some figures of ``real_route_6``.
+Once every figure of the README, the specification and the integration
+datasheet came from ``real_route_7``, that commit (``58891d7``) became
+release 1.0, and the release bars were run again on it (run
+``release_2``), in the same clone pulled to ``58891d7`` with every content
+stamp checked again::
+
+   signoff run signoff/pnc_top.toml --release -D flow=build/flow -D views=build/views -j 12 --out build/signoff/release_2
+
+It took 43 minutes and ended as before::
+
+   FAIL  mutants      1 of 2 items passed, 2522 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+Every check but mutants passed with the same figures in both runs.

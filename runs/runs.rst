@@ -67,6 +67,7 @@ clock_tree_4           pnc_top      4_1_cts         -157.2    -8,988     -144.4 
 real_route_7           pnc_top      6_final (5)     +1.0      0          +5.1       0         0        28,230
 mutants_6              pnc_top      mutants (4)     n/a       n/a        n/a        n/a       n/a      n/a
 release_1              pnc_top      6_final (6)     +1.0      0          +5.1       0         0        28,230
+release_2              pnc_top      6_final (6)     +1.0      0          +5.1       0         0        28,230
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -87,7 +88,8 @@ mutants check's tool row tried again (``mutants_6``).
 SIGNOFF OPEN, 28 checks passed, mutants open as a tool row.
 
 (6) ``signoff run --release`` on ``real_route_7``'s build at ``d5155f7``
-(``runs/release_1.rst``): SIGNOFF FAIL, 29 checks passed, mutants failed.
+(``release_1``) and at release 1.0, ``58891d7`` (``release_2``), both in
+``runs/release_1.rst``: SIGNOFF FAIL, 29 checks passed, mutants failed.
 
 2 Records
 =========
@@ -152,7 +154,7 @@ SIGNOFF OPEN, 28 checks passed, mutants open as a tool row.
 * ``mutant_proofs_1.rst``: formal proofs that mutants 9 and 24 of the draw
   change no output of their module, and the check's two faulty inputs.
 * ``mutants_6.rst``: the mutants check's tool row tried again (25 of 30).
-* ``release_1.rst``: the release run of release 1.0.
+* ``release_1.rst``: the release runs of ``d5155f7`` and of release 1.0.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.
 * ``eco_2.rst``: the ECO session's port budgets counted from the register

@@ -20,18 +20,18 @@ the south band and the corners.
 
 ## Status
 
-**The block is not signed off.** Release 1.0 is the commit that brings
-this status. Its design, flow, constraints, views and sign-off
-configuration are those of run real_route_7, a `make signoff` from a clean
-checkout and an empty build folder, and the README's figures come from that
-run. `signoff run --release` on the same build at `d5155f7`, which differs
-from release 1.0 only in documents and run records, is run release_1. One
-item stays open, the mutant score, and it is a fault of the tool.
+**The block is not signed off.** Release 1.0 is commit `58891d7`. Its
+design, flow, constraints, views and sign-off configuration are those of
+run real_route_7, a `make signoff` from a clean checkout and an empty build
+folder, and the README's figures come from that run. `signoff run
+--release` on that build at release 1.0 is run release_2. One item stays
+open, the mutant score, and it is a fault of the tool. Later commits change
+only documents and run records.
 
 | Run | What ran | Verdict |
 |---|---|---|
 | real_route_7 | `make signoff` in a clean clone with a build folder that began empty (commit `451395d`, restarted at the tree stage at `348de22`, sign-off step at `ee84bc0`, which adds only documents, the pending row's removal and the views rebuilt from this layout) | `SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants`, with the project's own final checks and the views check passed (runs/real_route_7.rst) |
-| release_1 | `signoff run --release` at `d5155f7` on that build, every content stamp matching | `SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants`, the record check finding all 20 figures of runs/signoff.csv again (runs/release_1.rst) |
+| release_2 | `signoff run --release` at `58891d7` (release 1.0) on that build, every content stamp matching | `SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants`, the record check finding all 20 figures of runs/signoff.csv again (runs/release_1.rst; release_1 at `d5155f7` gave the same) |
 
 Closed, each at its cause and passing in real_route_7: setup and hold in
 both modes at SS, TT and FF (+1.0 ps setup at SS, +5.1 ps hold at FF), the
