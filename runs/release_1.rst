@@ -1,6 +1,6 @@
-===========================================
+=============================================
 release_1, release_2: release runs of pnc_top
-===========================================
+=============================================
 
 1 Run
 =====
