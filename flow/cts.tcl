@@ -486,8 +486,11 @@ puts "Trunk buffers copied for slew: $trunk_splits, gates sized to ICGx5: $gates
 # port buffer. A buffer is added ahead of a branch that lies wholly below
 # the window.
 walk_tree
+# The parents in the walk's order: the array's own order follows the
+# handles' addresses and would change the sum's rounding from run to run
 set registers {}
-foreach parent [array names children] {
+foreach parent [concat root $cells] {
+    if {![info exists children($parent)]} continue
     foreach child $children($parent) {
         if {[lindex $child 0] eq "register"} { lappend registers [lindex $child 1] }
     }

@@ -16,6 +16,13 @@
 #
 # The chains are traced from the netlist, not from the stitch's report, and
 # the report (reports/scan_chains.rpt) is written again from the new order.
+#
+# Every order here follows names and positions, never the object handles
+# that the database hands out: a handle holds a memory address, which
+# differs from one run to the next, so a Tcl array keyed by handles lists
+# its keys in a different order in each run. Groups of the same mean
+# position are taken in the order of their leaf nets' names, and buffers
+# are removed in the order of their nets' names.
 
 namespace eval scan_reorder {
     variable block [ord::get_db_block]
@@ -158,13 +165,13 @@ proc scan_reorder::reorder_run {run} {
     array set index_sum {}
     set index 0
     foreach inst $body {
-        set net [leaf_net $inst]
+        set net [[leaf_net $inst] getName]
         lappend members($net) $inst
         set index_sum($net) [expr {[info exists index_sum($net)] ? $index_sum($net) + $index : $index}]
         incr index
     }
     set keyed {}
-    foreach net [array names members] {
+    foreach net [lsort [array names members]] {
         lappend keyed [list [expr {$index_sum($net) / double([llength $members($net)])}] $net]
     }
     # Within a group, each next member is the nearest one left to the last
@@ -252,14 +259,15 @@ proc scan_reorder::run {report_path} {
             set pin [$inst findITerm [expr {$is_flop ? "SI" : "D"}]]
             set current [$pin getNet]
             if {$current ne $previous_net} {
-                lappend old_nets $current
+                lappend old_nets [$current getName]
                 $pin disconnect
                 $pin connect $previous_net
             }
             set previous_net [[$inst findITerm [expr {$is_flop ? "QN" : "Q"}]] getNet]
         }
-        foreach net [lsort -unique $old_nets] {
-            if {[$block findNet [$net getName]] ne "NULL"} { remove_unloaded_buffers $net }
+        foreach net_name [lsort -unique $old_nets] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL"} { remove_unloaded_buffers $net }
         }
         incr after [same_leaf_links $new_chain]
         incr links [expr {[llength $new_chain] - 1}]
