@@ -55,7 +55,7 @@ set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 detailed_placement
-optimize_mirroring
+optimize_mirroring_fresh 4_2_cts_repair
 check_placement -verbose
 
 # ============================================================================

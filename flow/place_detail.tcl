@@ -12,7 +12,7 @@ repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 
 detailed_placement
-optimize_mirroring
+optimize_mirroring_fresh 3_2_detail
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -15,7 +15,7 @@ repair_timing -setup -repair_tns 100 -verbose
 unset_dont_touch $lockups
 
 detailed_placement
-optimize_mirroring
+optimize_mirroring_fresh 3_3_repair
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -81,3 +81,59 @@ proc report_stage {name} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     puts [exec head -6 $report]
 }
+
+# ============================================================================
+# Mirroring in a session of its own
+# ============================================================================
+
+# optimize_mirroring takes cells in an order that follows their places in
+# memory. After the multi-threaded repairs that layout differs from run to
+# run, and two runs of the tree repair on one input database came out with
+# one cell mirrored differently (runs/repeat_1.rst). A session that only
+# reads the database lays it out the same way each time, so the mirroring
+# runs in such a session, at one thread, and the orientations it changes
+# are copied back here, with the origins that keep each cell on its site.
+proc optimize_mirroring_fresh {name} {
+    global build_dir
+    set block [ord::get_db_block]
+    set work  $build_dir/mirror_$name
+    file mkdir $work
+    write_db $work/before.odb
+    set script [open $work/mirror.tcl w]
+    puts $script [string map [list @ODB@ $work/before.odb @OUT@ $work/orient.txt] {
+read_db @ODB@
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] [$inst getOrient] }
+optimize_mirroring
+set out [open @OUT@.tmp w]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getOrient] ne [dict get $before [$inst getName]]} {
+        puts $out [list [$inst getName] [$inst getOrient] {*}[$inst getLocation]]
+    }
+}
+close $out
+file rename -force @OUT@.tmp @OUT@
+}]
+    close $script
+    file delete -force $work/orient.txt
+    exec openroad -no_splash -exit -threads 1 -log $work/mirror.log $work/mirror.tcl > /dev/null
+    if {![file exists $work/orient.txt]} {
+        error "optimize_mirroring_fresh: the mirroring session wrote no orientations ($work/mirror.log)"
+    }
+    set changes [open $work/orient.txt]
+    set count 0
+    foreach line [lsort [split [string trim [read $changes]] "\n"]] {
+        if {$line eq ""} continue
+        lassign $line inst_name orient x y
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "optimize_mirroring_fresh: no instance $inst_name" }
+        # The origin moves with the orientation: the other session's origin
+        # keeps the cell on its site
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr count
+    }
+    close $changes
+    file delete -force $work/before.odb
+    puts "Mirrored in a session of its own: $count instances"
+}
