@@ -68,6 +68,7 @@ real_route_7           pnc_top      6_final (5)     +1.0      0          +5.1   
 mutants_6              pnc_top      mutants (4)     n/a       n/a        n/a        n/a       n/a      n/a
 release_1              pnc_top      6_final (6)     +1.0      0          +5.1       0         0        28,230
 release_2              pnc_top      6_final (6)     +1.0      0          +5.1       0         0        28,230
+repeat_1               pnc_top      5_1_grt (7)     n/a       n/a        n/a        n/a       n/a      n/a
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -90,6 +91,11 @@ SIGNOFF OPEN, 28 checks passed, mutants open as a tool row.
 (6) ``signoff run --release`` on ``real_route_7``'s build at ``d5155f7``
 (``release_1``) and at release 1.0, ``58891d7`` (``release_2``), both in
 ``runs/release_1.rst``: SIGNOFF FAIL, 29 checks passed, mutants failed.
+
+(7) Stages ``3_2_detail`` to ``5_1_grt`` run twice side by side with the
+fixes of the scan reorder's and the mirroring's orders, and
+scripts/repeat_stage.sh on the flow before and after them
+(``runs/repeat_1.rst``): no timing figures.
 
 2 Records
 =========
@@ -155,6 +161,8 @@ SIGNOFF OPEN, 28 checks passed, mutants open as a tool row.
   change no output of their module, and the check's two faulty inputs.
 * ``mutants_6.rst``: the mutants check's tool row tried again (25 of 30).
 * ``release_1.rst``: the release runs of ``d5155f7`` and of release 1.0.
+* ``repeat_1.rst``: two orders that followed memory addresses, in the scan
+  reorder and in the mirroring pass, and the check that a stage repeats.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.
 * ``eco_2.rst``: the ECO session's port budgets counted from the register

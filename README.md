@@ -142,7 +142,9 @@ project's own checks on the final layout, scripts/final_checks.sh),
 `make mutant-proofs` (formal proofs that mutants 9 and 24 change no
 output of their module), `make clock-corners` (insertion delay and skew of
 the final layout at SS, TT and FF, one openroad session a corner, on
-sign-off's parasitics) and
+sign-off's parasitics), `scripts/repeat_stage.sh STAGE` (runs one flow
+stage twice side by side on the same input database and fails unless both
+databases are byte-identical, runs/repeat_1.rst) and
 `make signoff`, which rebuilds everything to GDS and the hand-off views, runs
 those checks, the views check and the whole `signoff run
 signoff/pnc_top.toml`, and fails if any of them fails. Its sign-off
