@@ -836,6 +836,15 @@ the following table.
        ps (FF) below it, so hold at that port must be timed from the
        layout's figures (section 9.2). At the other outputs the difference
        is up to 25.8 ps (SS) and 14.4 ps (FF).
+   * - Views of a new build
+     - Open. The committed LEF and Liberty files are those of run |run|'s
+       layout. A second build of the same sources from an empty folder
+       (run real_route_8) placed the same cells but ordered 195 scan links
+       otherwise at the clock-tree stage, so its repairs, wires and clock
+       arcs differ: sign-off's rebuilt check finds the
+       LEF's obstructions at the edges changed and the Liberty files'
+       ``clk`` insertion 532.2 ps against 542.9 ps at SS. Use the committed
+       views with run |run|'s GDS and netlist only.
 
 Figures on paths through the SRAMs, and the SRAMs' power and drop, remain
 estimates, because the macro has a typical-only Liberty view.

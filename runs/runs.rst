@@ -68,7 +68,8 @@ real_route_7           pnc_top      6_final (5)     +1.0      0          +5.1   
 mutants_6              pnc_top      mutants (4)     n/a       n/a        n/a        n/a       n/a      n/a
 release_1              pnc_top      6_final (6)     +1.0      0          +5.1       0         0        28,230
 release_2              pnc_top      6_final (6)     +1.0      0          +5.1       0         0        28,230
-repeat_1               pnc_top      5_1_grt (7)     n/a       n/a        n/a        n/a       n/a      n/a
+real_route_8           pnc_top      6_final (7)     +0.7      0          +0.6       0         0        28,225
+repeat_1               pnc_top      5_1_grt (8)     n/a       n/a        n/a        n/a       n/a      n/a
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -92,7 +93,12 @@ SIGNOFF OPEN, 28 checks passed, mutants open as a tool row.
 (``release_1``) and at release 1.0, ``58891d7`` (``release_2``), both in
 ``runs/release_1.rst``: SIGNOFF FAIL, 29 checks passed, mutants failed.
 
-(7) Stages ``3_2_detail`` to ``5_1_grt`` run twice side by side with the
+(7) ``make signoff`` of release 1.0's content (``8037a14``) from an empty
+build folder, without a restart (``runs/real_route_8.rst``): slack from
+sign-off's check of the ECO round's result, hold the worst over SS, TT and
+FF; sign-off's rebuilt check failed on the committed views.
+
+(8) Stages ``3_2_detail`` to ``5_1_grt`` run twice side by side with the
 fixes of the scan reorder's and the mirroring's orders, and
 scripts/repeat_stage.sh on the flow before and after them
 (``runs/repeat_1.rst``): no timing figures.
@@ -161,6 +167,8 @@ scripts/repeat_stage.sh on the flow before and after them
   change no output of their module, and the check's two faulty inputs.
 * ``mutants_6.rst``: the mutants check's tool row tried again (25 of 30).
 * ``release_1.rst``: the release runs of ``d5155f7`` and of release 1.0.
+* ``real_route_8.rst``: ``make signoff`` of release 1.0's content from an
+  empty build folder, and the views that differ from the committed ones.
 * ``repeat_1.rst``: two orders that followed memory addresses, in the scan
   reorder and in the mirroring pass, and the check that a stage repeats.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.

@@ -20,25 +20,46 @@ the south band and the corners.
 
 ## Status
 
-**The block is not signed off.** Release 1.0 is commit `58891d7`. Its
-design, flow, constraints, views and sign-off configuration are those of
-run real_route_7, a `make signoff` from a clean checkout and an empty build
-folder, and the README's figures come from that run. `signoff run
---release` on that build at release 1.0 is run release_2. One item stays
-open, the mutant score, and it is a fault of the tool. Later commits change
-only documents and run records.
+**The block is not signed off, and release 1.0 does not repeat from a
+clean checkout.** Release 1.0 is commit `58891d7`. The figures below come
+from run real_route_7, a `make signoff` in a clean clone whose build folder
+began empty and which was restarted once at the tree stage. `signoff run
+--release` on that build at release 1.0 (run release_2) failed only on the
+mutant score, which is a fault of the tool.
+
+A second `make signoff` of release 1.0's content, in a clean clone with an
+empty build folder and without a restart (run real_route_8 at `8037a14`,
+which adds documents only), built the same databases through placement and
+other ones from the tree stage on. The scan reorder and the mirroring pass
+ordered their work by memory addresses, which differ from run to run
+(runs/repeat_1.rst). That run's timing closed after one ECO round (setup
++0.7 ps at SS, hold +0.6 ps), but its views differ from the committed ones,
+which come from real_route_7. Sign-off's rebuilt check fails on the LEF,
+whose obstructions follow the wires at the edges, and on both Liberty
+files (the `clk` insertion delay is 542.9 ps committed against 532.2 ps
+built, at SS). Its whole sign-off was still running when this was
+written, with the rebuilt check failed. The committed views and runs/signoff.csv
+therefore hold for real_route_7's build only.
+
+The head fixes both orders (commits `3b1db41` and `839734b`). Stages 3_2
+to 4_2, each run twice side by side, gave byte-identical databases. The
+global route's two databases have the same DEF and route guides but differ
+as files, which was not traced, and the detailed route and the ECO stage
+were not run twice. The head's flow has not yet run through routing and
+sign-off, so it has no figures or views of its own.
 
 | Run | What ran | Verdict |
 |---|---|---|
 | real_route_7 | `make signoff` in a clean clone with a build folder that began empty (commit `451395d`, restarted at the tree stage at `348de22`, sign-off step at `ee84bc0`, which adds only documents, the pending row's removal and the views rebuilt from this layout) | `SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants`, with the project's own final checks and the views check passed (runs/real_route_7.rst) |
 | release_2 | `signoff run --release` at `58891d7` (release 1.0) on that build, every content stamp matching | `SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants`, the record check finding all 20 figures of runs/signoff.csv again (runs/release_1.rst; release_1 at `d5155f7` gave the same) |
+| real_route_8 | `make signoff` at `8037a14` (release 1.0's content) in a clean clone with an empty build folder, without a restart | Sign-off's rebuilt check failed (LEF and both Liberty files differ from the committed views); lock, size, placement, structure, design, bench, grid, coverage and crossings passed; the verdict was not in when this was written; own final checks and views check passed (runs/real_route_8.rst) |
 
 Closed, each at its cause and passing in real_route_7: setup and hold in
 both modes at SS, TT and FF (+1.0 ps setup at SS, +5.1 ps hold at FF), the
 clock tree's slew and port-register skew (29.7 ps at TT, 22.8 ps at SS),
 the rtl and equivalence proofs, crossings, IR drop (worst rail 1.86%),
 routing, DRC, LVS, electrical rules, power, coverage, gate-level
-simulation, the committed views (rebuilt check) and the project's own
+simulation, the committed views (rebuilt check, on real_route_7's build) and the project's own
 checks (reset simulation, scan shift, floorplan, SLVT share, stage use,
 fanout). The ECO stage's router no longer stops on DRT-1231 (runs/eco_1.rst).
 
@@ -50,6 +71,12 @@ their modules (runs/mutant_proofs_1.rst), count as missed. The other three
 survivors change no port (runs/mutants_3.rst). The item stands in
 signoff/pending as a tool row. A release cannot pass with it, and the
 design and the draw are not changed to remove it.
+
+Open as well: release 1.0 does not repeat from a clean checkout (above).
+A release that does needs a whole `make signoff` of the head from an empty
+build folder, its views copied in by `make views-update` and committed with
+its runs/signoff.csv, and proof that the flow repeats through the detailed
+route and the ECO stage.
 
 The whole sign-off before it, run real_route_6 at `d99b24e`, ended in
 SIGNOFF FAIL with 25 checks passed. Crossings failed because the
