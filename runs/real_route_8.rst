@@ -85,11 +85,39 @@ follow the routed wires there, and the pin list and power feed points are
 equal. The Liberty files differ in the ``clk`` pin's capacitance and
 insertion delay and in the arcs that carry them.
 
-When this record was written the whole sign-off was still running. By then
-lock, size, placement, structure, design, bench, grid, coverage and
-crossings had passed, antenna was not applicable, and rebuilt had failed,
-so the run cannot end in ``SIGNOFF OPEN``. Its verdict, the remaining
-checks and the figures that ``--record`` wrote are not in this record.
+The whole sign-off ended as follows (sign-off's ``-j 12``, the last check
+ending at 2,799 s)::
+
+   PASS  slack        48 of 48 items passed, 1196 s
+   PASS  clocks       16 of 16 items passed, 2798 s
+   PASS  ir           2 of 2 items passed, 2225 s
+   PASS  drc          3 of 3 items passed, 2378 s
+   PASS  routing      6 of 6 items passed, 2511 s
+   OPEN  mutants      1 of 2 items passed, 2588 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   figures: ... cell_area_um2=16805 wire_length_um=8.3025e+05 power_mw=64.957 period_ns=1 setup_slack_ns=0.000713 hold_slack_ns=0.00060
+   SIGNOFF FAIL pnc_top (not signed off): 27 passed; failed: rebuilt; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed (lock, size, placement, structure, design, bench,
+grid, coverage, crossings, equiv, lvs, electrical, parasitics, corners,
+power, macros, rtl, gatesim, exceptions, constrained, sdc, goals). The
+mutants check drew the same 30 mutants and left the same survivors as in
+``real_route_7``. ``--record`` wrote this run's figures into the clone's
+runs/signoff.csv, which was not committed, since the committed views and
+record stay those of ``real_route_7``. Against ``real_route_7``'s record
+the figures differ as the following table shows.
+
+======================  ================  ================
+Figure                  ``real_route_7``  ``real_route_8``
+======================  ================  ================
+``setup_slack_ns``      0.001033          0.000713
+``hold_slack_ns``       0.005069          0.000602
+``power_mw``            64.9612           64.9574
+``cell_area_um2``       16,810.1          16,804.7
+``wire_length_um``      830,607           830,245
+======================  ================  ================
+
+The other 13 figures are equal.
 
 The picture runs/real_route_8.png was generated from this run's
 ``6_final.def`` by the command of ``make route-image`` (flow/image.py,

@@ -96,7 +96,8 @@ SIGNOFF OPEN, 28 checks passed, mutants open as a tool row.
 (7) ``make signoff`` of release 1.0's content (``8037a14``) from an empty
 build folder, without a restart (``runs/real_route_8.rst``): slack from
 sign-off's check of the ECO round's result, hold the worst over SS, TT and
-FF; sign-off's rebuilt check failed on the committed views.
+FF; SIGNOFF FAIL, 27 checks passed, rebuilt failed on the committed views,
+mutants open.
 
 (8) Stages ``3_2_detail`` to ``5_1_grt`` run twice side by side with the
 fixes of the scan reorder's and the mirroring's orders, and

@@ -37,8 +37,8 @@ ordered their work by memory addresses, which differ from run to run
 which come from real_route_7. Sign-off's rebuilt check fails on the LEF,
 whose obstructions follow the wires at the edges, and on both Liberty
 files (the `clk` insertion delay is 542.9 ps committed against 532.2 ps
-built, at SS). Its whole sign-off was still running when this was
-written, with the rebuilt check failed. The committed views and runs/signoff.csv
+built, at SS). Its whole sign-off ended in `SIGNOFF FAIL` with 27 checks
+passed, rebuilt failed and mutants open. The committed views and runs/signoff.csv
 therefore hold for real_route_7's build only.
 
 The head fixes both orders (commits `3b1db41` and `839734b`). Stages 3_2
@@ -52,7 +52,7 @@ sign-off, so it has no figures or views of its own.
 |---|---|---|
 | real_route_7 | `make signoff` in a clean clone with a build folder that began empty (commit `451395d`, restarted at the tree stage at `348de22`, sign-off step at `ee84bc0`, which adds only documents, the pending row's removal and the views rebuilt from this layout) | `SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants`, with the project's own final checks and the views check passed (runs/real_route_7.rst) |
 | release_2 | `signoff run --release` at `58891d7` (release 1.0) on that build, every content stamp matching | `SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants`, the record check finding all 20 figures of runs/signoff.csv again (runs/release_1.rst; release_1 at `d5155f7` gave the same) |
-| real_route_8 | `make signoff` at `8037a14` (release 1.0's content) in a clean clone with an empty build folder, without a restart | Sign-off's rebuilt check failed (LEF and both Liberty files differ from the committed views); lock, size, placement, structure, design, bench, grid, coverage and crossings passed; the verdict was not in when this was written; own final checks and views check passed (runs/real_route_8.rst) |
+| real_route_8 | `make signoff` at `8037a14` (release 1.0's content) in a clean clone with an empty build folder, without a restart | `SIGNOFF FAIL pnc_top (not signed off): 27 passed; failed: rebuilt; open: mutants`: the LEF and both Liberty files differ from the committed views; slack, clocks, IR, DRC, LVS, routing and gate-level simulation passed; own final checks and views check passed (runs/real_route_8.rst) |
 
 Closed, each at its cause and passing in real_route_7: setup and hold in
 both modes at SS, TT and FF (+1.0 ps setup at SS, +5.1 ps hold at FF), the
