@@ -195,8 +195,7 @@ clock-to-output differ by more than 5 ps and 5%. The LEF, the pin list and
 the two Liberty files are committed under views/, and sign-off's rebuilt
 check holds them equal to the ones just built. After a new final database,
 `make views-update` rebuilds them and copies them there. The committed
-views come from run real_route_7 (`make views` on its final database,
-copied by `make views-update` at `ee84bc0`). The views check of that run
-passed at SS and FF, with clock-to-output within -1.73 ps and -2.24 ps of
-the layout (runs/real_route_7.rst, section 7); the check's own bad-input
-run is in runs/views_1.rst.
+views come from run real_route_9 (`make views` on its final database,
+copied into views/ as `make views-update` does, runs/real_route_9.rst).
+Those of release 1.0 came from run real_route_7. The check's own
+bad-input run is in runs/views_1.rst.
