@@ -1250,6 +1250,18 @@ at FF, from ``bank_read_data[116]`` to the scan input of
 ``dec_read_data[115]``. The worst rail drops 1.86%, and the port registers
 lie within 22.8 ps of the mean clock arrival at SS.
 
+With the scan reorder and the mirroring pass made independent of memory
+addresses, the same RTL built by ``make signoff`` at commit ``1b4e0fd``
+(run ``real_route_9``) passes every sign-off check but mutants, apart
+from the rebuilt check, which compared with views committed from another
+build. Setup is +0.45 ps at SS, from ``u_tap_solver.accumulator_re[11]``
+to ``u_tap_solver.jp_re[0]``, and hold is +1.6 ps at FF, from
+``u_out_reorder.beat_pick[0][5]`` to the scan input of
+``u_out_reorder.store[1][536]``. The worst rail drops 1.85%, and the port
+registers lie within 21.5 ps of the mean clock arrival at SS. A second
+build of that commit from an empty build folder (run ``real_route_10``)
+gave the same databases and views.
+
 Line and branch coverage of the frozen RTL are 99.6% and 99.5%, from
 ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL of
 commit ``4d71576``, which also caught 25 of 30 mutants (17 of 20 in control

@@ -33,7 +33,7 @@ Tree repair (4_2)  10          6,147 hold buffers
 Global route       31          7 threads from here on; 0 overflow, 637
                                hold buffers
 Detailed route     88          seven iterations to no violation
-ECO round 1        66          sign-off's slack 10 minutes, route 42
+ECO round 1        66          sign-off's slack 11 minutes, route 42
 ECO round 2        13          sign-off's slack passed: the loop ended
 Finish and GDS     9
 =================  ==========  ============================================
@@ -59,3 +59,86 @@ change::
 
    PASS  slack        48 of 48 items passed, 745 s
    figures: period_ns=1 setup_slack_ns=0.00045 hold_slack_ns=0.001595
+
+3 Whole sign-off
+================
+
+The project's own checks on the final layout (scripts/final_checks.sh) all
+passed: fanout (20 sinks at most), floorplan, utilization (60.50% of the
+core), SLVT share (7.14% of 102,517 cells), stage use (79.6% to 92.8% of
+the period at SS), clock report, reset paths, scan shift and the reset
+simulation. The views check passed at SS and FF, with clock-to-output
+within -1.76 ps (SS) and -2.23 ps (FF) of the layout and setup and hold
+equal.
+
+The whole sign-off (sign-off's ``-j 7``, the last check ending at
+3,915 s) ended as follows::
+
+   FAIL  rebuilt      2 of 5 items passed, 1 s
+           fail views/pnc_top.lef: differs from build/views/pnc_top.lef
+           fail views/pnc_top_ss.lib: 819 entries differ from build/views/pnc_top_ss.lib: pnc_top/clk/capacitance (3.0003 against 2.8986), pnc_top/clk/timing/cell_rise/values (542.87335 against 534.69220), ...
+           fail views/pnc_top_ff.lib: 843 entries differ from build/views/pnc_top_ff.lib: pnc_top/clk/capacitance (3.4574 against 3.3556), pnc_top/clk/timing/cell_rise/values (342.81653 against 336.51697), ...
+   PASS  slack        48 of 48 items passed, 1607 s
+   PASS  rtl          6 of 6 items passed, 2119 s
+   PASS  ir           2 of 2 items passed, 2277 s
+   PASS  clocks       16 of 16 items passed, 2799 s
+   PASS  gatesim      24 of 24 items passed, 3117 s
+   PASS  routing      6 of 6 items passed, 3439 s
+   PASS  drc          3 of 3 items passed, 3726 s
+   OPEN  mutants      1 of 2 items passed, 3915 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   figures: ... cell_area_um2=16812 wire_length_um=8.3064e+05 power_mw=64.968 period_ns=1 setup_slack_ns=0.00045 hold_slack_ns=0.001595 ...
+   SIGNOFF FAIL pnc_top (not signed off): 27 passed; failed: rebuilt; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+The rebuilt check compared this build's views with those committed at
+``1b4e0fd``, which were still release 1.0's from ``real_route_7``. This
+build's LEF and Liberty files were committed at ``b348b46``, copied as
+``make views-update`` does. Every other check passed (lock, size,
+placement, structure, design, bench, grid, coverage, crossings, equiv,
+lvs, electrical, parasitics, corners, power, macros, exceptions,
+constrained, sdc, goals). The mutants check drew the same 30 mutants and
+left the same survivors as in ``real_route_7``, still on signoff 1.6d.
+``--record`` wrote the figures into the clone's runs/signoff.csv, which is
+committed. Against ``real_route_7``'s record they differ as the following
+table shows, and the other 13 figures are equal.
+
+======================  ================  ================
+Figure                  ``real_route_7``  ``real_route_9``
+======================  ================  ================
+``setup_slack_ns``      0.001033          0.00045
+``hold_slack_ns``       0.005069          0.001595
+``power_mw``            64.9612           64.9684
+``cell_area_um2``       16,810.1          16,811.6
+``wire_length_um``      830,607           830,637
+======================  ================  ================
+
+The clock insertion of the ``clk`` registers from ``make clock-corners`` on
+sign-off's parasitics (one openroad session a corner) is given in the
+following table, in ps, beside ``real_route_7``'s.
+
+======  ==========================  ==========================
+Corner  ``real_route_7``            ``real_route_9``
+======  ==========================  ==========================
+SS      506.6 to 582.7, skew 76.1   507.5 to 573.8, skew 66.3
+TT      381.2 to 442.9, skew 61.8   382.0 to 435.5, skew 53.4
+FF      302.8 to 365.6, skew 62.8   303.1 to 358.9, skew 55.8
+======  ==========================  ==========================
+
+Sign-off's clocks check gave a clock-pin slew of 36.5 ps at TT (29.7 ps in
+``real_route_7``, limit 60 ps), a port-register skew of 21.5 ps at SS
+(limit 50 ps) and a clock skew of 59.2 ps. The worst rail dropped 1.85%
+(VDD, 13.0 mV), and VSS 1.61%.
+
+The picture runs/real_route_9.png was generated from this run's
+``6_final.def`` by the command of ``make route-image`` (flow/image.py,
+wires on M2 to M7 by layer, the power mesh left out).
+
+4 Result
+========
+
+The head's flow closes timing after one ECO round from an empty build
+folder, and every check of sign-off passes on this build but mutants,
+which stays open as a fault of the tool, and rebuilt, which compared with
+the views of another build. The setup margin at SS (+0.45 ps) and the hold
+margin at FF (+1.6 ps) are thin. A second clean build gave the same
+databases and views (runs/repeat_2.rst).

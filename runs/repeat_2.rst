@@ -52,3 +52,47 @@ run ``real_route_9``, which was stopped after the tree repair and went on
 from its content stamps (runs/real_route_9.rst), and the clean run
 ``real_route_10``, started later in another clone with an empty build
 folder. Each stage's output was compared by MD5 as it was written.
+``real_route_10`` ran every stage at 7 threads, ``real_route_9`` its
+stages through ``4_2_cts_repair`` at 8. The outputs compare as follows.
+
+==========================  ==================================  ==========
+Output                      MD5 (first 8 digits), both runs     Result
+==========================  ==================================  ==========
+``1_synth.v``               ``6b8ce411``                        equal
+``1_synth.odb``             ``81cf3f37``                        equal
+``2_1`` to ``2_3``          ``3b200ecd``, ``ff735ec1``,         equal
+                            ``02416191``
+``3_1_global``              ``7bb85131``                        equal
+``3_1_stitch``              ``f67ca5c2``                        equal
+``3_2_detail``              ``94f09ef6``                        equal
+``3_3_repair``              ``8407cdd2``                        equal
+``4_1_cts``                 ``33845814``                        equal
+``4_2_cts_repair``          ``12293b22``                        equal
+``5_1_grt``                 ``a4529c7d``                        equal
+``5_2_route``               ``02df97a7``                        equal
+``5_3_eco_1_unrouted``      ``0888072f``                        equal
+``5_3_eco_1`` to ``_3``     ``ec9c1d63``                        equal
+``6_final.odb``             ``14aae46d``                        equal
+``6_final.def``             ``1b27f797``                        equal
+``6_final.v``               ``fcb2db8d``                        equal
+``6_final.spef``            ``06e8bca8``, ``dd463640``          date line
+``6_final.gds``             ``244db05c``, ``9987c1c2``          time stamps
+``pnc_top.lef``             ``91157171``                        equal
+``pnc_top_pins.txt``        ``2155c087``                        equal
+``pnc_top_ss.lib``          ``42a429a9``                        equal
+``pnc_top_ff.lib``          ``27302385``                        equal
+``pnc_top_func.sdc``        ``8f8435e1``                        equal
+``pnc_top_shift.sdc``       ``682acebf``                        equal
+==========================  ==================================  ==========
+
+The two SPEF files differ only in their ``*DATE`` line (compared with that
+line left out). The two GDS files differ in 1,194 bytes, all in the
+structures' time stamps, and KLayout's layout comparison found their
+geometry equal. The global route's databases were equal this time, unlike
+those of section 1, since the stale entries depend on how often the
+repair rewrote an instance.
+
+Both builds ran from the same commit, so this shows that the flow repeats
+at a fixed commit from synthesis to the views, across a stop and a change
+of thread count before the global route. It does not show that the
+detailed route repeats at another thread count, since both routed at 7.

@@ -70,6 +70,8 @@ release_1              pnc_top      6_final (6)     +1.0      0          +5.1   
 release_2              pnc_top      6_final (6)     +1.0      0          +5.1       0         0        28,230
 real_route_8           pnc_top      6_final (7)     +0.7      0          +0.6       0         0        28,225
 repeat_1               pnc_top      5_1_grt (8)     n/a       n/a        n/a        n/a       n/a      n/a
+real_route_9           pnc_top      6_final (9)     +0.45     0          +1.6       0         0        28,232
+repeat_2               pnc_top      6_final (10)    n/a       n/a        n/a        n/a       n/a      n/a
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -103,6 +105,16 @@ mutants open.
 fixes of the scan reorder's and the mirroring's orders, and
 scripts/repeat_stage.sh on the flow before and after them
 (``runs/repeat_1.rst``): no timing figures.
+
+(9) ``make signoff`` of ``1b4e0fd`` from an empty build folder, stopped once
+in the global route and resumed from its content stamps
+(``runs/real_route_9.rst``): slack from sign-off's whole run, hold the worst
+over SS, TT and FF; SIGNOFF FAIL, 27 checks passed, rebuilt failed on the
+views of release 1.0 that were committed at that commit, mutants open.
+
+(10) ``real_route_9`` and the clean run ``real_route_10`` compared stage by
+stage, and the global route's file difference traced
+(``runs/repeat_2.rst``): no timing figures of its own.
 
 2 Records
 =========
@@ -172,6 +184,10 @@ scripts/repeat_stage.sh on the flow before and after them
   empty build folder, and the views that differ from the committed ones.
 * ``repeat_1.rst``: two orders that followed memory addresses, in the scan
   reorder and in the mirroring pass, and the check that a stage repeats.
+* ``real_route_9.rst``: ``make signoff`` of the head with both order fixes,
+  the views committed from it, and its whole sign-off.
+* ``repeat_2.rst``: stale access-point entries in the global route's
+  database, and two builds of one commit compared stage by stage.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.
 * ``eco_2.rst``: the ECO session's port budgets counted from the register
