@@ -14,12 +14,12 @@ registers are specified in the Buttercup-PNC specification and the
 Buttercup-PNC interface specification.
 
 The block is not signed off. Every measured figure below comes from run |run|,
-the best routed layout so far, which ``make signoff`` built in an empty build
-folder and the whole sign-off then judged (its run record gives the
-details). Each figure stands once, in a table whose introduction names the
-run. Figures on paths through the SRAMs, and the power and drop of the SRAMs,
-rest on the macro's typical-only Liberty view and are estimates. The misses
-that still stand are listed in section 10.
+the layout of the committed views, which ``make signoff`` built in a clean
+clone from a build folder that began empty and the whole sign-off then judged
+(its run record gives the details). Each figure stands once, in a table whose
+introduction names the run. Figures on paths through the SRAMs, and the power
+and drop of the SRAMs, rest on the macro's typical-only Liberty view and are
+estimates. The misses that still stand are listed in section 10.
 
 2 Outline and layers
 ====================
@@ -132,7 +132,7 @@ as sign-off's routing check measured it.
 =====  =====  =====  =====  =====  =====  ======  ======  =========
 M2     M3     M4     M5     M6     M7     M8, M9  Total   Vias
 =====  =====  =====  =====  =====  =====  ======  ======  =========
-149.1  244.2  216.3  108.6  107.7  4.8    0       830.6   1,144,751
+148.9  243.6  216.0  108.6  108.2  5.3    0       830.6   1,144,902
 =====  =====  =====  =====  =====  =====  ======  ======  =========
 
 3 Pins
@@ -286,13 +286,13 @@ the following table, as sign-off's ir check measured them on the workload at
 ======  =====  ===================  ===================
 Rail    Limit  Block (worst cell)   Left for the SoC
 ======  =====  ===================  ===================
-VDD     3%     1.86% (13.0 mV)      1.14% (8.0 mV)
-VSS     3%     1.61% (11.3 mV)      1.39% (9.7 mV)
+VDD     3%     1.85% (13.0 mV)      1.15% (8.0 mV)
+VSS     3%     1.61% (11.2 mV)      1.39% (9.8 mV)
 ======  =====  ===================  ===================
 
 Both worst points lie in the pin channel of grid slot 0. On VDD it is the
 clock-tree buffer ``delaybuf_101_clk`` at (122.580, 142.830), and on VSS the
-hold buffer ``hold12800`` at (122.499, 142.560).
+hold buffer ``hold12798`` at (122.499, 142.560).
 
 4.4 Power
 ---------
@@ -367,15 +367,15 @@ in the following table, in ps.
 ======  ======  ===========  ======  =====  =====  =====  =====
 Corner  Clock   Sinks        Count   Min    Mean   Max    Skew
 ======  ======  ===========  ======  =====  =====  =====  =====
-SS      clk     registers    20,082  506.6  537.8  582.7  76.1
-SS      clk     macros       8       437.0  446.5  461.2  24.2
-SS      pclk    registers    209     205.2  225.2  233.0  27.9
-TT      clk     registers    20,082  381.2  402.6  442.9  61.8
-TT      clk     macros       8       333.8  340.7  352.8  19.0
-TT      pclk    registers    209     157.1  170.4  176.0  18.9
-FF      clk     registers    20,082  302.8  327.3  365.6  62.8
-FF      clk     macros       8       275.5  280.9  291.1  15.6
-FF      pclk    registers    209     130.8  140.9  145.6  14.7
+SS      clk     registers    20,082  507.5  539.8  573.8  66.3
+SS      clk     macros       8       434.6  446.2  462.2  27.7
+SS      pclk    registers    209     205.0  225.8  234.1  29.2
+TT      clk     registers    20,082  382.0  404.6  435.5  53.4
+TT      clk     macros       8       332.0  340.6  354.0  22.0
+TT      pclk    registers    209     156.9  170.7  176.6  19.7
+FF      clk     registers    20,082  303.1  329.2  358.9  55.8
+FF      clk     macros       8       274.0  281.0  292.3  18.3
+FF      pclk    registers    209     130.6  141.1  146.0  15.3
 ======  ======  ===========  ======  =====  =====  =====  =====
 
 The macros' clock pins are placed on the register tree about 90 ps early at
@@ -393,9 +393,9 @@ means of the table above, and the difference in method was not examined.
 ======  ======  ======
 Corner  clk     pclk
 ======  ======  ======
-SS      500.9   209.2
-TT      375.3   158.6
-FF      305.4   131.5
+SS      502.8   209.9
+TT      377.1   158.9
+FF      307.1   131.6
 ======  ======  ======
 
 5.3 Clock-pin slew
@@ -403,7 +403,7 @@ FF      305.4   131.5
 
 The clock-pin slew must stay within 60 ps at TT. In run |run| sign-off's
 clocks check found every one of the 20,292 clock pins that it judges within
-it, the worst at 29.7 ps on ``u_grid_writer.beat_data[12]``.
+it, the worst at 36.5 ps on ``u_out_reorder.store[0][486]``.
 
 6 Resets
 ========
@@ -450,9 +450,9 @@ in the following table.
 ==================  ===========
 Output              Slack (ps)
 ==================  ===========
-``s_grid_tready``   +52.7
-``s_chan_tready``   +66.7
-``m_sym_tvalid``    +78.5
+``s_grid_tready``   +51.5
+``s_chan_tready``   +64.3
+``m_sym_tvalid``    +75.7
 ==================  ===========
 
 6.2 One domain in reset
@@ -577,14 +577,14 @@ ps for ``pclk``).
 ======  ===========  ============
 Corner  ``clk``      ``pclk``
 ======  ===========  ============
-SS      22.8         17.4
-TT      16.3         11.6
-FF      15.7         8.9
+SS      21.5         18.2
+TT      14.4         12.1
+FF      17.8         9.3
 ======  ===========  ============
 
 Every one of the 969 ``clk`` port registers lies within the limit at every
 corner. At SS and TT the farthest is ``u_grid_writer.beat_data[31]``, clocked
-late (523.7 ps against the mean of 500.9 ps at SS), and at FF it is
+late (524.2 ps against the mean of 502.8 ps at SS), and at FF it is
 ``u_refit.rebuilt_im[1][20]``, clocked early. The 43 ``pclk`` port registers
 are well within their limit.
 
@@ -598,12 +598,12 @@ the output paths against their output delay.
 =====  ======  ========  =======
 Mode   Corner  Setup     Hold
 =====  ======  ========  =======
-func   SS      +1.0      +6.0
-func   TT      +121.8    +8.4
-func   FF      +157.2    +5.1
-shift  SS      +1,747.8  +6.0
-shift  TT      +1,818.3  +8.4
-shift  FF      +1,854.4  +5.1
+func   SS      +0.45     +7.4
+func   TT      +120.0    +7.9
+func   FF      +154.8    +1.6
+shift  SS      +1,746.6  +7.4
+shift  TT      +1,816.5  +7.9
+shift  FF      +1,852.0  +1.6
 =====  ======  ========  =======
 
 Every setup and hold check of both modes passes at SS, TT and FF. The paths
@@ -619,7 +619,7 @@ same paths in both modes.
      - Worst path
    * - Setup, ``func``
      - SS
-     - ``u_factor.stage2_dest[1]`` to ``u_factor.d_im[8]``
+     - ``u_tap_solver.accumulator_re[11]`` to ``u_tap_solver.jp_re[0]``
    * - Setup, ``func``
      - TT
      - ``rst_n`` to ``s_grid_tready``, the reset gating of section 6.1
@@ -634,18 +634,20 @@ same paths in both modes.
      - ``rst_n`` to ``s_chan_tready``
    * - Hold
      - SS
-     - scan link from ``u_grid_writer.read_pipe[2]`` to ``u_refit.column1[1]``
+     - input ``s_chan_tdata[17]`` to ``u_table_writer.word_ring[305]``
    * - Hold
      - TT
-     - input ``s_chan_tdata[11]`` to ``u_table_writer.word_ring[11]``
+     - scan link from ``u_sram_table.wdata_q[124]`` to
+       ``refit_table_address[3]``
    * - Hold
      - FF
-     - scan link from ``bank_read_data[116]`` to ``dec_read_data[115]``
+     - scan link from ``u_out_reorder.beat_pick[0][5]`` to
+       ``u_out_reorder.store[1][536]``
 
 Apart from the output paths, the worst setup path at TT and FF runs from the
 input ``s_grid_tvalid`` to the enable of the clock gate ``_154345_``, with
-+178.4 ps at TT and +256.3 ps at FF. In ``shift`` it runs from
-``u_regs.response_data[30]`` to the lockup latch, with +4,919.9 ps at SS.
++170.9 ps at TT and +245.3 ps at FF. In ``shift`` it runs from
+``u_regs.response_data[30]`` to the lockup latch, with +4,919.5 ps at SS.
 
 8 Test
 ======
@@ -773,8 +775,8 @@ the layout's, in ps.
 Corner  Setup arcs  Worst       Hold arcs   Worst       Clock-to-output
                     difference              difference  arcs, worst
 ======  ==========  ==========  ==========  ==========  =================
-SS      304         0.00        304         0.00        120, -1.73
-FF      304         0.00        304         0.00        120, -2.24
+SS      304         0.00        304         0.00        120, -1.76
+FF      304         0.00        304         0.00        120, -2.23
 ======  ==========  ==========  ==========  ==========  =================
 
 A Liberty model carries one clock-to-output for each arc, that of the latest
@@ -784,25 +786,25 @@ model's figure, without judging it. At ``s_chan_tready`` the two differ
 widely, as given in the following table, in ps. The port is driven through
 shared logic from several registers of the table writer and the sequencer,
 which are clocked within 1 ps of each other. At SS its earliest path starts
-at ``u_table_writer.held_first`` and takes 343.1 ps from the clock pin to the
-port, and its latest starts at ``u_sequencer.bank_table[0]`` and takes 493.3
+at ``u_table_writer.taken_end`` and takes 343.0 ps from the clock pin to the
+port, and its latest starts at ``u_sequencer.bank_table[0]`` and takes 493.8
 ps, one cell deeper and through slower cells (``sta`` on the views' netlist
 and SS SPEF of run |run|, with the 5% derates).
 
 ======  ======  ================  =======  ==========
 Corner  Edge    Layout, earliest  Model    Difference
 ======  ======  ================  =======  ==========
-SS      rise    796.5             904.9    108.3
-SS      fall    797.2             916.1    118.9
-FF      rise    477.3             530.3    53.1
-FF      fall    480.3             539.8    59.4
+SS      rise    797.2             906.3    109.1
+SS      fall    796.5             917.1    120.7
+FF      rise    476.9             531.0    54.1
+FF      fall    479.8             540.6    60.8
 ======  ======  ================  =======  ==========
 
 A top level that times hold at ``s_chan_tready`` from the models is
-therefore optimistic by up to 119 ps at SS and 59 ps at FF. It must time hold
+therefore optimistic by up to 121 ps at SS and 61 ps at FF. It must time hold
 at that port from the layout's figures above. At every other output the
-layout's earliest clock-to-output lies 19.8 to 25.8 ps below the model's
-figure at SS and 11.4 to 14.4 ps below it at FF. That is within 5% of the
+layout's earliest clock-to-output lies 19.6 to 25.4 ps below the model's
+figure at SS and 11.4 to 14.3 ps below it at FF. That is within 5% of the
 figure, the margin that the check allows on the arcs it judges, but a hold
 check from the models is optimistic there by as much. This hazard is listed
 in section 10.
@@ -811,12 +813,13 @@ in section 10.
 ====================
 
 The block is not signed off. The whole sign-off of run |run| ended in
-``SIGNOFF OPEN`` with 28 checks passed and only the mutants check open, and
-every one of the project's own checks and the views check passed. This
-datasheet describes release 1.0 (commit ``58891d7``), whose layout is that
-of run |run|. The release run on that build (run release_2) failed on the
-mutants check alone, since a release allows no open item. What still stands for run |run| is given in
-the following table.
+``SIGNOFF FAIL pnc_top (not signed off): 27 passed; failed: rebuilt; open:
+mutants``. The rebuilt check failed only because the views committed at
+``1b4e0fd``, the commit that the run built, were still those of release 1.0
+(commit ``58891d7``), whose layout is that of run real_route_7. The views of
+run |run| have been committed since ``b348b46``. Every one of the project's
+own checks and the views check passed. What still stands for run |run| is
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -832,21 +835,20 @@ the following table.
        change no output of their modules still count as missed.
    * - Earliest clock-to-output
      - The Liberty models give the latest clock-to-output only. At
-       ``s_chan_tready`` the layout's earliest is up to 119 ps (SS) and 59
+       ``s_chan_tready`` the layout's earliest is up to 121 ps (SS) and 61
        ps (FF) below it, so hold at that port must be timed from the
        layout's figures (section 9.2). At the other outputs the difference
-       is up to 25.8 ps (SS) and 14.4 ps (FF).
-   * - Views of a new build
-     - Open. The committed LEF and Liberty files are those of run |run|'s
-       layout. A second build of the same sources from an empty folder
-       (run real_route_8) placed the same cells but ordered 195 scan links
-       otherwise at the clock-tree stage, so its repairs, wires and clock
-       arcs differ: sign-off's rebuilt check finds the
-       LEF's obstructions at the edges changed and the Liberty files'
-       ``clk`` insertion 532.2 ps against 542.9 ps at SS. Use the committed
-       views with run |run|'s GDS and netlist only.
+       is up to 25.4 ps (SS) and 14.3 ps (FF).
+   * - Views
+     - No longer open. The committed LEF and Liberty files come from run
+       |run|. A second build of the same commit in another clean clone,
+       from an empty build folder (run real_route_10), rebuilt every
+       database and view identically, apart from the SPEF's date line and
+       the GDS's time stamps (run record repeat_2, section 2). The
+       committed views therefore go with the GDS and netlist of either run,
+       and not with those of release 1.0.
 
 Figures on paths through the SRAMs, and the SRAMs' power and drop, remain
 estimates, because the macro has a typical-only Liberty view.
 
-.. |run| replace:: real_route_7
+.. |run| replace:: real_route_9
