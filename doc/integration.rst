@@ -303,7 +303,7 @@ power check with the final parasitics, is given in the following table, in mW.
 ======  ======  ==========  ==========  =============  =======
 Total   Macros  Clock tree  Registers   Combinational  Leakage
 ======  ======  ==========  ==========  =============  =======
-64.96   46.57   5.88        6.44        6.08           1.22
+64.97   46.57   5.88        6.44        6.08           1.22
 ======  ======  ==========  ==========  =============  =======
 
 The macros, clock tree, registers and combinational logic add up to the total,
