@@ -47,3 +47,31 @@ Sign-off's rebuilt check, which compares this build's LEF, pin list and
 Liberty files with the committed ones, passed::
 
    PASS  rebuilt      5 of 5 items passed, 1 s
+
+3 Whole sign-off
+================
+
+The whole sign-off (sign-off's ``-j 12``, the last check ending at
+2,948 s) ended as follows::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  slack        48 of 48 items passed, 1104 s
+   PASS  rtl          6 of 6 items passed, 1897 s
+   PASS  gatesim      24 of 24 items passed, 2279 s
+   PASS  ir           2 of 2 items passed, 2332 s
+   PASS  drc          3 of 3 items passed, 2528 s
+   PASS  clocks       16 of 16 items passed, 2714 s
+   OPEN  mutants      1 of 2 items passed, 2751 s
+   PASS  routing      6 of 6 items passed, 2948 s
+   figures: ... cell_area_um2=16812 wire_length_um=8.3064e+05 power_mw=64.968 period_ns=1 setup_slack_ns=0.00045 hold_slack_ns=0.001595 ...
+   SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+Every check passed but mutants, which stays open as the pending list's
+tool row (25 of 30 caught, the same survivors as in ``real_route_7`` and
+``real_route_9``, still on signoff 1.6d). ``--record`` wrote the clone's
+runs/signoff.csv, and the file came out equal to the one committed from
+``real_route_9``. Every item of the report, slack paths, clock figures,
+IR drop, power and coverage included, is the same as in
+``real_route_9``'s report, apart from the rebuilt check's three items,
+which failed there against release 1.0's views. The whole ``make signoff``
+took 6 hours 3 minutes of wall-clock time, with a peak of 22.3 GB.

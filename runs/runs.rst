@@ -72,6 +72,7 @@ real_route_8           pnc_top      6_final (7)     +0.7      0          +0.6   
 repeat_1               pnc_top      5_1_grt (8)     n/a       n/a        n/a        n/a       n/a      n/a
 real_route_9           pnc_top      6_final (9)     +0.45     0          +1.6       0         0        28,232
 repeat_2               pnc_top      6_final (10)    n/a       n/a        n/a        n/a       n/a      n/a
+real_route_10          pnc_top      6_final (11)    +0.45     0          +1.6       0         0        28,232
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -115,6 +116,11 @@ views of release 1.0 that were committed at that commit, mutants open.
 (10) ``real_route_9`` and the clean run ``real_route_10`` compared stage by
 stage, and the global route's file difference traced
 (``runs/repeat_2.rst``): no timing figures of its own.
+
+(11) ``make signoff`` of ``1b4e0fd`` in a clean clone with an empty build
+folder, without a stop (``runs/real_route_10.rst``): every database and
+view equal to ``real_route_9``'s; SIGNOFF OPEN, 28 checks passed, the
+rebuilt check among them, mutants open as a tool row.
 
 2 Records
 =========
@@ -188,6 +194,8 @@ stage, and the global route's file difference traced
   the views committed from it, and its whole sign-off.
 * ``repeat_2.rst``: stale access-point entries in the global route's
   database, and two builds of one commit compared stage by stage.
+* ``real_route_10.rst``: ``make signoff`` of the head from a clean
+  checkout without a stop, its whole sign-off and the release run.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.
 * ``eco_2.rst``: the ECO session's port budgets counted from the register

@@ -46,24 +46,26 @@ the committed ones, so release 1.0 does not repeat.
 | Run | What ran | Verdict |
 |---|---|---|
 | real_route_9 | `make signoff` at `1b4e0fd` in a clean clone with a build folder that began empty, stopped once in the global route and resumed from its content stamps at 7 threads | `SIGNOFF FAIL pnc_top (not signed off): 27 passed; failed: rebuilt; open: mutants`. The rebuilt check compared with release 1.0's views; the project's own final checks and the views check passed (runs/real_route_9.rst) |
-| real_route_10 | `make signoff FLOW_CORES=7` in a clean clone of `1b4e0fd` with an empty build folder, without a stop; the views committed at `b348b46` were pulled into the clone before its views step, a change that no flow stage reads | every database and view equal to real_route_9's (runs/repeat_2.rst); sign-off given in runs/real_route_10.rst |
+| real_route_10 | `make signoff FLOW_CORES=7` in a clean clone of `1b4e0fd` with an empty build folder, without a stop; the views committed at `b348b46` were pulled into the clone during its ECO stage, a change that no flow stage reads | `SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants`, the rebuilt check passing against the committed views; every database and view equal to real_route_9's (runs/real_route_10.rst, runs/repeat_2.rst) |
 | real_route_7 | `make signoff` of release 1.0 in a clean clone with a build folder that began empty (commit `451395d`, restarted at the tree stage at `348de22`, sign-off step at `ee84bc0`) | `SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants` (runs/real_route_7.rst) |
 | release_2 | `signoff run --release` at `58891d7` (release 1.0) on that build | `SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants` (runs/release_1.rst) |
 | real_route_8 | `make signoff` at `8037a14` (release 1.0's content) in a clean clone with an empty build folder | `SIGNOFF FAIL pnc_top (not signed off): 27 passed; failed: rebuilt; open: mutants`: its views differ from release 1.0's (runs/real_route_8.rst) |
 
-Closed, each at its cause and passing in real_route_9: setup and hold in
-both modes at SS, TT and FF (+0.45 ps setup at SS, +1.6 ps hold at FF),
-the clock tree's slew and port-register skew (36.5 ps at TT, 21.5 ps at
-SS), the rtl and equivalence proofs, crossings, IR drop (worst rail
-1.85%), routing, DRC, LVS, electrical rules, power, coverage, gate-level
-simulation, the views check and the project's own checks (reset
-simulation, scan shift, floorplan, SLVT share, stage use, fanout). The
-ECO stage's router no longer stops on DRT-1231 (runs/eco_1.rst).
+Closed, each at its cause and passing in real_route_9 and real_route_10:
+setup and hold in both modes at SS, TT and FF (+0.45 ps setup at SS, +1.6
+ps hold at FF), the clock tree's slew and port-register skew (36.5 ps at
+TT, 21.5 ps at SS), the rtl and equivalence proofs, crossings, IR drop
+(worst rail 1.85%), routing, DRC, LVS, electrical rules, power, coverage,
+gate-level simulation, the views check, the committed views (rebuilt
+check, in real_route_10) and the project's own checks (reset simulation,
+scan shift, floorplan, SLVT share, stage use, fanout). The ECO stage's
+router no longer stops on DRT-1231 (runs/eco_1.rst).
 
 Open: the mutants check catches 25 of 30 (bar 26) and 18 of 20 in control
 (bar 14). Its equivalence proof stops at 20 s of processor time whatever
 `patience` is (runs/mutants_5.rst, tried again in runs/mutants_6.rst and in
-the sign-off of real_route_9, still on signoff 1.6d), so mutants 9 and 24,
+the sign-offs of real_route_9 and real_route_10, still on signoff 1.6d),
+so mutants 9 and 24,
 which `make mutant-proofs` proves to change no output of their modules
 (runs/mutant_proofs_1.rst), count as missed. The other three survivors
 change no port (runs/mutants_3.rst). The item stands in signoff/pending as
