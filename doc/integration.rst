@@ -818,8 +818,13 @@ mutants``. The rebuilt check failed only because the views committed at
 ``1b4e0fd``, the commit that the run built, were still those of release 1.0
 (commit ``58891d7``), whose layout is that of run real_route_7. The views of
 run |run| have been committed since ``b348b46``. Every one of the project's
-own checks and the views check passed. What still stands for run |run| is
-given in the following table.
+own checks and the views check passed. A second build of the same commit
+from an empty build folder (run real_route_10) ended in ``SIGNOFF OPEN``
+with 28 checks passed, the rebuilt check among them, and only the mutants
+check open. This datasheet describes release 1.1 (commit ``fd5a242``),
+whose release run on that build failed on the mutants check alone, since
+a release allows no open item. What still stands for run |run| is given
+in the following table.
 
 .. list-table::
    :header-rows: 1

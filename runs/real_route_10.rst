@@ -75,3 +75,19 @@ IR drop, power and coverage included, is the same as in
 ``real_route_9``'s report, apart from the rebuilt check's three items,
 which failed there against release 1.0's views. The whole ``make signoff``
 took 6 hours 3 minutes of wall-clock time, with a peak of 22.3 GB.
+
+4 Release run
+=============
+
+Release 1.1 is commit ``fd5a242``, which adds only documents and run
+records to ``b348b46``. The clone was brought to it, every content stamp
+of the build still matched, and ``signoff run signoff/pnc_top.toml -D
+flow=build/flow -D views=build/views -j 14 --release`` ran on this build
+(run ``release_3``, the last check ending at 2,571 s). It ended in::
+
+   SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+A release allows no open item, so the mutants check's tool row fails it.
+The record check compared the committed runs/signoff.csv with this
+build's figures and passed 20 of 20 items. Every other check passed, the
+rebuilt check among them.

@@ -73,6 +73,7 @@ repeat_1               pnc_top      5_1_grt (8)     n/a       n/a        n/a    
 real_route_9           pnc_top      6_final (9)     +0.45     0          +1.6       0         0        28,232
 repeat_2               pnc_top      6_final (10)    n/a       n/a        n/a        n/a       n/a      n/a
 real_route_10          pnc_top      6_final (11)    +0.45     0          +1.6       0         0        28,232
+release_3              pnc_top      6_final (12)    +0.45     0          +1.6       0         0        28,232
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -121,6 +122,10 @@ stage, and the global route's file difference traced
 folder, without a stop (``runs/real_route_10.rst``): every database and
 view equal to ``real_route_9``'s; SIGNOFF OPEN, 28 checks passed, the
 rebuilt check among them, mutants open as a tool row.
+
+(12) ``signoff run --release`` at ``fd5a242`` (release 1.1) on
+``real_route_10``'s build (``runs/real_route_10.rst``, section 4):
+SIGNOFF FAIL, 29 checks passed, mutants failed, the record check finding the committed figures again.
 
 2 Records
 =========

@@ -20,24 +20,27 @@ the south band and the corners.
 
 ## Status
 
-**The block is not signed off.** The figures below come from run
-real_route_9, a `make signoff` of commit `1b4e0fd` in a clean clone whose
-build folder began empty. It was stopped once in the global route and
-went on from its content stamps. Its whole sign-off passed every check
-but two. The mutant score stays open as a fault of the tool (below), and
-the rebuilt check failed because the views committed at `1b4e0fd` were
-still those of release 1.0. Its own views are committed since `b348b46`.
+**The block is not signed off.** Release 1.1 is commit `fd5a242`. Its figures
+come from run real_route_9 and are repeated exactly by run real_route_10, a
+`make signoff` in a clean clone with an empty build folder that ran without
+a stop. The whole sign-off of real_route_10 ended in `SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants`: every check
+passed but the mutant score, which stays open as a fault of the tool
+(below). `signoff run --release` on that build at release 1.1 (run
+release_3) ended in `SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants`, since a release allows no open item.
 
-A second build of the same commit, run real_route_10, began in another
-clean clone with an empty build folder and ran without a stop. It wrote
-byte-identical databases at every stage, from synthesis through the
-detailed route, the ECO round and the final database, and the same
-netlist, DEF, LEF, pin list and Liberty files. The final SPEF differs only
-in its date line and the GDS only in its time stamps, with equal geometry
-(runs/repeat_2.rst). The flow therefore repeats from a clean checkout,
-which release 1.0's did not: the scan reorder and the mirroring pass
-ordered their work by memory addresses before commits `3b1db41` and
-`839734b` (runs/repeat_1.rst, runs/real_route_8.rst).
+The two builds wrote byte-identical databases at every stage, from
+synthesis through the detailed route, the ECO round and the final
+database, and the same netlist, DEF, LEF, pin list and Liberty files. The
+final SPEF differs only in its date line and the GDS only in its time
+stamps, with equal geometry (runs/repeat_2.rst). The flow therefore
+repeats from a clean checkout, which release 1.0's did not: the scan
+reorder and the mirroring pass ordered their work by memory addresses
+before commits `3b1db41` and `839734b` (runs/repeat_1.rst,
+runs/real_route_8.rst). real_route_9 was stopped once in the global route
+and went on from its content stamps. Its own sign-off failed the rebuilt
+check only because the views committed at `1b4e0fd` were still release
+1.0's; its views were committed at `b348b46`, and real_route_10's sign-off
+held its own build equal to them.
 
 Release 1.0 is commit `58891d7`, built by run real_route_7. A clean
 `make signoff` of its content (run real_route_8) gave other views than
@@ -47,6 +50,7 @@ the committed ones, so release 1.0 does not repeat.
 |---|---|---|
 | real_route_9 | `make signoff` at `1b4e0fd` in a clean clone with a build folder that began empty, stopped once in the global route and resumed from its content stamps at 7 threads | `SIGNOFF FAIL pnc_top (not signed off): 27 passed; failed: rebuilt; open: mutants`. The rebuilt check compared with release 1.0's views; the project's own final checks and the views check passed (runs/real_route_9.rst) |
 | real_route_10 | `make signoff FLOW_CORES=7` in a clean clone of `1b4e0fd` with an empty build folder, without a stop; the views committed at `b348b46` were pulled into the clone during its ECO stage, a change that no flow stage reads | `SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants`, the rebuilt check passing against the committed views; every database and view equal to real_route_9's (runs/real_route_10.rst, runs/repeat_2.rst) |
+| release_3 | `signoff run --release` at `fd5a242` (release 1.1) on real_route_10's build, every content stamp matching | `SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults` (runs/real_route_10.rst) |
 | real_route_7 | `make signoff` of release 1.0 in a clean clone with a build folder that began empty (commit `451395d`, restarted at the tree stage at `348de22`, sign-off step at `ee84bc0`) | `SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants` (runs/real_route_7.rst) |
 | release_2 | `signoff run --release` at `58891d7` (release 1.0) on that build | `SIGNOFF FAIL pnc_top (not signed off): 29 passed; failed: mutants` (runs/release_1.rst) |
 | real_route_8 | `make signoff` at `8037a14` (release 1.0's content) in a clean clone with an empty build folder | `SIGNOFF FAIL pnc_top (not signed off): 27 passed; failed: rebuilt; open: mutants`: its views differ from release 1.0's (runs/real_route_8.rst) |
