@@ -185,6 +185,8 @@ def fit_pass_one(grid, table, pilots, spacing, offset):
     n0 = [0, 0]
     n_plus = [0, 0]
     n_minus = [0, 0]
+    c_plus = [0, 0]
+    c_minus = [0, 0]
 
     for block in ptrs_blocks(spacing):
         base = block * RB_SIZE
@@ -204,6 +206,9 @@ def fit_pass_one(grid, table, pilots, spacing, offset):
             product = conj_mul(left, y)
             n_plus[0] += product[0]
             n_plus[1] += product[1]
+            product = conj_mul(left, u0)
+            c_plus[0] += product[0]
+            c_plus[1] += product[1]
 
         if offset <= RB_SIZE - 2:
             right = grid[base + offset + 1]
@@ -211,18 +216,26 @@ def fit_pass_one(grid, table, pilots, spacing, offset):
             product = conj_mul(right, y)
             n_minus[0] += product[0]
             n_minus[1] += product[1]
+            product = conj_mul(right, u0)
+            c_minus[0] += product[0]
+            c_minus[1] += product[1]
 
     return {"A0": a0, "N0": tuple(n0), "Ap": a_plus, "Np": tuple(n_plus),
-            "Am": a_minus, "Nm": tuple(n_minus)}
+            "Cp": tuple(c_plus), "Am": a_minus, "Nm": tuple(n_minus),
+            "Cm": tuple(c_minus)}
 
 
 # ============================================================================
 # Pass-one tap solve
 # ============================================================================
-def side_tap(j0, numerator, energy):
+def side_tap(j0, j0_unit, numerator, cross, energy):
+    """J0 times the regression of the PTRS RE, less the pilot's own term
+    J0h u0 / 2^14, on one neighbour."""
     if energy < DMIN:
         return (0, 0)
-    ratio = (divq(numerator[0], energy, 14), divq(numerator[1], energy, 14))
+    residual = (numerator[0] * 2**14 - (j0_unit[0] * cross[0] - j0_unit[1] * cross[1]),
+                numerator[1] * 2**14 - (j0_unit[0] * cross[1] + j0_unit[1] * cross[0]))
+    ratio = (divq(residual[0], energy, 0), divq(residual[1], energy, 0))
     return cmul(j0, ratio, 14, 16)
 
 
@@ -241,8 +254,9 @@ def solve_pass_one(fit):
     if j0[0] * j0[0] + j0[1] * j0[1] < J0_MIN_SQUARED:
         return IDENTITY, True, 0
 
-    jp = side_tap(j0, fit["Np"], fit["Ap"])
-    jm = side_tap(j0, fit["Nm"], fit["Am"])
+    j0_unit = (divq(n0[0], fit["A0"], 14), divq(n0[1], fit["A0"], 14))
+    jp = side_tap(j0, j0_unit, fit["Np"], fit["Cp"], fit["Ap"])
+    jm = side_tap(j0, j0_unit, fit["Nm"], fit["Cm"], fit["Am"])
     cleared = 0
     if side_tap_too_large(jp):
         jp = (0, 0)
