@@ -272,11 +272,13 @@ exact accumulation is the following.
 
    u0  = (sI*H.re - sQ*H.im, sI*H.im + sQ*H.re)
    A0 += |u0|^2                  N0 += conj(u0) * y_o
-   if o >= 1:    Ap += |y_(o-1)|^2     Np += conj(y_(o-1)) * y_o
-   if o <= 10:   Am += |y_(o+1)|^2     Nm += conj(y_(o+1)) * y_o
+   if o >= 1:    Ap += |y_(o-1)|^2     Np += conj(y_(o-1)) * y_o     Cp += conj(y_(o-1)) * u0
+   if o <= 10:   Am += |y_(o+1)|^2     Nm += conj(y_(o+1)) * y_o     Cm += conj(y_(o+1)) * u0
 
-The accumulators start at zero with each symbol. ``Ap`` and ``Np`` serve
-``J+1``, and ``Am`` and ``Nm`` serve ``J-1``.
+The accumulators start at zero with each symbol. ``Ap``, ``Np`` and ``Cp``
+serve ``J+1``, and ``Am``, ``Nm`` and ``Cm`` serve ``J-1``. ``Cp`` and ``Cm``
+correlate each neighbour with the pilot through the channel, so the tap solve
+can remove the pilot's own term from ``Np`` and ``Nm``.
 
 4.3 Pass-one tap solve
 ----------------------
@@ -289,16 +291,23 @@ The tap solver derives the pass-one taps from the fit, with ``DMIN = 2^18``.
    N0s = (rnd(N0.re * 46341, 15), rnd(N0.im * 46341, 15))
    J0  = (divq(N0s.re, A0, 14), divq(N0s.im, A0, 14))
    if |J0|^2 < 9 * 2^24:               taps = IDENTITY, fallback
+   J0h = (divq(N0.re, A0, 14), divq(N0.im, A0, 14))
+   Rp  = Np * 2^14 - J0h * Cp          exact complex product
+   Rm  = Nm * 2^14 - J0h * Cm
    J+1 = (0, 0)                        if Ap < DMIN
-       = cmul(J0, (divq(Np.re, Ap, 14), divq(Np.im, Ap, 14)), 14, 16)   otherwise
+       = cmul(J0, (divq(Rp.re, Ap, 0), divq(Rp.im, Ap, 0)), 14, 16)   otherwise
    J-1 = (0, 0)                        if Am < DMIN
-       = cmul(J0, (divq(Nm.re, Am, 14), divq(Nm.im, Am, 14)), 14, 16)   otherwise
+       = cmul(J0, (divq(Rm.re, Am, 0), divq(Rm.im, Am, 0)), 14, 16)   otherwise
    a side tap with |re| > 2048 or |im| > 2048 is set to (0, 0), fallback
 
    IDENTITY: J0 = (16384, 0), J+1 = J-1 = (0, 0)
 
 The factor 46341 / 2^15 is sqrt(2). It restores the 1/sqrt(2) of the pilot
-symbol, because ``u0`` is built from ``sI + j sQ``. The threshold ``9 * 2^24``
+symbol, because ``u0`` is built from ``sI + j sQ``. ``J0h`` is the common
+phase per unit of ``u0``, so ``J0h u0 / 2^14`` is the pilot's own term
+``J0 x_o`` of the PTRS RE. ``Rp / 2^14`` is ``sum conj(y_(o-1)) (y_o - J0 x_o)``,
+and the side ratio is the regression of the PTRS RE, less that term, on one
+neighbour. The residuals are exact integers. The threshold ``9 * 2^24``
 is ``|J0| = 0.75``, and 2048 is a side tap of 0.125. A fallback to IDENTITY
 ends the solve. Each side tap is checked and cleared on its own.
 
@@ -433,20 +442,18 @@ over the data REs are given in the following table.
      - -20.66
      - 9.26
    * - Pass one, three taps
-     - -16.80
-     - 14.46
+     - -23.87
+     - 6.40
    * - Pass two, refit taps
-     - -21.14
-     - 8.77
+     - -24.06
+     - 6.26
 
-Note that the pass-one side taps are weak. Under phase noise ``J+1`` and
-``J-1`` have nearly opposite values, so their contributions to the neighbour
-correlation of section 4.2 cancel, and what remains is the random correlation
-of about 132 data REs. Pass one with three taps is therefore 3.9 dB worse than
-with ``J0`` alone, and side taps are cleared by the bound of section 4.3 in
-4 of the 14 workload symbols. The refit recovers 4.3 dB over pass one. With
-the side taps of pass one set to zero, a trial on the model gave -23.5 dB after
-pass two. That variant is not part of this specification.
+The side taps carry most of the gain. Pass one with three taps is 3.2 dB
+better than with ``J0`` alone, and the refit adds 0.2 dB. No side tap of the
+14 workload symbols reaches the bound of section 4.3, and neither solve takes
+a fallback. Per symbol, pass two is never more than 1 dB worse than ``J0``
+alone at 64-QAM and 256-QAM on the generator's inputs, which the model tests
+check at both PTRS spacings and several offsets.
 
 5 Schedule and latency
 ======================

@@ -126,7 +126,7 @@ built the same databases (section Status).
 | Outline | frozen at 1.6:1 and 54% for the netlist of the freeze | core 273.456 x 170.640 um (1.60:1), die 282.096 x 179.280 um, 50,574.2 um2; 60.50% of the core used after routing | real_route_9, `1b4e0fd` |
 | Line and branch coverage | 90% | 99.64% lines, 99.54% branches | real_route_9, `1b4e0fd` |
 | Mutants caught | 85% of 30, 70% of 20 in control | **83.3%** and 90% | real_route_9, `1b4e0fd`; survivors in runs/mutants_3.rst |
-| EVM after pass two (model, workload case) | not specified | -21.1 dB (pass one -16.8 dB, uncorrected +4.6 dB) | `python3 model/pnc_model.py --evm tests/cases/workload` |
+| EVM after pass two (model, workload case) | not specified | -24.1 dB (pass one -23.9 dB, J0 alone -20.7 dB, uncorrected +4.6 dB) | `python3 model/pnc_model.py --evm tests/cases/workload` |
 
 The worst paths of real_route_9 at SS and FF in `func`, from sign-off's
 slack check on its extracted parasitics, are given in the following table.
