@@ -481,8 +481,10 @@ reset clears in the Buttercup-PNC specification, section 8.2.
    * - APB
      - ID and CONFIG complete as usual, and reads of 0x008 to 0x01C end
        with ``pslverr`` while the core is in reset as seen in ``pclk``
-     - Every access is refused until the APB synchronizer releases, and
-       CONFIG then reads 0 until it is written again
+     - Every access is refused while ``presetn`` is low, and when the setup
+       phase ends at or before the second ``pclk`` edge after ``presetn``
+       rises. The next access completes, and CONFIG reads 0 until it is
+       written again.
    * - Configuration
      - Reloaded from CONFIG through the handshake after the release
      - The core keeps the configuration that it had

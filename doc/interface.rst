@@ -397,9 +397,10 @@ A symbol claims the latest complete table at its first beat and uses it for its
 fit, both passes and its refit. A table whose last beat is accepted in the same
 cycle as a symbol's first beat applies from the next symbol. The claim ends
 when the symbol's bank is released, at its ``P2 + 66G`` or when the symbol is
-dropped. A symbol whose first beat is accepted while no complete table exists
-is accepted to its end, dropped and counted in ERRORS[23:16]. After a core
-reset a source should therefore send a table before the first symbol.
+dropped. A symbol whose first beat finds no complete table is dropped and
+counted in ERRORS[23:16] at that beat, claims no bank or table, and does not
+set BUSY. Its remaining beats are accepted. After a core reset a source should
+therefore send a table before the first symbol.
 
 For example, symbol N has claimed buffer 0, and table T1 is written into buffer
 1 and completes. T1 is then the latest complete table. A following table T2
@@ -505,14 +506,19 @@ The fields are described in the following table.
      - A complete channel table exists
    * - STATUS.BUSY
      - [1]
-     - A symbol is in flight, from its first beat to its release
+     - A symbol is in flight, from its first beat to its release. A symbol
+       whose first beat finds no complete table is dropped and counted at that
+       beat, claims no bank or table, and does not set BUSY. Its remaining
+       beats are accepted.
    * - STATUS.CONFIG_LOADED
      - [2]
      - The configuration has been loaded through the handshake since the
        last core reset
    * - STATUS.LAST_FALLBACK
      - [3]
-     - The last solved symbol took a fallback
+     - The pass-one solve or the refit solve of the last symbol whose refit
+       solve has ended took a fallback. It changes with the tap registers at
+       the end of that refit solve.
    * - ERRORS grid frame errors
      - [7:0]
      - Grid frames dropped for their length
@@ -521,13 +527,16 @@ The fields are described in the following table.
      - Table frames dropped for their length
    * - ERRORS symbols dropped for no table
      - [23:16]
-     - Symbols whose first beat found no complete table
+     - Symbols whose first beat found no complete table. A frame of the
+       wrong length counts here as well as in ERRORS[7:0].
    * - ERRORS tap fallbacks
      - [31:24]
-     - Fallbacks of the tap solver
+     - Tap solves that took a fallback, one for each pass-one solve and one
+       for each refit solve
    * - SYMBOLS
      - [15:0]
-     - Symbols output, wrapping from 65,535 to 0
+     - Symbols output, counted at their last beat. The count wraps from
+       65,535 to 0.
    * - TAP_J0, TAP_JP, TAP_JM
      - [15:0], [31:16]
      - Refit taps of the last symbol, after its fallback, 16 bits at scale
@@ -593,10 +602,14 @@ handshake. The bundle is loaded at one ``pclk`` edge, so each read returns a
 whole snapshot, and two reads can come from different snapshots. A snapshot is
 at most 20 ``pclk`` cycles old when it is read.
 
-The core is in reset as seen in ``pclk`` from the time its synchronized reset
-reaches the APB side until the first snapshot taken after the reset has been
-loaded. A read of a core register therefore never returns values from before a
-core reset. An APB reset alone keeps the last snapshot.
+Reads of 0x008 to 0x01C are refused from the sixth ``pclk`` edge after
+``rst_n`` falls. A read that ends earlier can still return the last snapshot
+taken before the reset. The core is in reset as seen in ``pclk`` from that
+edge until the first snapshot taken after the reset has been loaded.
+
+An APB reset alone keeps the last snapshot. The 20-cycle bound applies again
+from 25 ``pclk`` cycles after ``presetn`` rises. Before that, a read can return
+a snapshot taken before or during the APB reset.
 
 6 Resets
 ========
@@ -650,7 +663,9 @@ has the outcome in the following table.
    * - ``rst_n``, APB access to ID or CONFIG
      - Completes as usual
    * - ``presetn``, any APB access
-     - Refused until the APB side's reset synchronizer has released
+     - Refused while ``presetn`` is low, and when the setup phase ends at or
+       before the second ``pclk`` edge after ``presetn`` rises. The next
+       access completes.
    * - ``presetn``, stream beat
      - Unaffected by the APB reset
 

@@ -613,20 +613,22 @@ A symbol's first grid beat is accepted only when both of the following hold:
 - the configuration has been loaded through the handshake since the last core
   reset (section 8.4), and
 - a grid bank is free, which means that the previous symbol of that bank has
-  been released (at its ``P2 + 66G``, or when it was dropped) and the bank's
-  configuration set is free.
+  been released at its ``P2 + 66G`` or dropped, and the bank's configuration
+  set is free.
 
 At its first beat the symbol copies the core's configuration into the bank's
-set and claims the latest complete channel table. A symbol that arrives while
-no complete table exists is accepted, dropped and counted. The table rules are
-given in the interface specification, section 4.
+set and claims the latest complete channel table. A symbol whose first beat
+finds no complete table is dropped and claims no bank, set or table. A dropped
+frame's bank, configuration set and table claim are free for a first beat in
+the cycle after its last beat. The table rules are given in the interface
+specification, section 4.
 
 6.2 Last beat and spacing
 -------------------------
 
 The last grid beat (beat 1583) is held, with ``s_grid_tready`` low, until
-``T0 >= T0prev + OCC``, where ``T0prev`` is the ``T0`` of the previous symbol
-and
+``T0 >= T0prev + OCC``. ``T0prev`` is the ``T0`` of the previous symbol that
+was processed. A dropped frame does not set it. The occupancy ``OCC`` is
 
 ::
 
