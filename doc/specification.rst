@@ -1317,8 +1317,8 @@ same top, because the design's bench holds at most twelve runs.
      - QPSK to 256-QAM, then outputs, decisions and side taps driven into
        saturation
    * - ``ptrs``, ``random_pilots``
-     - PTRS spacings and offsets, random pilot values, idle beats in the
-       input
+     - PTRS spacings and offsets, 256-QAM at both spacings, random pilot
+       values, idle beats in the input
    * - ``config_change``
      - CONFIG writes in the cycle of a first beat and between symbols
    * - ``tables``

@@ -135,13 +135,23 @@ def quantize_grid(received):
     return [(int(real[k]), int(imag[k])) for k in range(model.SUBCARRIERS)]
 
 
-def flat_grid(grid, spacing, offset):
-    # every RE of an RB repeats the RB's PTRS RE
-    flat = []
-    for block in range(model.RB_COUNT):
-        base = block * model.RB_SIZE
-        flat.extend([grid[base + offset]] * model.RB_SIZE)
-    return flat
+def side_neighbor(pilot, ratio, turn, limit, share=0.5):
+    """Neighbor of a PTRS RE for a pass-one side ratio of ratio. It is share
+    times the pilot turned by turn (+j or -j) over ratio, and the caller adds
+    ratio times it to the PTRS RE. The fit takes each side ratio from the PTRS
+    RE less the pilot term, and turn alternates over the RBs so that the
+    neighbors add nothing to J0. A neighbor beyond limit is left at zero."""
+    neighbor = share * turn * pilot / ratio
+    if max(abs(neighbor.real), abs(neighbor.imag)) > limit:
+        return 0
+    return neighbor
+
+
+def side_turn(count, side):
+    # the two sides alternate out of step, so that they do not correlate
+    if side == "plus":
+        return 1j if count % 2 == 0 else -1j
+    return 1j if count % 4 < 2 else -1j
 
 
 def hot_grid(table, tuser, spacing, offset, side):
@@ -165,35 +175,33 @@ def hot_grid(table, tuser, spacing, offset, side):
     corners = np.where(np.cos(angle) >= 0, GRID_LIMIT, -GRID_LIMIT - 1) \
         + 1j * np.where(np.sin(angle) >= 0, GRID_LIMIT, -GRID_LIMIT - 1)
 
-    blocks = set(model.ptrs_blocks(spacing))
-    values = []
-    for block in range(model.RB_COUNT):
-        rb = corners.copy()
-        if block in blocks:
-            sign_i, sign_q = model.pilot_point(int(tuser[block * model.RB_SIZE + offset]))
-            pilot = j0 * complex(*table[block][0]) * (sign_i + 1j * sign_q) / np.sqrt(2)
-            neighbor = pilot / ratio
-            if max(abs(neighbor.real), abs(neighbor.imag)) > GRID_LIMIT:
-                neighbor = 0
-            rb[offset] = pilot
-            rb[offset - 1 if side == "plus" else offset + 1] = neighbor
-        values.extend(rb)
-    return quantize_grid(np.array(values) / GRID_SCALE)
+    blocks = model.ptrs_blocks(spacing)
+    values = np.tile(corners, model.RB_COUNT)
+    for count, block in enumerate(blocks):
+        k = block * model.RB_SIZE + offset
+        sign_i, sign_q = model.pilot_point(int(tuser[k]))
+        pilot = j0 * complex(*table[block][0]) * (sign_i + 1j * sign_q) / np.sqrt(2)
+        neighbor = side_neighbor(pilot, ratio, side_turn(count, side), GRID_LIMIT)
+        values[k] = pilot + ratio * neighbor
+        values[k - 1 if side == "plus" else k + 1] = neighbor
+    return quantize_grid(values / GRID_SCALE)
 
 
-def tap_grid(grid, table, tuser, spacing, offset, j0, ratio):
-    """PTRS REs at j0 times the pilot and left neighbors at 1/ratio of them,
-    so that the pass-one fit gives J0 near j0 and J+1 near j0 * ratio."""
+def tap_grid(grid, table, tuser, spacing, offset, j0, ratio, sides=("plus",), share=0.5):
+    """PTRS REs at j0 times the pilot, with neighbors on the given sides (left
+    for J+1, right for J-1), so that the pass-one fit gives J0 near j0 and each
+    of those side taps near j0 * ratio."""
     values = np.array([complex(*value) for value in grid]) / GRID_SCALE
-    for block in model.ptrs_blocks(spacing):
+    for count, block in enumerate(model.ptrs_blocks(spacing)):
         k = block * model.RB_SIZE + offset
         sign_i, sign_q = model.pilot_point(int(tuser[k]))
         pilot = j0 * complex(*table[block][0]) / GRID_SCALE * (sign_i + 1j * sign_q) / np.sqrt(2)
-        neighbor = pilot / ratio
-        if max(abs(neighbor.real), abs(neighbor.imag)) * GRID_SCALE > GRID_LIMIT:
-            neighbor = 0
         values[k] = pilot
-        values[k - 1] = neighbor
+        for side in sides:
+            neighbor = side_neighbor(pilot, ratio, side_turn(count, side),
+                                     GRID_LIMIT / GRID_SCALE, share)
+            values[k] += ratio * neighbor
+            values[k - 1 if side == "plus" else k + 1] = neighbor
     return quantize_grid(values)
 
 
@@ -235,6 +243,10 @@ CASES = [
                  for spacing in (2, 4) for offset in (0, 3, 7, 11)],
      "note": "PTRS every 2 and every 4 RBs at offsets 0, 3, 7 and 11."},
 
+    {"name": "qam256", "seed": 1011, "tables": ["smooth"],
+     "symbols": [symbol(3, 2, 1), symbol(3, 2, 10), symbol(3, 4, 5), symbol(3, 4, 11)],
+     "note": "Four 256-QAM symbols, PTRS every 2 RBs at offsets 1 and 10 and every 4 RBs at 5 and 11."},
+
     {"name": "config_change", "seed": 1005, "tables": ["smooth"],
      "symbols": [symbol(1, 2, 3), symbol(2, 2, 7), symbol(1, 2, 3),
                  symbol(3, 4, 0), symbol(0, 2, 11), symbol(2, 4, 7)],
@@ -247,9 +259,10 @@ CASES = [
     {"name": "fallback", "seed": 1007, "tables": ["zero", "smooth"],
      "symbols": [symbol(2, 2, 5, table=0, channel=1),
                  symbol(2, 2, 5, table=1, grid="zero"),
-                 symbol(1, 4, 6, table=1, grid="flat")],
+                 symbol(1, 4, 6, table=1, grid="wide_sides")],
      "note": ("A zero table (H = W = 0), an all-zero grid (|J0| below 0.75) "
-              "and a grid whose REs repeat the PTRS RE of their RB (side taps cleared).")},
+              "and a grid whose PTRS REs carry a quarter of both neighbors, which clears "
+              "both side taps of pass one but not of the refit.")},
 
     {"name": "two_tables", "seed": 1008, "tables": ["smooth", "random"],
      "symbols": [symbol(2, 2, 5, table=index % 2) for index in range(4)],
@@ -293,8 +306,9 @@ def build_case(case, linewidth_hz=LINEWIDTH_HZ, snr_db=SNR_DB):
         grid = quantize_grid(received)
         if spec["grid"] == "zero":
             grid = [(0, 0)] * model.SUBCARRIERS
-        elif spec["grid"] == "flat":
-            grid = flat_grid(grid, spec["spacing"], spec["offset"])
+        elif spec["grid"] == "wide_sides":
+            grid = tap_grid(grid, tables[spec["table"]], tuser, spec["spacing"], spec["offset"],
+                            1.0, 0.25, ("plus", "minus"), 0.25)
         elif spec["grid"] == "edge_plus":
             grid = edge_grid(grid, tables[spec["table"]], tuser, spec["spacing"], spec["offset"])
         elif spec["grid"] == "wrap_plus":

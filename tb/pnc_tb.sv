@@ -1183,6 +1183,18 @@ module pnc_tb;
     check_end_state();
   endtask
 
+  // 16-QAM at every PTRS pattern, then 256-QAM at both spacings
+  task automatic run_ptrs();
+    int id;
+    run_case_in_sequence("ptrs", 15);
+    load_case("qam256");
+    cycle_limit = edge_count + 20000 + longint'(symbol_count) * 2 * SYMBOL_CYCLES;
+    for (int symbol = 0; symbol < symbol_count; symbol++) begin
+      send_symbol(symbol, (symbol % 2 == 1) ? 15 : 0, id);
+    end
+    check_end_state();
+  endtask
+
   // QPSK to 256-QAM, then outputs, decisions and pass-one side taps driven
   // into saturation. Taps and counts are read after every saturation symbol.
   task automatic run_orders();
@@ -2297,7 +2309,7 @@ module pnc_tb;
   initial begin next_cycle(); if (run_number == 0)  begin run_workload();                             finish_run(); end end
   initial begin next_cycle(); if (run_number == 1)  begin run_back_to_back();                         finish_run(); end end
   initial begin next_cycle(); if (run_number == 2)  begin run_orders();                               finish_run(); end end
-  initial begin next_cycle(); if (run_number == 3)  begin run_case_in_sequence("ptrs", 15);           finish_run(); end end
+  initial begin next_cycle(); if (run_number == 3)  begin run_ptrs();                                 finish_run(); end end
   initial begin next_cycle(); if (run_number == 4)  begin run_case_in_sequence("random_pilots", 25);  finish_run(); end end
   initial begin next_cycle(); if (run_number == 5)  begin run_config_change();                        finish_run(); end end
   initial begin next_cycle(); if (run_number == 6)  begin run_tables();                               finish_run(); end end
