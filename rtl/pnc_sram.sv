@@ -23,17 +23,19 @@ module pnc_sram (
 
   // Input registers
   always_ff @(posedge clk) begin
-    ce_q    <= req & ~test_mode;
+    ce_q    <= req;
     we_q    <= write;
     addr_q  <= addr;
     wdata_q <= wdata;
-    read_q  <= req & ~write & ~test_mode;
+    read_q  <= req & ~write;
   end
 
+  // The input registers are scan flops and hold pattern bits in test mode,
+  // so test_mode gates the enables at the macro pins and not ahead of them.
   fakeram_256x128 u_macro (
     .clk     (clk),
-    .ce_in   (ce_q),
-    .we_in   (we_q),
+    .ce_in   (ce_q & ~test_mode),
+    .we_in   (we_q & ~test_mode),
     .addr_in (addr_q),
     .wd_in   (wdata_q),
     .rd_out  (macro_rdata)
