@@ -659,7 +659,8 @@ words of 128 bits, 16.72 um x 84 um, with its pins on M4 on one side. Each
 macro sits behind ``pnc_sram``, which registers the macro's inputs and output.
 A read requested in cycle ``c`` returns ``rdata`` in cycle ``c + 3``, and a
 write requested in cycle ``c`` lands at the macro's clock edge at the end of
-cycle ``c + 1``. ``pnc_sram`` holds the macro's enable low in test mode. The
+cycle ``c + 1``. The input registers are scan flops, so ``pnc_sram`` holds
+``ce_in`` and ``we_in`` low at the macro pins while ``test_mode`` is 1. The
 macro has a typical-corner Liberty view only, so timing figures through it are
 estimates.
 
