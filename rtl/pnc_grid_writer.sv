@@ -55,8 +55,10 @@ module pnc_grid_writer (
   output logic [65:0]  fit_n0,
   output logic [30:0]  fit_ap,
   output logic [63:0]  fit_np,
+  output logic [67:0]  fit_cp,
   output logic [30:0]  fit_am,
-  output logic [63:0]  fit_nm
+  output logic [63:0]  fit_nm,
+  output logic [67:0]  fit_cm
 );
 
   localparam int LAST_BEAT  = 1583;
@@ -428,7 +430,7 @@ module pnc_grid_writer (
   end
 
   // H of the PTRS RB. The pilot sign is applied after the move, because the
-  // multiplier needs u only from its seventh operation.
+  // multipliers need u only from their second cycle.
   always_ff @(posedge clk) begin
     if (read_pipe[2]) begin
       case (read_select)
@@ -658,6 +660,138 @@ module pnc_grid_writer (
   end
 
   // ==========================================================================
+  // Cross multiply-accumulate
+  // ==========================================================================
+
+  // Four accumulations per PTRS, one a cycle from the cycle after the move,
+  // once u0 is registered: re and im of conj(y(o-1)) u0, then of
+  // conj(y(o+1)) u0. The stages match the main pipeline and finish before
+  // its last operation, so the fit close needs no change.
+  logic              cross_busy;
+  logic              cross_start;
+  logic [1:0]        cross_op;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cross_start <= 1'b0;
+      cross_busy  <= 1'b0;
+      cross_op    <= 2'd0;
+    end else begin
+      cross_start <= move;
+      if (cross_start) begin
+        cross_busy <= 1'b1;
+        cross_op   <= 2'd0;
+      end else if (cross_busy) begin
+        cross_op <= cross_op + 2'd1;
+        if (cross_op == 2'd3) begin
+          cross_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Operand select
+  logic signed [13:0] cross_vector_re;
+  logic signed [13:0] cross_vector_im;
+  logic signed [13:0] cross_a1;
+  logic signed [13:0] cross_b1;
+  logic signed [13:0] cross_a2;
+  logic signed [13:0] cross_b2;
+
+  always_comb begin
+    if (!cross_op[1]) begin
+      cross_vector_re = mac_has_minus ? 14'(signed'(mac_minus[11:0])) : 14'sd0;
+      cross_vector_im = mac_has_minus ? 14'(signed'(mac_minus[23:12])) : 14'sd0;
+    end else begin
+      cross_vector_re = mac_has_plus ? 14'(signed'(mac_plus[11:0])) : 14'sd0;
+      cross_vector_im = mac_has_plus ? 14'(signed'(mac_plus[23:12])) : 14'sd0;
+    end
+    cross_a1 = cross_vector_re;
+    cross_a2 = cross_vector_im;
+    if (!cross_op[0]) begin
+      cross_b1 = mac_u_re;
+      cross_b2 = mac_u_im;
+    end else begin
+      cross_b1 = mac_u_im;
+      cross_b2 = mac_u_re;
+    end
+  end
+
+  // Operand, partial product, sum and accumulate stages
+  logic               cross_operand_valid;
+  logic               cross_operand_first;
+  logic signed [13:0] cross_operand_x1;
+  logic signed [13:0] cross_operand_y1;
+  logic signed [14:0] cross_operand_x2;
+  logic signed [13:0] cross_operand_y2;
+  logic               cross_product_valid;
+  logic               cross_product_first;
+  logic signed [20:0] cross_product_1_low;
+  logic signed [20:0] cross_product_1_middle;
+  logic signed [18:0] cross_product_1_high;
+  logic signed [20:0] cross_product_2_low;
+  logic signed [20:0] cross_product_2_middle;
+  logic signed [18:0] cross_product_2_high;
+  logic               cross_sum_valid;
+  logic               cross_sum_first;
+  logic signed [28:0] cross_sum_1;
+  logic signed [28:0] cross_sum_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cross_operand_valid <= 1'b0;
+      cross_product_valid <= 1'b0;
+      cross_sum_valid     <= 1'b0;
+    end else begin
+      cross_operand_valid <= cross_busy;
+      cross_product_valid <= cross_operand_valid;
+      cross_sum_valid     <= cross_product_valid;
+    end
+  end
+
+  // Imaginary parts subtract the second product, as in the main pipeline
+  always_ff @(posedge clk) begin
+    cross_operand_first <= mac_first;
+    cross_operand_x1    <= cross_a1;
+    cross_operand_y1    <= cross_b1;
+    cross_operand_y2    <= cross_b2;
+    if (cross_op[0]) begin
+      cross_operand_x2 <= -15'(cross_a2);
+    end else begin
+      cross_operand_x2 <= 15'(cross_a2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cross_product_first    <= cross_operand_first;
+    cross_product_1_low    <= cross_operand_x1 * signed'({1'b0, cross_operand_y1[4:0]});
+    cross_product_1_middle <= cross_operand_x1 * signed'({1'b0, cross_operand_y1[9:5]});
+    cross_product_1_high   <= cross_operand_x1 * signed'(cross_operand_y1[13:10]);
+    cross_product_2_low    <= cross_operand_x2 * signed'({1'b0, cross_operand_y2[4:0]});
+    cross_product_2_middle <= cross_operand_x2 * signed'({1'b0, cross_operand_y2[9:5]});
+    cross_product_2_high   <= cross_operand_x2 * signed'(cross_operand_y2[13:10]);
+  end
+
+  always_ff @(posedge clk) begin
+    cross_sum_first <= cross_product_first;
+    cross_sum_1     <= 29'(cross_product_1_low) + 29'(signed'({cross_product_1_middle, 5'd0})) +
+                       signed'({cross_product_1_high, 10'd0});
+    cross_sum_2     <= 29'(cross_product_2_low) + 29'(signed'({cross_product_2_middle, 5'd0})) +
+                       signed'({cross_product_2_high, 10'd0});
+  end
+
+  logic signed [33:0] cross_accumulator [4];
+
+  always_ff @(posedge clk) begin
+    if (cross_sum_valid) begin
+      for (int k = 0; k < 3; k++) begin
+        cross_accumulator[k] <= cross_accumulator[k+1];
+      end
+      cross_accumulator[3] <= (cross_sum_first ? 34'sd0 : cross_accumulator[0]) + 34'(cross_sum_1) + 34'(cross_sum_2);
+    end
+  end
+
+  // ==========================================================================
   // Fit close
   // ==========================================================================
 
@@ -709,8 +843,10 @@ module pnc_grid_writer (
     if (close_now) begin
       fit_ap <= accumulator[0][30:0];
       fit_np <= {accumulator[2][31:0], accumulator[1][31:0]};
+      fit_cp <= {cross_accumulator[1], cross_accumulator[0]};
       fit_am <= accumulator[3][30:0];
       fit_nm <= {accumulator[5][31:0], accumulator[4][31:0]};
+      fit_cm <= {cross_accumulator[3], cross_accumulator[2]};
       fit_a0 <= accumulator[6][32:0];
       fit_n0 <= {accumulator[8][32:0], accumulator[7][32:0]};
     end

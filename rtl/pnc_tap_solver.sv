@@ -12,8 +12,10 @@ module pnc_tap_solver (
   input  logic [65:0] fit_n0,
   input  logic [30:0] fit_ap,
   input  logic [63:0] fit_np,
+  input  logic [67:0] fit_cp,
   input  logic [30:0] fit_am,
   input  logic [63:0] fit_nm,
+  input  logic [67:0] fit_cm,
 
   input  logic        start_refit,
   input  logic [35:0] refit_a00,
@@ -52,18 +54,28 @@ module pnc_tap_solver (
   localparam logic [1:0]  INIT_B        = 2'd2;
 
   // Pass-one steps, counted from the start cycle. A division takes its
-  // operands at a PREP step (Jp in the start cycle itself), forms its
+  // operands at a PREP step (J0h in the start cycle itself), forms its
   // dividend one cycle later and starts the divider one cycle after that.
   localparam logic [5:0]  ONE_N0S       = 6'd7;
   localparam logic [5:0]  ONE_PREP_0    = 6'd9;
-  localparam logic [5:0]  ONE_QP        = 6'd11;
-  localparam logic [5:0]  ONE_PREP_M    = 6'd18;
+  localparam logic [5:0]  ONE_J0H       = 6'd11;
   localparam logic [5:0]  ONE_J0        = 6'd20;
+  localparam logic [5:0]  ONE_PREP_P    = 6'd21;
   localparam logic [5:0]  ONE_J0_NORM   = 6'd25;
-  localparam logic [5:0]  ONE_QM        = 6'd29;
-  localparam logic [5:0]  ONE_JP        = 6'd29;
-  localparam logic [5:0]  ONE_JM        = 6'd36;
-  localparam logic [5:0]  ONE_LAST      = 6'd37;
+  localparam logic [5:0]  ONE_QP        = 6'd32;
+  localparam logic [5:0]  ONE_PREP_M    = 6'd32;
+  localparam logic [5:0]  ONE_JP        = 6'd39;
+  localparam logic [5:0]  ONE_QM        = 6'd43;
+  localparam logic [5:0]  ONE_JM        = 6'd50;
+  localparam logic [5:0]  ONE_LAST      = 6'd51;
+
+  // Residual issues R = N 2^14 - J0h C, Rp then Rm, eight each
+  localparam logic [5:0]  ONE_RP_FIRST  = 6'd12;
+  localparam logic [5:0]  ONE_RP_LAST   = 6'd19;
+  localparam logic [5:0]  ONE_RM_FIRST  = 6'd23;
+  localparam logic [5:0]  ONE_RM_LAST   = 6'd30;
+  localparam logic [5:0]  ONE_CMUL_P    = 6'd33;
+  localparam logic [5:0]  ONE_CMUL_M    = 6'd44;
 
   // Refit phases inside each 21-cycle tap period
   localparam logic [4:0]  FIT_WRITE     = 5'd9;
@@ -160,6 +172,7 @@ module pnc_tap_solver (
   // Copies of the step count and of the phase parity for the operand
   // multiplexers; they are kept apart to hold register fanout within 24
   logic [5:0] issue_step;
+  logic [5:0] side_step;
   logic [9:0] issue_half;
 
   (* keep *) always_ff @(posedge clk) begin
@@ -169,6 +182,17 @@ module pnc_tap_solver (
       issue_step <= 6'd1;
     end else if (one_busy) begin
       issue_step <= issue_step + 6'd1;
+    end
+  end
+
+  // Stops past ONE_LAST, so the residual steps need no busy term
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_step <= '0;
+    end else if (start_pass_one) begin
+      side_step <= 6'd1;
+    end else if (one_busy) begin
+      side_step <= side_step + 6'd1;
     end
   end
 
@@ -193,9 +217,13 @@ module pnc_tap_solver (
   logic        [30:0] ap;
   logic signed [31:0] np_re;
   logic signed [31:0] np_im;
+  logic signed [33:0] cp_re;
+  logic signed [33:0] cp_im;
   logic        [30:0] am;
   logic signed [31:0] nm_re;
   logic signed [31:0] nm_im;
+  logic signed [33:0] cm_re;
+  logic signed [33:0] cm_im;
 
   // Fit sums, read in place while the grid writer holds its snapshot
   assign a0    = fit_a0;
@@ -204,16 +232,21 @@ module pnc_tap_solver (
   assign ap    = fit_ap;
   assign np_re = fit_np[31:0];
   assign np_im = fit_np[63:32];
+  assign cp_re = fit_cp[33:0];
+  assign cp_im = fit_cp[67:34];
   assign am    = fit_am;
   assign nm_re = fit_nm[31:0];
   assign nm_im = fit_nm[63:32];
+  assign cm_re = fit_cm[33:0];
+  assign cm_im = fit_cm[67:34];
 
-  // Refit system, read in place while the refit holds it
+  // Refit system, read in place while the refit holds it. Row 3 of the
+  // right-hand side is the pass-one numerator of the side tap in work.
   logic        [35:0] diagonal [3];
   logic signed [36:0] upper_re [3];
   logic signed [36:0] upper_im [3];
-  logic signed [34:0] rhs_re   [3];
-  logic signed [34:0] rhs_im   [3];
+  logic signed [34:0] rhs_re   [4];
+  logic signed [34:0] rhs_im   [4];
 
   assign diagonal[0] = refit_a00;
   assign diagonal[1] = refit_a11;
@@ -237,6 +270,8 @@ module pnc_tap_solver (
 
   logic signed [15:0] work_re [3];
   logic signed [15:0] work_im [3];
+  logic signed [15:0] j0h_re;
+  logic signed [15:0] j0h_im;
   logic signed [15:0] qp_re;
   logic signed [15:0] qp_im;
   logic signed [15:0] qm_re;
@@ -302,9 +337,14 @@ module pnc_tap_solver (
   logic signed [15:0] cmul_q_re;
   logic signed [15:0] cmul_q_im;
 
-  assign cmul_index = (issue_step < 6'd30) ? 2'(issue_step - 6'd23) : 2'(issue_step - 6'd30);
-  assign cmul_q_re  = (issue_step < 6'd30) ? qp_re : qm_re;
-  assign cmul_q_im  = (issue_step < 6'd30) ? qp_im : qm_im;
+  assign cmul_index = (issue_step < ONE_CMUL_M) ? 2'(issue_step - ONE_CMUL_P) : 2'(issue_step - ONE_CMUL_M);
+  assign cmul_q_re  = (issue_step < ONE_CMUL_M) ? qp_re : qm_re;
+  assign cmul_q_im  = (issue_step < ONE_CMUL_M) ? qp_im : qm_im;
+
+  logic [2:0]         side_index;
+  logic signed [33:0] side_cross_re;
+  logic signed [33:0] side_cross_im;
+  logic signed [33:0] side_part;
 
   // Operand selects are kept as nets between the step registers and the
   // operand multiplexers, which holds the fanout of those registers
@@ -315,15 +355,41 @@ module pnc_tap_solver (
   (* keep *) logic select_cmul;
   (* keep *) logic select_fit;
   (* keep *) logic [9:0] select_fit_high;
+  (* keep *) logic select_side;
+  (* keep *) logic select_side_minus;
+  (* keep *) logic select_side_high;
+  (* keep *) logic select_side_left_im;
+  (* keep *) logic select_side_right_im;
+  (* keep *) logic select_side_part_im;
 
   assign select_n0        = one_busy && (one_step >= 6'd1) && (one_step <= 6'd4);
   assign select_n0_high   = select_n0 && !one_step[0];
   assign select_square    = (one_busy && (one_step == 6'd21 || one_step == 6'd22)) ||
                             (fit_busy && (fit_period == FIT_TAPS) && (fit_phase == 5'd1 || fit_phase == 5'd2));
   assign select_square_im = select_square && (one_busy ? (one_step == 6'd22) : (fit_phase == 5'd2));
-  assign select_cmul      = one_busy && (((issue_step >= 6'd23) && (issue_step <= 6'd26)) || ((issue_step >= 6'd30) && (issue_step <= 6'd33)));
+  assign select_cmul      = one_busy && (((issue_step >= ONE_CMUL_P) && (issue_step <= ONE_CMUL_P + 6'd3)) ||
+                                         ((issue_step >= ONE_CMUL_M) && (issue_step <= ONE_CMUL_M + 6'd3)));
   assign select_fit       = fit_early || fit_late;
   assign select_fit_high  = {10{select_fit}} & issue_half;
+
+  // R re = Nr 2^14 - J0hr Cr + J0hi Ci, R im = Ni 2^14 - J0hr Ci - J0hi Cr
+  assign select_side          = ((side_step >= ONE_RP_FIRST) && (side_step <= ONE_RP_LAST)) ||
+                                ((side_step >= ONE_RM_FIRST) && (side_step <= ONE_RM_LAST));
+  assign select_side_minus    = (side_step >= ONE_RM_FIRST);
+  assign select_side_high     = side_index[0];
+  assign select_side_right_im = side_index[1];
+  assign select_side_part_im  = side_index[2];
+  assign select_side_left_im  = side_index[2] ^ side_index[1];
+
+  // Residual issue k: half k[0], J0h term k[1], part k[2], with the part
+  // reversed for Rm so that its im issues come first and acc_re still holds
+  // |J0|^2 at ONE_J0_NORM
+  assign side_index    = select_side_minus ? 3'(side_step - ONE_RM_FIRST) ^ 3'd4 : 3'(side_step - ONE_RP_FIRST);
+  assign side_cross_re = select_side_minus ? cm_re : cp_re;
+  assign side_cross_im = select_side_minus ? cm_im : cp_im;
+  assign side_part     = select_side_left_im ? side_cross_im : side_cross_re;
+  assign rhs_re[3]     = select_side_minus ? 35'(nm_re) : 35'(np_re);
+  assign rhs_im[3]     = select_side_minus ? 35'(nm_im) : 35'(np_im);
 
   always_comb begin
     logic signed [32:0] n0_part;
@@ -331,13 +397,23 @@ module pnc_tap_solver (
     n0_part = (one_step >= 6'd3) ? n0_im : n0_re;
     j0_part = select_square_im ? work_im[0] : work_re[0];
 
-    issue        = select_n0 || select_square || select_cmul || select_fit;
+    issue        = select_n0 || select_square || select_cmul || select_fit || select_side;
     issue_a      = '0;
     issue_b      = '0;
     issue_im     = 1'b0;
     issue_negate = 1'b0;
     issue_high   = 1'b0;
     issue_init   = INIT_ADD;
+
+    // Lowest priority, so the existing operand paths keep their depth
+    if (select_side) begin
+      issue_a      = select_side_high ? 19'($signed(side_part[33:18])) : $signed({1'b0, side_part[17:0]});
+      issue_b      = select_side_right_im ? 17'(j0h_im) : 17'(j0h_re);
+      issue_im     = select_side_part_im;
+      issue_negate = select_side_part_im || !select_side_right_im;
+      issue_high   = select_side_high;
+      issue_init   = (select_side_right_im || select_side_high) ? INIT_ADD : INIT_B;
+    end
 
     if (select_n0) begin
       issue_a    = select_n0_high ? 19'($signed(n0_part[32:18])) : $signed({1'b0, n0_part[17:0]});
@@ -520,7 +596,7 @@ module pnc_tap_solver (
     stage1_im      <= issue_im;
     stage1_high    <= issue_high;
     stage1_init    <= issue_init;
-    stage1_row     <= fit_row;
+    stage1_row     <= fit_row | {2{select_side}};
     {stage2_carry, stage2_sum} <= booth_carry_save(stage1_digits, stage1_b);
     stage2_high    <= stage1_high;
     stage2_rhs     <= stage1_im ? rhs_im[stage1_row] : rhs_re[stage1_row];
@@ -550,7 +626,7 @@ module pnc_tap_solver (
   // ==========================================================================
 
   logic               dividend_load;
-  logic               dividend_refit;
+  logic               dividend_direct;
   logic signed [33:0] prep_numerator_re;
   logic signed [33:0] prep_numerator_im;
   logic        [35:0] prep_denominator;
@@ -571,31 +647,33 @@ module pnc_tap_solver (
   logic signed [15:0] signed_quotient_re;
   logic signed [15:0] signed_quotient_im;
 
-  (* keep *) logic prep_p;
+  (* keep *) logic prep_unit;
   (* keep *) logic prep_0;
+  (* keep *) logic prep_p;
   (* keep *) logic prep_m;
   (* keep *) logic prep_fit;
 
-  assign prep_p   = start_pass_one;
-  assign prep_0   = one_busy && (one_step == ONE_PREP_0);
-  assign prep_m   = one_busy && (one_step == ONE_PREP_M);
-  assign prep_fit = fit_busy && (fit_phase == FIT_PREP) && (fit_period < FIT_TAPS);
+  assign prep_unit = start_pass_one;
+  assign prep_0    = one_busy && (one_step == ONE_PREP_0);
+  assign prep_p    = (side_step == ONE_PREP_P);
+  assign prep_m    = one_busy && (one_step == ONE_PREP_M);
+  assign prep_fit  = fit_busy && (fit_phase == FIT_PREP) && (fit_period < FIT_TAPS);
 
-  // Operand select. The refit numerator is not copied, because the
-  // accumulator takes its last sum at the end of the prep step and holds it
-  // through the dividend step.
+  // Operand select. The residual and refit numerators are not copied,
+  // because the accumulator takes its last sum at the end of the prep step
+  // and holds it through the dividend step.
   always_ff @(posedge clk) begin
-    if (prep_p) begin
-      prep_numerator_re <= 34'(np_re);
-      prep_numerator_im <= 34'(np_im);
-      prep_denominator  <= 36'(ap);
+    if (prep_unit) begin
+      prep_numerator_re <= 34'(n0_re);
+      prep_numerator_im <= 34'(n0_im);
+      prep_denominator  <= 36'(a0);
     end else if (prep_0) begin
       prep_numerator_re <= n0s_re;
       prep_numerator_im <= n0s_im;
       prep_denominator  <= 36'(a0);
+    end else if (prep_p) begin
+      prep_denominator  <= 36'(ap);
     end else if (prep_m) begin
-      prep_numerator_re <= 34'(nm_re);
-      prep_numerator_im <= 34'(nm_im);
       prep_denominator  <= 36'(am);
     end else if (prep_fit) begin
       prep_denominator  <= diagonal[fit_row];
@@ -604,20 +682,21 @@ module pnc_tap_solver (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dividend_load  <= 1'b0;
-      dividend_refit <= 1'b0;
-      divide_start   <= 1'b0;
+      dividend_load   <= 1'b0;
+      dividend_direct <= 1'b0;
+      divide_start    <= 1'b0;
     end else begin
-      dividend_load  <= prep_p || prep_0 || prep_m || prep_fit;
-      dividend_refit <= prep_fit;
-      divide_start   <= dividend_load;
+      dividend_load   <= prep_unit || prep_0 || prep_p || prep_m || prep_fit;
+      dividend_direct <= prep_p || prep_m || prep_fit;
+      divide_start    <= dividend_load;
     end
   end
 
-  // Dividend |n| * 2^(sh+1) + d, sh = 14 in pass one and 0 in the refit.
-  // A pass-one numerator enters as n * 2^14, so both shift by one.
-  assign numerator_re = dividend_refit ? accumulator_re : (56'(prep_numerator_re) <<< 14);
-  assign numerator_im = dividend_refit ? accumulator_im : (56'(prep_numerator_im) <<< 14);
+  // Dividend |n| * 2^(sh+1) + d. J0h and J0 take sh = 14 and a registered
+  // numerator, entered as n * 2^14, so both shift by one. The side taps and
+  // the refit take sh = 0 and the accumulator as it is.
+  assign numerator_re = dividend_direct ? accumulator_re : (56'(prep_numerator_re) <<< 14);
+  assign numerator_im = dividend_direct ? accumulator_im : (56'(prep_numerator_im) <<< 14);
 
   // |n| = (n ^ s) + s, with the sign s as carry-in of the denominator add
   function automatic logic [55:0] dividend_of(input logic signed [55:0] numerator, input logic [35:0] denominator);
@@ -683,7 +762,7 @@ module pnc_tap_solver (
     if (rst_n) begin
       assert (!(start_pass_one && (one_busy || fit_busy)));
       assert (!(start_refit && (one_busy || fit_busy)));
-      if ((one_busy && (one_step == ONE_QP || one_step == ONE_J0 || one_step == ONE_QM)) ||
+      if ((one_busy && (one_step == ONE_J0H || one_step == ONE_J0 || one_step == ONE_QP || one_step == ONE_QM)) ||
           (fit_busy && (fit_phase == FIT_WRITE) && (fit_period != 3'd0))) begin
         assert (divide_done_re && divide_done_im);
       end
@@ -716,6 +795,10 @@ module pnc_tap_solver (
     if (one_busy && (one_step == ONE_N0S)) begin
       n0s_re <= 34'(round_shift(accumulator_re, 15));
       n0s_im <= 34'(round_shift(accumulator_im, 15));
+    end
+    if (side_step == ONE_J0H) begin
+      j0h_re <= signed_quotient_re;
+      j0h_im <= signed_quotient_im;
     end
     if (one_busy && (one_step == ONE_QP)) begin
       qp_re <= signed_quotient_re;

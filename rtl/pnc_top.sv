@@ -281,8 +281,10 @@ module pnc_top #(
   logic [65:0]  fit_n0;
   logic [30:0]  fit_ap;
   logic [63:0]  fit_np;
+  logic [67:0]  fit_cp;
   logic [30:0]  fit_am;
   logic [63:0]  fit_nm;
+  logic [67:0]  fit_cm;
   logic         table_write;
   logic [7:0]   table_write_address;
   logic [127:0] table_write_data;
@@ -324,8 +326,10 @@ module pnc_top #(
     .fit_n0             (fit_n0),
     .fit_ap             (fit_ap),
     .fit_np             (fit_np),
+    .fit_cp             (fit_cp),
     .fit_am             (fit_am),
-    .fit_nm             (fit_nm)
+    .fit_nm             (fit_nm),
+    .fit_cm             (fit_cm)
   );
 
   pnc_table_writer u_table_writer (
@@ -378,8 +382,10 @@ module pnc_top #(
     .fit_n0         (fit_n0),
     .fit_ap         (fit_ap),
     .fit_np         (fit_np),
+    .fit_cp         (fit_cp),
     .fit_am         (fit_am),
     .fit_nm         (fit_nm),
+    .fit_cm         (fit_cm),
     .start_refit    (solver_start_refit),
     .refit_a00      (refit_a00),
     .refit_a11      (refit_a11),

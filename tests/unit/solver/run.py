@@ -61,14 +61,22 @@ def side_for(q, a):
     return (clip_signed(n.real, 32), clip_signed(n.imag, 32))
 
 
+def cross_for(rng, a, a0):
+    """Cross sum C of a neighbour and u0, correlated by up to a third."""
+    c = polar(rng, 0.0, 0.33) * math.sqrt(a * a0)
+    return (clip_signed(c.real, 34), clip_signed(c.imag, 34))
+
+
+def random_pair(rng, width):
+    return (rng.randrange(-(1 << (width - 1)), 1 << (width - 1)),
+            rng.randrange(-(1 << (width - 1)), 1 << (width - 1)))
+
+
 def pass_one_fit(rng, kind):
     if kind == "random":
-        return (rng.randrange(1 << 33),
-                (rng.randrange(-(1 << 32), 1 << 32), rng.randrange(-(1 << 32), 1 << 32)),
-                rng.randrange(1 << 31),
-                (rng.randrange(-(1 << 31), 1 << 31), rng.randrange(-(1 << 31), 1 << 31)),
-                rng.randrange(1 << 31),
-                (rng.randrange(-(1 << 31), 1 << 31), rng.randrange(-(1 << 31), 1 << 31)))
+        return (rng.randrange(1 << 33), random_pair(rng, 33),
+                rng.randrange(1 << 31), random_pair(rng, 32), random_pair(rng, 34),
+                rng.randrange(1 << 31), random_pair(rng, 32), random_pair(rng, 34))
     a0 = log_uniform(rng, DMIN, (1 << 33) - 1)
     ap = log_uniform(rng, DMIN // 4, (1 << 31) - 1)
     am = log_uniform(rng, DMIN // 4, (1 << 31) - 1)
@@ -89,8 +97,13 @@ def pass_one_fit(rng, kind):
         qp = polar(rng, 0.1, 0.2)
         qm = polar(rng, 0.1, 0.2)
     elif kind == "zero":
-        return (a0, (0, 0), ap, (0, 0), am, (0, 0))
-    return (a0, n0_for(j0, a0), ap, side_for(qp, ap), am, side_for(qm, am))
+        return (a0, (0, 0), ap, (0, 0), (0, 0), am, (0, 0), (0, 0))
+    elif kind == "cross_large":
+        cp = (rng.choice([-1, 1]) * ((1 << 33) - 1), rng.choice([-1, 1]) * ((1 << 33) - 1))
+        cm = random_pair(rng, 34)
+        return (a0, n0_for(j0, a0), ap, side_for(qp, ap), cp, am, side_for(qm, am), cm)
+    return (a0, n0_for(j0, a0), ap, side_for(qp, ap), cross_for(rng, ap, a0),
+            am, side_for(qm, am), cross_for(rng, am, a0))
 
 
 def n0_giving(target, a0):
@@ -109,13 +122,13 @@ def pass_one_edges():
     for target in (12288, 12287):
         n0 = n0_giving(target, a0)
         for n0_pair in ((n0, 0), (-n0, 0), (0, n0), (0, -n0)):
-            cases.append((a0, n0_pair, 0, (0, 0), 0, (0, 0)))
+            cases.append((a0, n0_pair, 0, (0, 0), (0, 0), 0, (0, 0), (0, 0)))
     # J0 = 1 exactly, so a side tap equals its quotient
     n0 = n0_giving(16384, a0)
     ap = 1 << 20
     for q in (2048, 2049, -2048, -2049):
-        cases.append((a0, (n0, 0), ap, (q * 64, 0), ap, (0, -q * 64)))
-        cases.append((a0, (n0, 0), ap, (0, q * 64), ap, (q * 64, 0)))
+        cases.append((a0, (n0, 0), ap, (q * 64, 0), (0, 0), ap, (0, -q * 64), (0, 0)))
+        cases.append((a0, (n0, 0), ap, (0, q * 64), (0, 0), ap, (q * 64, 0), (0, 0)))
     return cases
 
 
@@ -157,20 +170,21 @@ def refit_system(rng, kind, taps):
 
 def tap_solver_vectors(rng, count):
     lines = []
-    kinds_one = ["typical"] * 6 + ["random", "saturate", "a0_edge", "side_small", "side_large", "zero"]
+    kinds_one = ["typical"] * 6 + ["random", "saturate", "a0_edge", "side_small", "side_large", "zero",
+                                   "cross_large"]
     kinds_refit = ["typical"] * 5 + ["random", "large_side", "diagonal_small", "diagonal_edge", "saturate"]
     fits = pass_one_edges()
     fits += [pass_one_fit(rng, kinds_one[k % len(kinds_one)]) for k in range(count)]
     for index, fit in enumerate(fits):
-        a0, n0, ap, np_, am, nm = fit
-        fit_sums = {"A0": a0, "N0": n0, "Ap": ap, "Np": np_, "Am": am, "Nm": nm}
+        a0, n0, ap, np_, cp, am, nm, cm = fit
+        fit_sums = {"A0": a0, "N0": n0, "Ap": ap, "Np": np_, "Cp": cp, "Am": am, "Nm": nm, "Cm": cm}
         taps, identity, cleared = model.solve_pass_one(fit_sums)
         fall_one = identity or cleared > 0
         diag, upper, rhs = refit_system(rng, kinds_refit[index % len(kinds_refit)], taps)
         system = {(0, 0): (diag[0], 0), (1, 1): (diag[1], 0), (2, 2): (diag[2], 0),
                   (0, 1): upper[0], (0, 2): upper[1], (1, 2): upper[2]}
         refined, fall_refit = model.solve_refit(system, rhs, taps)
-        fields = [a0, n0[0], n0[1], ap, np_[0], np_[1], am, nm[0], nm[1]]
+        fields = [a0, n0[0], n0[1], ap, np_[0], np_[1], cp[0], cp[1], am, nm[0], nm[1], cm[0], cm[1]]
         fields += diag + [v for pair in upper for v in pair] + [v for pair in rhs for v in pair]
         fields += [v for tap in taps for v in tap] + [int(fall_one)]
         fields += [v for tap in refined for v in tap] + [int(fall_refit)]

@@ -17,8 +17,10 @@ module tb_tap_solver;
   logic [65:0] fit_n0;
   logic [30:0] fit_ap;
   logic [63:0] fit_np;
+  logic [67:0] fit_cp;
   logic [30:0] fit_am;
   logic [63:0] fit_nm;
+  logic [67:0] fit_cm;
   logic        start_refit = 1'b0;
   logic [35:0] refit_a00;
   logic [35:0] refit_a11;
@@ -47,7 +49,7 @@ module tb_tap_solver;
   // Vector fields
   // ==========================================================================
 
-  longint fit [9];
+  longint fit [13];
   longint system [15];
   longint expect_one [7];
   longint expect_refit [7];
@@ -103,8 +105,9 @@ module tb_tap_solver;
     end
 
     while (!$feof(file)) begin
-      fields = $fscanf(file, "%d %d %d %d %d %d %d %d %d", fit[0], fit[1], fit[2], fit[3], fit[4], fit[5], fit[6], fit[7], fit[8]);
-      if (fields != 9) begin
+      fields = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d", fit[0], fit[1], fit[2], fit[3], fit[4], fit[5],
+                       fit[6], fit[7], fit[8], fit[9], fit[10], fit[11], fit[12]);
+      if (fields != 13) begin
         break;
       end
       for (int k = 0; k < 15; k++) begin
@@ -123,8 +126,10 @@ module tb_tap_solver;
       fit_n0         <= {fit[2][32:0], fit[1][32:0]};
       fit_ap         <= fit[3][30:0];
       fit_np         <= {fit[5][31:0], fit[4][31:0]};
-      fit_am         <= fit[6][30:0];
-      fit_nm         <= {fit[8][31:0], fit[7][31:0]};
+      fit_cp         <= {fit[7][33:0], fit[6][33:0]};
+      fit_am         <= fit[8][30:0];
+      fit_nm         <= {fit[10][31:0], fit[9][31:0]};
+      fit_cm         <= {fit[12][33:0], fit[11][33:0]};
       start_pass_one <= 1'b1;
       @(posedge clk);
       start_pass_one <= 1'b0;
@@ -137,8 +142,10 @@ module tb_tap_solver;
       fit_n0 <= 'x;
       fit_ap <= 'x;
       fit_np <= 'x;
+      fit_cp <= 'x;
       fit_am <= 'x;
       fit_nm <= 'x;
+      fit_cm <= 'x;
       fallback_seen = fallback;
       if (cycles > PASS_ONE_WINDOW) begin
         $display("MISMATCH case %0d: pass-one solve not done in %0d cycles", cases, PASS_ONE_WINDOW);
