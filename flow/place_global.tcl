@@ -18,10 +18,14 @@ set step [expr {[info exists ::env(FLOW_DENSITY_STEP)] ? $::env(FLOW_DENSITY_STE
 set density [expr {min(0.70, $uniform + $step)}]
 puts [format "Uniform density %.3f, target %.3f" $uniform $density]
 
+# The density penalty grows by at most 3% an iteration instead of the
+# tool's 5%, because at 5% the solve diverges near its end on this netlist
+# (overflow rises again and wire length grows by a third).
 global_placement \
     -timing_driven \
     -routability_driven \
     -density $density \
+    -max_phi_coef 1.03 \
     -force_center_initial_place
 
 estimate_parasitics -placement
