@@ -17,6 +17,10 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIBERTY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 CHAIN_COUNT = 16
+MACRO = "fakeram_256x128"
+MACRO_COUNT = 8
+MACRO_ENABLES = ("ce_in", "we_in")
+BACKSLASH = "\\"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
 
 ICG_MODEL = """
@@ -130,6 +134,23 @@ def netlist_masters(netlist):
     return masters
 
 
+def netlist_macros(netlist):
+    with open(netlist) as source:
+        text = source.read()
+    pattern = re.compile(rf"^\s*{MACRO}\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+    macros = []
+    for match in pattern.finditer(text):
+        name = match.group(1)
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match.group(2)))
+        for pin in MACRO_ENABLES:
+            if not pins.get(pin):
+                fail(f"{name.lstrip(BACKSLASH)}: no net on {pin}")
+        macros.append(name)
+    if len(macros) != MACRO_COUNT:
+        fail(f"{netlist} holds {len(macros)} {MACRO} instances, not {MACRO_COUNT}")
+    return macros
+
+
 def write_models(masters, work, timeout):
     models = os.path.join(work, "cells.v")
     liberty_dir = os.path.join(work, "liberty")
@@ -163,7 +184,7 @@ def write_models(masters, work, timeout):
         defined = set(re.findall(r"^module\s+(\w+)", generated.read(), re.MULTILINE))
     with open(models, "a") as output:
         for master, empty in sorted(masters.items()):
-            if master in defined or master == "fakeram_256x128":
+            if master in defined or master == MACRO:
                 continue
             if master.startswith("ICG"):
                 output.write(ICG_MODEL.format(name=master))
@@ -207,6 +228,7 @@ def main():
             fail(f"{netlist} defines no module pnc_top")
     masters = netlist_masters(netlist)
     models = write_models(masters, work, arguments.timeout)
+    macros = netlist_macros(netlist)
 
     # A bit taken at one rising edge reaches scan_out at the edge on which the
     # chain's last flop takes it, flops - 1 edges later. A lockup latch between
@@ -225,8 +247,16 @@ def main():
         for cycle in range(cycles):
             output.write("".join(str(streams[k][cycle]) for k in reversed(range(CHAIN_COUNT))) + "\n")
 
+    # Enable pins of every macro, bit j of the bench's enables vector
+    enables = [(name, pin) for name in macros for pin in MACRO_ENABLES]
+    references = "\n".join(f"  assign enables[{j}] = dut.{name}{' ' if name.startswith(BACKSLASH) else ''}.{pin};"
+                           for j, (name, pin) in enumerate(enables))
+
     with open(os.path.join(ROOT, "scripts/scan_shift_tb.sv.in")) as template:
-        bench = template.read().replace("@CYCLES@", str(cycles)).replace("@VECTORS@", vectors)
+        bench = template.read()
+    for key, value in (("@CYCLES@", str(cycles)), ("@VECTORS@", vectors),
+                       ("@ENABLE_COUNT@", str(len(enables))), ("@ENABLE_PINS@", references)):
+        bench = bench.replace(key, value)
     bench_path = os.path.join(work, "scan_shift_tb.sv")
     with open(bench_path, "w") as output:
         output.write(bench)
@@ -237,15 +267,19 @@ def main():
         os.path.join(work, "compile.log"), arguments.timeout)
     run(["vvp", "-n", image], os.path.join(work, "shift.log"), arguments.timeout)
 
-    # scan_out after each rising edge
+    # scan_out after each rising edge, macro enables ahead of it
     observed = {}
+    sampled = {}
     with open(os.path.join(work, "shift.log")) as log:
         for line in log:
-            match = re.match(r"shift (\d+) ([01xzXZ]{16})$", line.strip())
+            match = re.match(r"(shift|enables) (\d+) ([01xzXZ]+)$", line.strip())
             if match:
-                observed[int(match.group(1))] = match.group(2).lower()
-    if len(observed) != cycles:
+                table = observed if match.group(1) == "shift" else sampled
+                table[int(match.group(2))] = match.group(3).lower()[::-1]
+    if len(observed) != cycles or any(len(bits) != CHAIN_COUNT for bits in observed.values()):
         fail(f"the bench printed {len(observed)} of {cycles} cycles, see {work}/shift.log")
+    if len(sampled) != cycles or any(len(bits) != len(enables) for bits in sampled.values()):
+        fail(f"the bench printed the macro enables in {len(sampled)} of {cycles} cycles, see {work}/shift.log")
 
     failures = 0
     print(f"{'chain':>5} {'flops':>6} {'lockups':>8} {'inversions':>11}  result")
@@ -254,7 +288,7 @@ def main():
         parity = chain["inversions"] % 2
         verdict = "PASS"
         for cycle in range(lags[k], cycles):
-            bit = observed[cycle][CHAIN_COUNT - 1 - k]
+            bit = observed[cycle][k]
             expected = str(streams[k][cycle - lags[k]] ^ parity)
             if bit != expected:
                 verdict = (f"FAIL scan_out[{k}] is {bit} at cycle {cycle}, expected {expected} "
@@ -263,9 +297,32 @@ def main():
                 break
         print(f"{k:5d} {chain['flops']:6d} {chain['lockups']:8d} {chain['inversions']:11d}  {verdict}")
 
+    # Every macro enable at 0 in every cycle, test_mode being 1 throughout
+    enable_failures = []
+    print(f"\n{'macro':<28} {'pin':<6} {'ones':>5} {'unknown':>8}  result")
+    for j, (name, pin) in enumerate(enables):
+        values = [sampled[cycle][j] for cycle in range(cycles)]
+        verdict = "PASS"
+        wrong = [cycle for cycle, value in enumerate(values) if value != "0"]
+        if wrong:
+            finding = f"{pin} of {name.lstrip(BACKSLASH)} is {values[wrong[0]]} at cycle {wrong[0]}"
+            if "1" in values and values[wrong[0]] != "1":
+                finding += f" and first 1 at cycle {values.index('1')}"
+            verdict = f"FAIL {finding}"
+            enable_failures.append(finding)
+        unknown = sum(value not in "01" for value in values)
+        print(f"{name.lstrip(BACKSLASH):<28} {pin:<6} {values.count('1'):5d} {unknown:8d}  {verdict}")
+
+    problems = []
     if failures:
-        fail(f"{failures} of {CHAIN_COUNT} chains do not shift as the chain report says")
-    print(f"scan_shift_sim: PASS, {CHAIN_COUNT} chains shift {cycles} bits")
+        problems.append(f"{failures} of {CHAIN_COUNT} chains do not shift as the chain report says")
+    if enable_failures:
+        problems.append(f"{len(enable_failures)} of {len(enables)} macro enables leave 0 in shift, "
+                        f"first {enable_failures[0]}")
+    if problems:
+        fail(", and ".join(problems))
+    print(f"scan_shift_sim: PASS, {CHAIN_COUNT} chains shift {cycles} bits and "
+          f"{len(macros)} macros hold {' and '.join(MACRO_ENABLES)} at 0")
 
 
 if __name__ == "__main__":

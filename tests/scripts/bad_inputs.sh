@@ -74,15 +74,38 @@ expect_failure scan_stitch_gate_enable "clock gates is not on scan_en" \
 # Scan shift simulation
 # ============================================================================
 
-# The true map must pass, so that the wrong one fails on its length alone
+# The true map and netlist must pass, so that each faulty input fails on its
+# own fault alone
 if ! python3 scripts/scan_shift_sim.py --chains tests/scripts/scan_tiny_chains.rpt \
         --netlist tests/scripts/scan_tiny.v --work "$work/scan_tiny" > "$work/scan_tiny.log" 2>&1; then
-    echo "MISSED  scan_shift_sim fails on the true chain map, see $work/scan_tiny.log"
+    echo "MISSED  scan_shift_sim fails on the true chain map and netlist, see $work/scan_tiny.log"
     failed=1
 fi
 expect_failure scan_shift_sim_wrong_length "FAIL scan_out\[3\]|chains do not shift" \
     python3 scripts/scan_shift_sim.py --chains tests/scripts/scan_tiny_chains_wrong_length.rpt \
     --netlist tests/scripts/scan_tiny.v --work "$work/scan_tiny_wrong_length"
+
+# One macro's write enable straight from a scan flop, as without the gate at
+# its pin, then one macro gone, then one chip enable left open
+sed 's/\.we_in(\\u_sram_table\.we_in )/.we_in(chain_7_b)/' tests/scripts/scan_tiny.v \
+    > "$work/scan_tiny_enable.v"
+sed '/\\u_sram_dec\.u_macro /,/);/d' tests/scripts/scan_tiny.v > "$work/scan_tiny_seven_macros.v"
+sed 's/\.ce_in(\\u_sram_grid_b1\.ce_in ), //' tests/scripts/scan_tiny.v > "$work/scan_tiny_open_enable.v"
+for name in enable seven_macros open_enable; do
+    if cmp -s tests/scripts/scan_tiny.v "$work/scan_tiny_$name.v"; then
+        echo "MISSED  scan_shift_sim_$name: the edit found nothing in tests/scripts/scan_tiny.v"
+        failed=1
+    fi
+done
+expect_failure scan_shift_sim_macro_enable "FAIL we_in of u_sram_table.u_macro is .* at cycle [0-9]+" \
+    python3 scripts/scan_shift_sim.py --chains tests/scripts/scan_tiny_chains.rpt \
+    --netlist "$work/scan_tiny_enable.v" --work "$work/scan_tiny_enable"
+expect_failure scan_shift_sim_seven_macros "holds 7 fakeram_256x128 instances, not 8" \
+    python3 scripts/scan_shift_sim.py --chains tests/scripts/scan_tiny_chains.rpt \
+    --netlist "$work/scan_tiny_seven_macros.v" --work "$work/scan_tiny_seven_macros"
+expect_failure scan_shift_sim_open_enable "u_sram_grid_b1.u_macro: no net on ce_in" \
+    python3 scripts/scan_shift_sim.py --chains tests/scripts/scan_tiny_chains.rpt \
+    --netlist "$work/scan_tiny_open_enable.v" --work "$work/scan_tiny_open_enable"
 
 # ============================================================================
 # Reset X simulation

@@ -1,6 +1,6 @@
 // ============================================================================
 // scan_tiny.v
-// Sixteen two-flop scan chains in the pnc_top port frame
+// Sixteen two-flop scan chains and eight macros in the pnc_top frame
 // ============================================================================
 
 module pnc_top (clk,
@@ -99,6 +99,22 @@ module pnc_top (clk,
  wire chain_15_a;
  wire chain_15_b;
  wire chain_5_lockup;
+ wire \u_sram_grid_a0.ce_in ;
+ wire \u_sram_grid_a0.we_in ;
+ wire \u_sram_grid_a1.ce_in ;
+ wire \u_sram_grid_a1.we_in ;
+ wire \u_sram_grid_a2.ce_in ;
+ wire \u_sram_grid_a2.we_in ;
+ wire \u_sram_grid_b0.ce_in ;
+ wire \u_sram_grid_b0.we_in ;
+ wire \u_sram_grid_b1.ce_in ;
+ wire \u_sram_grid_b1.we_in ;
+ wire \u_sram_grid_b2.ce_in ;
+ wire \u_sram_grid_b2.we_in ;
+ wire \u_sram_dec.ce_in ;
+ wire \u_sram_dec.we_in ;
+ wire \u_sram_table.ce_in ;
+ wire \u_sram_table.we_in ;
 
  TIELOx1_ASAP7_75t_L tie (.L(low));
  TAPCELL_ASAP7_75t_L tap ();
@@ -153,6 +169,40 @@ module pnc_top (clk,
  SDFHx1_ASAP7_75t_L chain_15_first (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[15]), .QN(chain_15_a));
  SDFHx1_ASAP7_75t_L chain_15_second (.CLK(clk), .D(low), .SE(scan_en), .SI(chain_15_a), .QN(chain_15_b));
  BUFx2_ASAP7_75t_L chain_15_out (.A(chain_15_b), .Y(scan_out[15]));
+
+ // Macros, each enable held low by test_mode
+ NOR2x1_ASAP7_75t_L \u_sram_grid_a0.ce_gate  (.A(chain_0_a), .B(test_mode), .Y(\u_sram_grid_a0.ce_in ));
+ NOR2x1_ASAP7_75t_L \u_sram_grid_a0.we_gate  (.A(chain_0_b), .B(test_mode), .Y(\u_sram_grid_a0.we_in ));
+ fakeram_256x128 \u_sram_grid_a0.u_macro  (.clk(clk), .ce_in(\u_sram_grid_a0.ce_in ), .we_in(\u_sram_grid_a0.we_in ),
+    .addr_in({8{low}}), .wd_in({128{low}}), .rd_out());
+ NOR2x1_ASAP7_75t_L \u_sram_grid_a1.ce_gate  (.A(chain_1_a), .B(test_mode), .Y(\u_sram_grid_a1.ce_in ));
+ NOR2x1_ASAP7_75t_L \u_sram_grid_a1.we_gate  (.A(chain_1_b), .B(test_mode), .Y(\u_sram_grid_a1.we_in ));
+ fakeram_256x128 \u_sram_grid_a1.u_macro  (.clk(clk), .ce_in(\u_sram_grid_a1.ce_in ), .we_in(\u_sram_grid_a1.we_in ),
+    .addr_in({8{low}}), .wd_in({128{low}}), .rd_out());
+ NOR2x1_ASAP7_75t_L \u_sram_grid_a2.ce_gate  (.A(chain_2_a), .B(test_mode), .Y(\u_sram_grid_a2.ce_in ));
+ NOR2x1_ASAP7_75t_L \u_sram_grid_a2.we_gate  (.A(chain_2_b), .B(test_mode), .Y(\u_sram_grid_a2.we_in ));
+ fakeram_256x128 \u_sram_grid_a2.u_macro  (.clk(clk), .ce_in(\u_sram_grid_a2.ce_in ), .we_in(\u_sram_grid_a2.we_in ),
+    .addr_in({8{low}}), .wd_in({128{low}}), .rd_out());
+ NOR2x1_ASAP7_75t_L \u_sram_grid_b0.ce_gate  (.A(chain_3_a), .B(test_mode), .Y(\u_sram_grid_b0.ce_in ));
+ NOR2x1_ASAP7_75t_L \u_sram_grid_b0.we_gate  (.A(chain_3_b), .B(test_mode), .Y(\u_sram_grid_b0.we_in ));
+ fakeram_256x128 \u_sram_grid_b0.u_macro  (.clk(clk), .ce_in(\u_sram_grid_b0.ce_in ), .we_in(\u_sram_grid_b0.we_in ),
+    .addr_in({8{low}}), .wd_in({128{low}}), .rd_out());
+ NOR2x1_ASAP7_75t_L \u_sram_grid_b1.ce_gate  (.A(chain_4_a), .B(test_mode), .Y(\u_sram_grid_b1.ce_in ));
+ NOR2x1_ASAP7_75t_L \u_sram_grid_b1.we_gate  (.A(chain_4_b), .B(test_mode), .Y(\u_sram_grid_b1.we_in ));
+ fakeram_256x128 \u_sram_grid_b1.u_macro  (.clk(clk), .ce_in(\u_sram_grid_b1.ce_in ), .we_in(\u_sram_grid_b1.we_in ),
+    .addr_in({8{low}}), .wd_in({128{low}}), .rd_out());
+ NOR2x1_ASAP7_75t_L \u_sram_grid_b2.ce_gate  (.A(chain_5_a), .B(test_mode), .Y(\u_sram_grid_b2.ce_in ));
+ NOR2x1_ASAP7_75t_L \u_sram_grid_b2.we_gate  (.A(chain_5_b), .B(test_mode), .Y(\u_sram_grid_b2.we_in ));
+ fakeram_256x128 \u_sram_grid_b2.u_macro  (.clk(clk), .ce_in(\u_sram_grid_b2.ce_in ), .we_in(\u_sram_grid_b2.we_in ),
+    .addr_in({8{low}}), .wd_in({128{low}}), .rd_out());
+ NOR2x1_ASAP7_75t_L \u_sram_dec.ce_gate  (.A(chain_6_a), .B(test_mode), .Y(\u_sram_dec.ce_in ));
+ NOR2x1_ASAP7_75t_L \u_sram_dec.we_gate  (.A(chain_6_b), .B(test_mode), .Y(\u_sram_dec.we_in ));
+ fakeram_256x128 \u_sram_dec.u_macro  (.clk(clk), .ce_in(\u_sram_dec.ce_in ), .we_in(\u_sram_dec.we_in ),
+    .addr_in({8{low}}), .wd_in({128{low}}), .rd_out());
+ NOR2x1_ASAP7_75t_L \u_sram_table.ce_gate  (.A(chain_7_a), .B(test_mode), .Y(\u_sram_table.ce_in ));
+ NOR2x1_ASAP7_75t_L \u_sram_table.we_gate  (.A(chain_7_b), .B(test_mode), .Y(\u_sram_table.we_in ));
+ fakeram_256x128 \u_sram_table.u_macro  (.clk(clk), .ce_in(\u_sram_table.ce_in ), .we_in(\u_sram_table.we_in ),
+    .addr_in({8{low}}), .wd_in({128{low}}), .rd_out());
 
  assign s_grid_tready = low;
  assign s_chan_tready = low;
