@@ -202,6 +202,8 @@ SIGNOFF FAIL, 29 checks passed, mutants failed, the record check finding the com
 * ``real_route_10.rst``: ``make signoff`` of the head from a clean
   checkout without a stop, its whole sign-off and the release run.
 * ``dft_1.rst``: scan chains and lane stage use before stitching was a stage.
+* ``dft_2.rst``: the SRAM enables in shift before and after the gating at
+  the macro pins, seen by the shift simulation on two stitched builds.
 * ``ci_time_1.rst``: where the CI time goes, and CI's steps run side by side.
 * ``eco_2.rst``: the ECO session's port budgets counted from the register
   that sign-off uses, and the clock-gate enable miss of ``eco_1``.
