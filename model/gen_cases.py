@@ -217,6 +217,81 @@ def edge_grid(grid, table, tuser, spacing, offset):
     raise ValueError("no grid puts J+1 at the clearing limit")
 
 
+def round_half(values, shift):
+    half = 1 << (shift - 1)
+    return np.sign(values) * ((np.abs(values) + half) >> shift)
+
+
+def reverse_sweep(y, factor_set, stop):
+    """w of RE stop of one RB, from the reverse sweep of REs 11 down to stop."""
+    m, g, _ = factor_set
+    w = (0, 0)
+    for i in range(model.RB_SIZE - 1, stop - 1, -1):
+        p = model.cmul(m[i], y[i], 13, 16)
+        t = model.cmul(g[i], w, 16, 32)
+        w = (model.sat(p[0] - t[0], 16), model.sat(p[1] - t[1], 16))
+    return w
+
+
+def forward_step_one(y, factor_set, part):
+    """Product of step 1 of the forward sweep of one RB, negated, in the real
+    (0) or imaginary (1) part. Its rounding divides it by 2^16."""
+    return -model.mul(factor_set[2][1], reverse_sweep(y, factor_set, 0))[part]
+
+
+def tie_grid(grid, table, tuser, mod, spacing, offset):
+    """Each RB without PTRS gets a first RE that leaves an exact positive tie
+    (a remainder of half an LSB) to the rounding of step 1 of its pass-two
+    forward sweep, alternately in the real and the imaginary part. The RE is
+    moved to the nearest value that does it. PTRS RBs are left alone, so the
+    taps of both passes are those of the received grid."""
+    beats = [model.pack_grid_beat((grid[2 * n], int(tuser[2 * n])),
+                                  (grid[2 * n + 1], int(tuser[2 * n + 1])))
+             for n in range(model.GRID_BEATS)]
+    factor_set = model.factors(model.process_symbol(beats, table, mod, spacing, offset)["taps_refit"])
+    m, g, l = factor_set
+
+    # m0 y of every first RE, before the reverse sweep's term g0 w1
+    levels = np.arange(-GRID_LIMIT - 1, GRID_LIMIT + 1, dtype=np.int64)
+    real = np.repeat(levels, levels.size)
+    imag = np.tile(levels, levels.size)
+    p_real = np.clip(round_half(m[0][0] * real - m[0][1] * imag, 13), -32768, 32767)
+    p_imag = np.clip(round_half(m[0][0] * imag + m[0][1] * real, 13), -32768, 32767)
+
+    # Remainders of -l1 x0 with x0 = p, sorted by their value modulo 2^16,
+    # for the real and the imaginary part
+    remainders = (l[1][1] * p_imag - l[1][0] * p_real, -l[1][0] * p_imag - l[1][1] * p_real)
+    orders = [np.argsort(remainder & 0xFFFF, kind="stable") for remainder in remainders]
+    sorted_low = [(remainder & 0xFFFF)[order] for remainder, order in zip(remainders, orders)]
+
+    values = list(grid)
+    pilots = set(model.ptrs_blocks(spacing))
+    blocks = [block for block in range(model.RB_COUNT) if block not in pilots]
+    for count, block in enumerate(blocks):
+        base = block * model.RB_SIZE
+        part = count % 2
+        y = values[base:base + model.RB_SIZE]
+
+        # x0 = p - g0 w1 shifts every remainder by the same amount
+        t = model.cmul(g[0], reverse_sweep(y, factor_set, 1), 16, 32)
+        shift = -model.mul(l[1], (-t[0], -t[1]))[part]
+
+        target = (32768 - shift) & 0xFFFF
+        first, last = np.searchsorted(sorted_low[part], [target, target + 1])
+        candidates = orders[part][first:last]
+        candidates = candidates[remainders[part][candidates] + shift > 0]
+        distance = (real[candidates] - y[0][0]) ** 2 + (imag[candidates] - y[0][1]) ** 2
+
+        # x0 saturates for a few first REs, so each is checked exactly
+        for index in candidates[np.argsort(distance, kind="stable")]:
+            y[0] = (int(real[index]), int(imag[index]))
+            product = forward_step_one(y, factor_set, part)
+            if product > 0 and product % 65536 == 32768:
+                values[base] = y[0]
+                break
+    return values
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -280,6 +355,11 @@ CASES = [
               "Two grids are full scale and drive the forward (J+1) and "
               "reverse (J-1) sweeps into saturation. The last two set the pass-one J+1 "
               "exactly at the clearing limit of 2048, and beyond +2 where its product saturates.")},
+    {"name": "round_ties", "seed": 1012, "tables": ["smooth"],
+     "symbols": [symbol(3, 4, 6, grid="ties")],
+     "note": ("One 256-QAM symbol whose RBs without PTRS each carry an exact tie in the "
+              "rounding of step 1 of the pass-two forward sweep, alternately in the real "
+              "and the imaginary part.")},
 ]
 
 
@@ -313,6 +393,9 @@ def build_case(case, linewidth_hz=LINEWIDTH_HZ, snr_db=SNR_DB):
             grid = edge_grid(grid, tables[spec["table"]], tuser, spec["spacing"], spec["offset"])
         elif spec["grid"] == "wrap_plus":
             grid = tap_grid(grid, tables[spec["table"]], tuser, spec["spacing"], spec["offset"], 2.2, 2.2)
+        elif spec["grid"] == "ties":
+            grid = tie_grid(grid, tables[spec["table"]], tuser, spec["mod"], spec["spacing"],
+                            spec["offset"])
         elif spec["grid"].startswith("hot_"):
             grid = hot_grid(tables[spec["table"]], tuser, spec["spacing"], spec["offset"],
                             spec["grid"][4:])

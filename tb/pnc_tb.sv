@@ -1196,17 +1196,25 @@ module pnc_tb;
   endtask
 
   // QPSK to 256-QAM, then outputs, decisions and pass-one side taps driven
-  // into saturation. Taps and counts are read after every saturation symbol.
+  // into saturation, then exact rounding ties in the forward sweep. Taps and
+  // counts are read after every saturation symbol.
   task automatic run_orders();
+    int id;
     run_case_in_sequence("orders", 0);
     load_case("saturation");
     cycle_limit = edge_count + 20000 + longint'(symbol_count) * TURN_CYCLES;
     for (int symbol = 0; symbol < symbol_count; symbol++) begin
-      int id;
       send_symbol(symbol, 0, id);
       wait_outputs();
       check_taps(symbol);
       check_counters();
+    end
+    check_end_state();
+
+    load_case("round_ties");
+    cycle_limit = edge_count + 20000 + longint'(symbol_count) * 2 * SYMBOL_CYCLES;
+    for (int symbol = 0; symbol < symbol_count; symbol++) begin
+      send_symbol(symbol, 0, id);
     end
     check_end_state();
   endtask

@@ -132,6 +132,37 @@ def test_cases_regenerate_exactly():
                     f"{name}/{file} differs"
 
 
+def forward_ties(folder):
+    """RBs without PTRS whose pass-two forward sweep leaves an exact positive
+    tie to the rounding of step 1, in the part that the case alternates, and
+    the number of such RBs, per symbol."""
+    tables, symbols, grids = model.load_case(folder)
+    counts = []
+    for index, (table_index, mod, spacing, offset) in enumerate(symbols):
+        result = model.process_symbol(grids[index], tables[table_index], mod, spacing, offset)
+        m, g, l = model.factors(result["taps_refit"])
+        grid, _ = model.grid_from_beats(grids[index])
+        pilots = set(model.ptrs_blocks(spacing))
+        blocks = [block for block in range(model.RB_COUNT) if block not in pilots]
+        ties = 0
+        for count, block in enumerate(blocks):
+            y = grid[block * model.RB_SIZE:(block + 1) * model.RB_SIZE]
+            w = (0, 0)
+            for i in range(model.RB_SIZE - 1, -1, -1):
+                p = model.cmul(m[i], y[i], 13, 16)
+                t = model.cmul(g[i], w, 16, 32)
+                w = (model.sat(p[0] - t[0], 16), model.sat(p[1] - t[1], 16))
+            product = -model.mul(l[1], w)[count % 2]
+            ties += int(product > 0 and product % 65536 == 32768)
+        counts.append((ties, len(blocks)))
+    return counts
+
+
+def test_round_ties_in_every_rb():
+    for ties, blocks in forward_ties(os.path.join(CASES, "round_ties")):
+        assert ties == blocks, f"{ties} of {blocks} RBs carry a rounding tie"
+
+
 if __name__ == "__main__":
     tests = [value for key, value in sorted(globals().items()) if key.startswith("test_")]
     failed = 0
