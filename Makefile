@@ -34,7 +34,7 @@ mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(MUTANTS_CORES) \
 	  --out build/signoff/mutants
 
-# Equivalence proofs of the surviving mutants 9 and 24 (one thread each)
+# Equivalence proofs of the surviving mutants (one thread each)
 mutant-proofs:
 	python3 tests/formal/mutant_proofs.py --build build/mutant_proofs
 

@@ -74,6 +74,7 @@ real_route_9           pnc_top      6_final (9)     +0.45     0          +1.6   
 repeat_2               pnc_top      6_final (10)    n/a       n/a        n/a        n/a       n/a      n/a
 real_route_10          pnc_top      6_final (11)    +0.45     0          +1.6       0         0        28,232
 release_3              pnc_top      6_final (12)    +0.45     0          +1.6       0         0        28,232
+mutants_7              pnc_top      mutants (13)    n/a       n/a        n/a        n/a       n/a      n/a
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -126,6 +127,10 @@ rebuilt check among them, mutants open as a tool row.
 (12) ``signoff run --release`` at ``fd5a242`` (release 1.1) on
 ``real_route_10``'s build (``runs/real_route_10.rst``, section 4):
 SIGNOFF FAIL, 29 checks passed, mutants failed, the record check finding the committed figures again.
+
+(13) No layout was made: the mutants check on ``5353e1c`` with the
+``round_ties`` case (26 of 30, 18 of 20), and an undecided proof of mutant 8
+(``runs/mutants_7.rst``).
 
 2 Records
 =========
@@ -210,3 +215,5 @@ SIGNOFF FAIL, 29 checks passed, mutants failed, the record check finding the com
 * ``clock_tree_2.rst``: late branches moved up past parents that also drive
   early ones, the tree's skew after ``4_2``, the gating check that it
   costs and its global route (``clock_tree_2_ref`` to ``clock_tree_2a_grt``).
+* ``mutants_7.rst``: rounding ties in the forward sweep that catch mutant 23
+  (26 of 30, 18 of 20), and the decision SRAM mutant that no port shows.

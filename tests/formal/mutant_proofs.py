@@ -5,6 +5,7 @@
 # =============================================================================
 
 import argparse
+import itertools
 import json
 import os
 import re
@@ -82,9 +83,52 @@ SOLVER = {
 # The whole tap solver is too deep for PDR, so its proof is 1-induction on
 # lemmas over every register pair. Each pair is equal, except jp_re, where
 # both copies may differ as long as both are side taps above the bound.
+# In a relation, original and mutant name the register in each copy, and o
+# and m name the copies themselves.
 JP_RE_RELATED = {"jp_re": ("({original} == {mutant}) || "
                  "((({original} > 16'sd2048) || ({original} < -16'sd2048)) && "
                  "(({mutant} > 16'sd2048) || ({mutant} < -16'sd2048)))")}
+
+# Mutant 8 loads the decision SRAM's output register after writes as well.
+# The refit reads at c = 12 to 14 of a read period and captures the register
+# at c = 15 to 17, and no write falls between. The register, its two load
+# flags and the refit's request are tied to those cycles by invariants of
+# the original copy; every other register pair is equal.
+SRAM_READ = "    read_q  <= req & ~write;\n"
+SRAM_LOAD = "    if (read_qq) begin\n      rdata <= macro_rdata;\n"
+
+
+def refit_cycles(first, last):
+    return (f"({{o}}.u_refit.read_period && ({{o}}.u_refit.cycle >= {first}) "
+            f"&& ({{o}}.u_refit.cycle <= {last}))")
+
+
+SRAM_RDATA = "({original} == {mutant}) || !" + refit_cycles(15, 17)
+
+SRAM_RELATED = {
+    "u_sram.read_q":     "({original} == {mutant}) || (!{original} && {mutant} && {o}.u_sram.we_q)",
+    "u_sram.read_qq":    "!{original} || {mutant}",
+    "u_sram.rdata":      SRAM_RDATA,
+    "u_refit.dec_rdata": SRAM_RDATA,
+    "dec_rdata":         SRAM_RDATA,
+}
+
+SRAM_INVARIANTS = [
+    "!" + refit_cycles(12, 14) + " || {o}.u_refit.dec_req",
+    "!" + refit_cycles(13, 15) + " || ({o}.u_sram.read_q && {m}.u_sram.read_q)",
+    "!" + refit_cycles(14, 16) + " || ({o}.u_sram.read_qq && {m}.u_sram.read_qq)",
+]
+
+DECISION_PATH = {
+    "module": "pnc_sram",
+    "file": "rtl/pnc_sram.sv",
+    "top": "decision_path",
+    "harness": "tests/formal/decision_path.sv",
+    "others": ["rtl/pnc_refit.sv", "sim/fakeram_256x128.sv"],
+    "parameters": {"LANES": 1},
+    "related": SRAM_RELATED,
+    "invariants": SRAM_INVARIANTS,
+}
 
 # Mutant 24 inverts only the value select of the first return. Yosys
 # elaborates the early returns as that select plus a separate returned
@@ -96,6 +140,8 @@ MUTANTS = {
             "steps_left - COUNT_WIDTH'(1);",
             "(steps_left - COUNT_WIDTH'(1)) & ~(COUNT_WIDTH'(1) << 3);"))]),
     "solver_jp_re": dict(SOLVER, related=JP_RE_RELATED, edits=solver_edits(SATURATE_SWAPPED)),
+    "sram_read_after_write": dict(DECISION_PATH, edits=[
+        (SRAM_READ, SRAM_READ.replace("req & ~write;", "req;"))]),
 
     # Faulty inputs, which the proof must refute. The second is the
     # source-level inversion, which returns 16'sh7fff for every value in range.
@@ -104,8 +150,15 @@ MUTANTS = {
             "steps_left - COUNT_WIDTH'(1);",
             "(steps_left - COUNT_WIDTH'(1)) & ~(COUNT_WIDTH'(1) << 2);"))]),
     "solver_jp_re_branch": dict(SOLVER, related=JP_RE_RELATED, edits=solver_edits(SATURATE_INVERTED)),
+
+    # A third: the output register loaded a cycle early, from the macro's
+    # output before the read has reached it
+    "sram_early_load": dict(DECISION_PATH, edits=[
+        (SRAM_LOAD, SRAM_LOAD.replace("if (read_qq)", "if (read_q)"))]),
 }
 
+# sram_read_after_write is not decided yet: its induction step fails on the
+# refit's engine operands, so it runs only when named
 DEFAULT = ["divider_bit3", "solver_jp_re"]
 
 # =============================================================================
@@ -130,7 +183,21 @@ def mutate(mutant, out):
     path = os.path.join(out, os.path.basename(mutant["file"]).replace(".sv", "_mutant.sv"))
     with open(path, "w") as handle:
         handle.write(text)
-    return path
+    if "harness" not in mutant:
+        return [path]
+
+    # Harness copy around the mutated module
+    with open(os.path.join(ROOT, mutant["harness"])) as handle:
+        text = handle.read()
+    for pattern, replacement in ((f"module {mutant['top']} ", f"module {mutant['top']}_mutant "),
+                                 (f"  {mutant['module']} ", f"  {mutant['module']}_mutant ")):
+        if text.count(pattern) != 1:
+            sys.exit(f"error: '{pattern.strip()}' not found exactly once in {mutant['harness']}")
+        text = text.replace(pattern, replacement)
+    harness = os.path.join(out, os.path.basename(mutant["harness"]).replace(".sv", "_mutant.sv"))
+    with open(harness, "w") as handle:
+        handle.write(text)
+    return [path, harness]
 
 # =============================================================================
 # Ports and registers of the original module
@@ -140,15 +207,20 @@ FLOP_TYPES = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe",
               "$aldff", "$aldffe", "$dffsr", "$dffsre"}
 
 
+def top_of(mutant):
+    return mutant.get("top", mutant["module"])
+
+
 def interface(mutant, sources, out):
+    top = top_of(mutant)
     netlist = os.path.join(out, "original.json")
     parameters = " ".join(f"-G {name}={value}" for name, value in mutant["parameters"].items())
-    script = (f"read_slang {' '.join(sources)} --top {mutant['module']} {parameters}; "
-              f"hierarchy -top {mutant['module']}; proc; flatten; memory -nomap; opt_clean; "
+    script = (f"read_slang {' '.join(sources)} --top {top} {parameters}; "
+              f"hierarchy -top {top}; proc -norom; flatten; opt_clean; memory_collect; "
               f"write_json {netlist}")
     run(["yosys", "-q", "-p", script], os.path.join(out, "interface.log"))
     with open(netlist) as handle:
-        module = json.load(handle)["modules"][mutant["module"]]
+        module = json.load(handle)["modules"][top]
 
     ports = [(name, port["direction"], len(port["bits"])) for name, port in module["ports"].items()]
 
@@ -158,7 +230,7 @@ def interface(mutant, sources, out):
     for cell in module["cells"].values():
         if cell["type"] in FLOP_TYPES:
             flop_bits.update(cell["connections"]["Q"])
-        elif cell["type"] == "$mem_v2":
+        elif cell["type"] == "$mem_v2" and int(cell["parameters"]["WR_PORTS"], 2) > 0:
             memid = cell["parameters"]["MEMID"].lstrip("\\")
             memories.append((memid, int(cell["parameters"]["OFFSET"], 2),
                              int(cell["parameters"]["SIZE"], 2)))
@@ -171,16 +243,21 @@ def interface(mutant, sources, out):
             registers.append(name)
             covered.update(net["bits"])
     if covered != flop_bits:
-        sys.exit(f"error: {len(flop_bits - covered)} flop bits of {mutant['module']} have no public name")
+        sys.exit(f"error: {len(flop_bits - covered)} flop bits of {top} have no public name")
 
-    # Words past the declared array size are never written, and the
-    # hierarchical reference must stay inside the declaration
+    # Words are named by the declared array, since Yosys may merge them into
+    # wider words or keep words past the declared size that are never written
     words = []
+    text = "".join(open(source).read() for source in sources)
     for memid, offset, size in memories:
-        match = re.search(rf"\b{re.escape(memid)}\s*\[(\d+)\]\s*;", open(sources[0]).read())
+        name = re.escape(memid.split(".")[-1])
+        match = re.search(rf"^\s*(?:logic|reg|bit)\b[^;\n]*\b{name}\s*((?:\[\d+\]\s*)+);", text, re.M)
         if match:
-            size = min(size, int(match.group(1)))
-        words += [f"{memid}[{index}]" for index in range(offset, offset + size)]
+            sizes = [range(int(count)) for count in re.findall(r"\[(\d+)\]", match.group(1))]
+            words += [memid + "".join(f"[{index}]" for index in indices)
+                      for indices in itertools.product(*sizes)]
+        else:
+            words += [f"{memid}[{index}]" for index in range(offset, offset + size)]
 
     return ports, sorted(registers) + words
 
@@ -193,7 +270,7 @@ def vector(width):
 
 
 def miter(mutant, ports, registers, lemmas, out):
-    module = mutant["module"]
+    module = top_of(mutant)
     parameters = ""
     if mutant["parameters"]:
         parameters = " #(" + ", ".join(f".{name}({value})" for name, value in mutant["parameters"].items()) + ")"
@@ -227,10 +304,13 @@ def miter(mutant, ports, registers, lemmas, out):
         lines.append(f"      assume (u_original.{register} == u_mutant.{register});")
     lines.append("    end")
     if lemmas:
+        copies = {"o": "u_original", "m": "u_mutant"}
         for register in registers:
             original, mutated = f"u_original.{register}", f"u_mutant.{register}"
             relation = mutant["related"].get(register, "{original} == {mutant}")
-            lines.append("    assert (" + relation.format(original=original, mutant=mutated) + ");")
+            lines.append("    assert (" + relation.format(original=original, mutant=mutated, **copies) + ");")
+        for invariant in mutant.get("invariants", []):
+            lines.append("    if (!first) assert (" + invariant.format(**copies) + ");")
     for name, _ in outputs:
         lines.append(f"    assert (original_{name} == mutant_{name});")
     lines.append("  end\n")
@@ -261,8 +341,9 @@ mode {mode}
 
 [script]
 read_slang {names} --top mutant_miter
+proc -norom
 chformal -remove t:$check a:src=*mutant_miter.sv* %d
-prep -top mutant_miter
+prep -memx -top mutant_miter
 setundef -zero
 
 [files]
@@ -289,12 +370,12 @@ def prove(name, build, bmc):
     out = os.path.abspath(os.path.join(build, name))
     os.makedirs(out, exist_ok=True)
 
-    original = os.path.join(ROOT, mutant["file"])
+    originals = [os.path.join(ROOT, path) for path in [mutant.get("harness"), mutant["file"]] if path]
     others = [os.path.join(ROOT, path) for path in mutant["others"]]
     mutated = mutate(mutant, out)
-    ports, registers = interface(mutant, [original] + others, out)
+    ports, registers = interface(mutant, originals + others, out)
     wrapper = miter(mutant, ports, registers, "related" in mutant and not bmc, out)
-    proof = sby_file(mutant, [original, mutated, wrapper] + others, bmc, out)
+    proof = sby_file(mutant, originals + mutated + [wrapper] + others, bmc, out)
 
     start = time.monotonic()
     run(["sby", "-f", proof], os.path.join(out, "sby.log"), cwd=out)
