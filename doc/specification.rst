@@ -1325,7 +1325,7 @@ same top, because the design's bench holds at most twelve runs.
        (``symbol_cycles``) and BUSY.
    * - ``orders``
      - QPSK to 256-QAM, then outputs, decisions and side taps driven into
-       saturation
+       saturation, then exact rounding ties in the pass-two forward sweep
    * - ``ptrs``, ``random_pilots``
      - PTRS spacings and offsets, 256-QAM at both spacings, random pilot
        values, idle beats in the input
