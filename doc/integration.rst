@@ -834,12 +834,16 @@ in the following table.
 
    * - Item
      - State
-   * - Mutants
-     - Open. 25 of 30 caught (83.3%) against a bar of 85%. In control logic
-       18 of 20 are caught (90%), which passes. The row stands in the
-       pending list as a limit of the check itself, whose equivalence proof
-       stops at 20 s of CPU, so two survivors that separate proofs show to
-       change no output of their modules still count as missed.
+   * - SRAM enables in shift
+     - Open in the layout of release 1.1. Its netlist drives each macro's
+       ``ce_in`` and ``we_in`` from scan flops, so the macros are enabled
+       and written during shift. The RTL at the head holds them at 0 while
+       ``test_mode`` is 1, and that RTL has not been laid out yet (run
+       record real_route_11).
+   * - Pass-one side taps
+     - Open in the layout of release 1.1, whose side-tap fit leaves the
+       pilot's own term in its regression (Buttercup-PNC specification,
+       section 4.3, gives the mended fit of the RTL at the head).
    * - Earliest clock-to-output
      - The Liberty models give the latest clock-to-output only. At
        ``s_chan_tready`` the layout's earliest is up to 121 ps (SS) and 61

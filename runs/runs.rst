@@ -75,6 +75,7 @@ repeat_2               pnc_top      6_final (10)    n/a       n/a        n/a    
 real_route_10          pnc_top      6_final (11)    +0.45     0          +1.6       0         0        28,232
 release_3              pnc_top      6_final (12)    +0.45     0          +1.6       0         0        28,232
 mutants_7              pnc_top      mutants (13)    n/a       n/a        n/a        n/a       n/a      n/a
+real_route_11          pnc_top      4_2_cts_repair  -52.9     -129,412   -52.5      n/a       n/a      27,542
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -219,3 +220,6 @@ SIGNOFF FAIL, 29 checks passed, mutants failed, the record check finding the com
   costs and its global route (``clock_tree_2_ref`` to ``clock_tree_2a_grt``).
 * ``mutants_7.rst``: rounding ties in the forward sweep that catch mutant 23
   (26 of 30, 18 of 20), and the decision SRAM mutant that no port shows.
+* ``real_route_11.rst``: the first layout of the mended RTL. Global
+  placement diverged and was mended by a slower density penalty; the run
+  stopped in the tree repair on gating and hold misses and RSZ-3009.

@@ -20,7 +20,26 @@ the south band and the corners.
 
 ## Status
 
-**The block is not signed off.** Release 1.1 is commit `fd5a242`. Its figures
+**The block is not signed off, and the RTL at the head has no layout yet.**
+Two faults of release 1.1 are mended in the RTL, the reference model and the
+specification. The pass-one side taps now regress each PTRS RE, less the
+pilot's own term, on its neighbour (specification, sections 4.2 and 4.3),
+which takes the workload's EVM after pass two from -21.1 dB to -24.1 dB.
+The SRAM wrappers now hold every macro's `ce_in` and `we_in` at 0 at the
+macro pins while `test_mode` is 1. The bench passes bit for bit on the
+mended RTL with a latency of 4,400 cycles, the model tests check that no
+64-QAM or 256-QAM symbol of pass two is more than 1 dB worse than the
+common phase alone, and the mutants check catches 26 of 30 (runs/mutants_7.rst).
+
+The layout of the mended RTL (run real_route_11, runs/real_route_11.rst)
+synthesizes to 96,941 cells and places with -0.9 ps of setup at SS after
+repair, but its clock tree stage ends with -52.9 ps of setup and hold misses
+at the grid writer's input registers, and the hold repair stops with
+RSZ-3009. Sign-off of the mended design is therefore open. The figures in
+the rest of this section and in the targets table are those of release 1.1,
+whose layout still has both faults, unless a row names a later commit.
+
+Release 1.1 is commit `fd5a242`. Its figures
 come from run real_route_9 and are repeated exactly by run real_route_10, a
 `make signoff` in a clean clone with an empty build folder that ran without
 a stop. The whole sign-off of real_route_10 ended in `SIGNOFF OPEN pnc_top (not signed off): 28 passed; open: mutants`: every check
@@ -65,16 +84,9 @@ check, in real_route_10) and the project's own checks (reset simulation,
 scan shift, floorplan, SLVT share, stage use, fanout). The ECO stage's
 router no longer stops on DRT-1231 (runs/eco_1.rst).
 
-Open: the mutants check catches 25 of 30 (bar 26) and 18 of 20 in control
-(bar 14). Its equivalence proof stops at 20 s of processor time whatever
-`patience` is (runs/mutants_5.rst, tried again in runs/mutants_6.rst and in
-the sign-offs of real_route_9 and real_route_10, still on signoff 1.6d),
-so mutants 9 and 24,
-which `make mutant-proofs` proves to change no output of their modules
-(runs/mutant_proofs_1.rst), count as missed. The other three survivors
-change no port (runs/mutants_3.rst). The item stands in signoff/pending as
-a tool row. A release cannot pass with it, and the design and the draw are
-not changed to remove it.
+In release 1.1 the mutants check caught 25 of 30 and stood in
+signoff/pending as a tool row. On the mended RTL a case of exact rounding
+ties catches one more, 26 of 30, so the row is removed (runs/mutants_7.rst).
 
 The whole sign-off before it, run real_route_6 at `d99b24e`, ended in
 SIGNOFF FAIL with 25 checks passed. Crossings failed because the
@@ -104,10 +116,10 @@ built the same databases (section Status).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, last input RE to first output RE | constant, at most 4,568 cycles at one lane | 4,400 in every symbol of every run | bench, real_route_9, `1b4e0fd` |
+| Latency, last input RE to first output RE | constant, at most 4,568 cycles at one lane | 4,400 in every symbol of every run | bench, `fa2b592` |
 | Symbol spacing, input back to back | at most 8,928 cycles | 7,024 | bench `back_to_back`, real_route_9, `1b4e0fd` |
 | Output against the reference model | bit for bit | every beat of 12 runs and 3 reset runs, ports judged in every cycle; gate level 24 of 24 items | bench and gatesim, real_route_9, `1b4e0fd` |
-| Synthesized cells (estimate about 50,000) | size check: 150,000 | 92,849 synthesized (86,636 without buffers and ties), 102,517 placed | real_route_9, `1b4e0fd` |
+| Synthesized cells (estimate about 50,000) | size check: 150,000 | 96,941 synthesized | real_route_11, `da1d09c` |
 | SLVT share | at most 28% of cells | 7.14% of 102,517 | final checks, real_route_9, `1b4e0fd` |
 | Lane and tap-solver register fanout | at most 24 sinks | 20 | final checks, real_route_9, `1b4e0fd` |
 | Lane stage use after routing | 60% to 100% of the period | 79.6% to 92.8% at SS, extracted | final checks, real_route_9, `1b4e0fd` |
@@ -125,7 +137,7 @@ built the same databases (section Status).
 | Clock skew and insertion, `clk` | not specified | 66.3 ps at SS (507.5 to 573.8 ps), 53.4 ps at TT (382.0 to 435.5 ps), 55.8 ps at FF (303.1 to 358.9 ps); sign-off's clock skew 59.2 ps | `make clock-corners` and sign-off, real_route_9, `1b4e0fd` |
 | Outline | frozen at 1.6:1 and 54% for the netlist of the freeze | core 273.456 x 170.640 um (1.60:1), die 282.096 x 179.280 um, 50,574.2 um2; 60.50% of the core used after routing | real_route_9, `1b4e0fd` |
 | Line and branch coverage | 90% | 99.64% lines, 99.54% branches | real_route_9, `1b4e0fd` |
-| Mutants caught | 85% of 30, 70% of 20 in control | **83.3%** and 90% | real_route_9, `1b4e0fd`; survivors in runs/mutants_3.rst |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 90% | `make mutants` at `5353e1c`; survivors in runs/mutants_7.rst |
 | EVM after pass two (model, workload case) | not specified | -24.1 dB (pass one -23.9 dB, J0 alone -20.7 dB, uncorrected +4.6 dB) | `python3 model/pnc_model.py --evm tests/cases/workload` |
 
 The worst paths of real_route_9 at SS and FF in `func`, from sign-off's
