@@ -18,14 +18,19 @@ set step [expr {[info exists ::env(FLOW_DENSITY_STEP)] ? $::env(FLOW_DENSITY_STE
 set density [expr {min(0.70, $uniform + $step)}]
 puts [format "Uniform density %.3f, target %.3f" $uniform $density]
 
-# The density penalty grows by at most 3% an iteration instead of the
-# tool's 5%, because at 5% the solve diverges near its end on this netlist
-# (overflow rises again and wire length grows by a third).
+# The solve stops at an overflow of 0.15 instead of the tool's 0.10. On
+# this netlist the overflow turns up again below 0.13 and the wire length
+# grows by a third (run real_route_11). A density penalty that grows by at
+# most 3% an iteration converges to 0.10, but with the module clock gates
+# about 100 um from their enable logic, and the tree repair then stopped
+# on a resizer error with hold misses it could not mend. Stopped at 0.15,
+# the detailed placer spreads the rest, and the tree repair ended within
+# 28 ps of setup and 6 ps of hold.
 global_placement \
     -timing_driven \
     -routability_driven \
     -density $density \
-    -max_phi_coef 1.03 \
+    -overflow 0.15 \
     -force_center_initial_place
 
 estimate_parasitics -placement
