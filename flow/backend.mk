@@ -36,7 +36,7 @@ $(FLOW_BUILD)/stamps/4_2_cts_repair.md5: $(FLOW_BUILD)/4_1_cts.odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/4_1_cts.odb $(FLOW_DIR)/cts_repair.tcl $(STAGE_COMMON)
 
 $(FLOW_BUILD)/stamps/5_1_grt.md5: $(FLOW_BUILD)/4_2_cts_repair.odb FORCE
-	@$(STAMP) $@ $(FLOW_BUILD)/4_2_cts_repair.odb $(FLOW_DIR)/route_global.tcl $(STAGE_COMMON)
+	@$(STAMP) $@ $(FLOW_BUILD)/4_2_cts_repair.odb $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/useful_skew.tcl $(STAGE_COMMON)
 
 $(FLOW_BUILD)/stamps/5_2_route.md5: $(FLOW_BUILD)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(FLOW_BUILD)/5_1_grt.odb $(FLOW_DIR)/route_detail.tcl $(STAGE_COMMON)
@@ -82,7 +82,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/6_final_gds.md5
 # the environment.
 ECO_ROUNDS        ?= 3
 ECO_SIGNOFF_CORES ?= 3
-ECO_COMMON         = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_round.sh $(STAGE_COMMON) \
+ECO_COMMON         = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/useful_skew.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_round.sh $(STAGE_COMMON) \
                      constraints/shift.sdc signoff/pnc_top.toml signoff/pnc_top.limits.toml
 ECO_STAGES         = 5_2_route $(foreach round,$(shell seq $(ECO_ROUNDS)),5_3_eco_$(round))
 

@@ -26,6 +26,8 @@ read_liberty -corner typical $lib_dir/fakeram_256x128.lib
 # Procedures
 # ============================================================================
 
+source [file dirname [info script]]/useful_skew.tcl
+
 # Pin shapes of an instance terminal, as {layer xMin yMin xMax yMax}
 proc pin_shapes {iterm} {
     set inst [$iterm getInst]
@@ -49,28 +51,6 @@ proc pin_shapes {iterm} {
         }
     }
     return $shapes
-}
-
-# A BUFx16f of their own for clock sinks of one net, at their centre
-proc buffer_clock_sinks {net pins} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set sx 0.0
-    set sy 0.0
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    set count [llength $pins]
-    set location [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]]
-    # The tool appends a number to the names that it is given
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L \
-        -net [get_nets $net] -load_pins $pins -location $location \
-        -buffer_name eco_clkbuf_ -net_name eco_clknet_]]
-    lassign [$buffer getLocation] bx by
-    puts [format "  %s on %s: %d sinks, asked at %.2f %.2f um, placed at %.2f %.2f um" \
-        [$buffer getName] $net $count {*}$location [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
 }
 
 # Nets whose wire is cut on a gcell line inside one of their own pins
@@ -242,20 +222,7 @@ if {$fix_setup} {
 set skew_spare 30.0
 set skew_groups [dict create]
 if {"skew" in $repairs && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-    foreach cell [all_registers -edge_triggered] {
-        if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
-        set miss 0
-        set spare 1e9
-        foreach pin [get_pins -of_objects $cell] {
-            set slack [get_property $pin slack_max]
-            if {$slack eq "" || [get_property $pin is_clock]} continue
-            if {[get_property $pin direction] eq "input" && $slack < 0} { set miss 1 }
-            if {[get_property $pin direction] eq "output" && $slack < $spare} { set spare $slack }
-        }
-        if {!$miss || $spare < $skew_spare} continue
-        set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
-        dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
-    }
+    set skew_groups [setup_skew_groups $skew_spare]
 }
 dict for {net pins} $skew_groups {
     buffer_clock_sinks $net $pins

@@ -87,10 +87,36 @@ if {[catch {
 # Repair on route parasitics
 # ============================================================================
 
+# Setup is repaired here as well. On the tree repair's placement estimates
+# real_route_12 stood at -27.6 ps, and on the global route at -67.1 ps
+# (TNS -15.6 ns), beyond what the routed ECO's sizing and one skew step a
+# round can mend. The misses that sizing leaves are paths of about 930 ps
+# in the grid writer's accumulators and the refit's normalizer, whose
+# launch and capture clocks part near the root, so that the 5% derate of
+# the two branches costs about 85 ps. Their capture flops are clocked later,
+# about 15 ps a pass, where their own launches have 30 ps to spare.
 if {!$quick} {
+    source [file dirname [info script]]/useful_skew.tcl
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_design -verbose
+    repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
+
+    set skew_passes 4
+    set skewed 0
+    for {set pass 0} {$pass < $skew_passes} {incr pass} {
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0} break
+        set groups [setup_skew_groups 30.0]
+        if {![dict size $groups]} break
+        dict for {net pins} $groups {
+            buffer_clock_sinks $net $pins skew
+        }
+        incr skewed [llength [concat {*}[dict values $groups]]]
+        estimate_parasitics -global_routing
+        puts [format "Skew pass %d: %d clock nets, worst setup slack %.1f ps" $pass [dict size $groups] \
+            [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    }
+    puts "Flops clocked later for setup: $skewed"
 
     set hold_margin 10
     repair_timing -hold -hold_margin $hold_margin -verbose
