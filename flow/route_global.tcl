@@ -102,6 +102,10 @@ if {!$quick} {
     repair_design -verbose
     repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
 
+    # The buffers below are placed by the detailed placer, which must be
+    # set up first: without it insert_buffer stopped on a floating-point
+    # signal in the placer's legal-position search
+    detailed_placement
     set skew_passes 4
     set skewed 0
     for {set pass 0} {$pass < $skew_passes} {incr pass} {
