@@ -77,9 +77,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/stamps/6_final_gds.md5
 
 # Round N repairs round N-1's route (round 0 is 5_2_route) on sign-off's
 # parasitics and timing of it, and reroutes what it changed. A round whose
-# input meets sign-off's slack, or whose repairs change nothing, closes the
-# loop, and the later rounds copy its database. ECO_REPAIR passes through
-# the environment.
+# input meets sign-off's slack and electrical rules, or whose repairs change
+# nothing, closes the loop, and the later rounds copy its database.
+# ECO_REPAIR passes through the environment.
 ECO_ROUNDS        ?= 3
 ECO_SIGNOFF_CORES ?= 3
 ECO_COMMON         = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/useful_skew.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_round.sh $(STAGE_COMMON) \

@@ -171,7 +171,38 @@ if {"clock" in $repairs} {
         dict lappend clock_groups $net $pin
     }
 }
-set fix_clock [expr {[dict size $clock_groups] > 0}]
+
+# Tree gates and buffers whose loads see more than drive_slew_bar at SS
+# take the strongest cell of their kind, ahead of the limit of 320 ps. On
+# real_route_12 the latency trim had hung eleven subtree roots across the
+# die on one ICGx3, whose loads saw up to 432 ps; as an ICGx5 they saw 298
+# ps. The gate's earlier edge is left to the hold repair below.
+set drive_slew_bar 300.0
+set weak_drivers {}
+if {"clock" in $repairs} {
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^ICGx[0-9]+_} $master_name] && ![regexp {^ICGx5_} $master_name]} {
+            set output GCLK
+            set strong ICGx5_ASAP7_75t_R
+        } elseif {[regexp {^BUFx(8|12f)_} $master_name]} {
+            set output Y
+            set strong BUFx16f_ASAP7_75t_L
+        } else {
+            continue
+        }
+        set net [[$inst findITerm $output] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
+        if {$worst > $drive_slew_bar} { lappend weak_drivers [list $inst $strong $worst] }
+    }
+}
+set fix_clock [expr {[dict size $clock_groups] > 0 || [llength $weak_drivers] > 0}]
 puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps, clock nets with sinks over %.0f ps: %d, repairs: %s" \
     $setup_slack $hold_slack $clock_slew_bar [dict size $clock_groups] \
     [expr {$fix_setup || $fix_hold || $fix_design || $fix_clock ? $repairs : "none"}]]
@@ -200,6 +231,13 @@ dict for {net pins} $clock_groups {
     incr clock_buffers
 }
 puts "Clock sink buffers inserted: $clock_buffers"
+
+foreach driver $weak_drivers {
+    lassign $driver inst strong worst
+    puts [format "  %s %s to %s, loads at %.1f ps" [$inst getName] [[$inst getMaster] getName] $strong $worst]
+    $inst swapMaster [[ord::get_db] findMaster $strong]
+}
+puts "Tree drivers sized up for slew: [llength $weak_drivers]"
 
 if {$fix_design} {
     repair_design -verbose

@@ -5,10 +5,11 @@
 # ============================================================================
 
 # Usage: eco_round.sh INPUT OUTPUT
-# INPUT and OUTPUT are stage names in FLOW_BUILD. Sign-off's slack check
-# times INPUT in every mode and corner on its own extraction, and eco.tcl
-# repairs INPUT on those parasitics into OUTPUT. A round that finds nothing
-# to do copies INPUT and leaves a .closed note, so later rounds stop too.
+# INPUT and OUTPUT are stage names in FLOW_BUILD. Sign-off's slack and
+# electrical checks time INPUT in every mode and corner on its own
+# extraction, and eco.tcl repairs INPUT on those parasitics into OUTPUT. A
+# round that finds nothing to do copies INPUT and leaves a .closed note, so
+# later rounds stop too.
 # The changes are routed in a second session (eco_route.tcl).
 set -e
 input=$1
@@ -30,15 +31,18 @@ fi
 # Sign-off timing of the input
 # ============================================================================
 
-# Parasitics and slack only; the run needs no GDS. It exits 0 on a partial
-# verdict, so the slack items decide.
-signoff run signoff/pnc_top.toml --only slack -D flow="$build" -D stage="$input" \
+# Parasitics, slack and electrical rules only; the run needs no GDS. It
+# exits 0 on a partial verdict, so the items of the two checks decide.
+signoff run signoff/pnc_top.toml --only slack,electrical -D flow="$build" -D stage="$input" \
     -j "${ECO_SIGNOFF_CORES:-3}" --out "$judged" > "$build/logs/${output}_signoff.log" 2>&1 || true
 failing=$(python3 - "$judged/report.json" <<'EOF'
 import json, sys
-items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]
-if not items:
-    sys.exit("eco_round: sign-off's slack check has no items")
+checks = json.load(open(sys.argv[1]))["checks"]
+items = []
+for name in ("slack", "electrical"):
+    if not checks.get(name, {}).get("items"):
+        sys.exit(f"eco_round: sign-off's {name} check has no items")
+    items += checks[name]["items"]
 for item in items:
     # A pending row with nothing under it fails as its own item, which no
     # repair can mend
@@ -55,8 +59,8 @@ done
 if [ -z "$failing" ]; then
     cp "$build/$input.odb" "$build/$output.odb.tmp"
     mv "$build/$output.odb.tmp" "$build/$output.odb"
-    echo "sign-off slack met on $input" > "$build/eco/$output.closed"
-    echo "eco_round: sign-off finds no slack violation on $input"
+    echo "sign-off slack and electrical rules met on $input" > "$build/eco/$output.closed"
+    echo "eco_round: sign-off finds no slack or electrical violation on $input"
     exit 0
 fi
 echo "eco_round: sign-off on $input:"
