@@ -183,23 +183,23 @@ if {"clock" in $repairs} {
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
         if {[regexp {^ICGx[0-9]+_} $master_name] && ![regexp {^ICGx5_} $master_name]} {
-            set output GCLK
-            set strong ICGx5_ASAP7_75t_R
+            set drive_pin GCLK
+            set drive_master ICGx5_ASAP7_75t_R
         } elseif {[regexp {^BUFx(8|12f)_} $master_name]} {
-            set output Y
-            set strong BUFx16f_ASAP7_75t_L
+            set drive_pin Y
+            set drive_master BUFx16f_ASAP7_75t_L
         } else {
             continue
         }
-        set net [[$inst findITerm $output] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set worst 0.0
-        foreach iterm [$net getITerms] {
+        set drive_net [[$inst findITerm $drive_pin] getNet]
+        if {$drive_net eq "NULL" || [$drive_net getSigType] ne "CLOCK"} continue
+        set drive_worst 0.0
+        foreach iterm [$drive_net getITerms] {
             if {![$iterm isInputSignal]} continue
             set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-            if {$slew ne "" && $slew > $worst} { set worst $slew }
+            if {$slew ne "" && $slew > $drive_worst} { set drive_worst $slew }
         }
-        if {$worst > $drive_slew_bar} { lappend weak_drivers [list $inst $strong $worst] }
+        if {$drive_worst > $drive_slew_bar} { lappend weak_drivers [list $inst $drive_master $drive_worst] }
     }
 }
 set fix_clock [expr {[dict size $clock_groups] > 0 || [llength $weak_drivers] > 0}]
@@ -233,9 +233,10 @@ dict for {net pins} $clock_groups {
 puts "Clock sink buffers inserted: $clock_buffers"
 
 foreach driver $weak_drivers {
-    lassign $driver inst strong worst
-    puts [format "  %s %s to %s, loads at %.1f ps" [$inst getName] [[$inst getMaster] getName] $strong $worst]
-    $inst swapMaster [[ord::get_db] findMaster $strong]
+    lassign $driver weak_inst drive_master drive_worst
+    puts [format "  %s %s to %s, loads at %.1f ps" [$weak_inst getName] [[$weak_inst getMaster] getName] \
+        $drive_master $drive_worst]
+    $weak_inst swapMaster [[ord::get_db] findMaster $drive_master]
 }
 puts "Tree drivers sized up for slew: [llength $weak_drivers]"
 
