@@ -1280,7 +1280,7 @@ logic).
 From the freeze on, a change to rtl/ states in its commit message the
 report, review finding or failing test that calls for it.
 
-Two changes have been made since the freeze. The sign-off rtl check reads the
+Four changes have been made since the freeze. The sign-off rtl check reads the
 RTL to gates without folding constant function calls, and the slicer's
 threshold function built 104 dividers of 64 bits there, so that the check
 was killed for memory (runs ``rtl_check_1``, ``real_route_3`` and
@@ -1296,6 +1296,21 @@ them into one, and the rtl check, which compares next states from matching
 register states, then found 134 bits of the multipliers' carry-save
 registers different from the RTL in states where the two could differ
 (run ``rtl_check_2``). The operands, products and factors are unchanged.
+
+The pass-one side taps are fitted to the PTRS RE less the pilot's own
+term (sections 4.2 and 4.3), so that no 64-QAM or 256-QAM symbol of pass
+two is clearly worse than the common phase alone. The grid writer has a
+second four-operation multiply-accumulate for the cross sums, and the tap
+solver a pass-one schedule that forms ``J0h`` before the side ratios.
+Latency (4,400 cycles) and spacing (7,024 cycles) are unchanged, and the
+RTL still matches the reference model bit for bit.
+
+The SRAM wrappers hold each macro's ``ce_in`` and ``we_in`` at 0 at the
+macro pins while ``test_mode`` is 1 (section 8.5), behind the enable
+registers, which are scan flops and so carry pattern bits in shift.
+
+With both changes the RTL synthesizes to 96,941 cells in the frozen
+outline. Its layout is run ``real_route_13``, whose record gives its sign-off.
 
 14 Test plan
 ============
