@@ -232,13 +232,48 @@ dict for {net pins} $clock_groups {
 }
 puts "Clock sink buffers inserted: $clock_buffers"
 
+# The stronger cell clocks its subtree earlier, which the tree had not
+# planned for: on real_route_13 the ICGx5 took 44 ps off the registers
+# below it, and the stream port registers among them fell 67 ps ahead of
+# the mean arrival (50 ps allowed). BUFx16f go ahead of the driver's input
+# until its loads' outputs are again within 10 ps of their old arrival.
+proc mean_load_arrival {net} {
+    set total 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set load_output [expr {[regexp {^ICG} [[$load getMaster] getName]] ? "GCLK" : "Y"}]
+        if {[$load findITerm $load_output] eq "NULL"} continue
+        set arrival [get_property [sta::find_pin "[$load getName]/$load_output"] arrival_max_rise]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+set lag_buffers 0
 foreach driver $weak_drivers {
     lassign $driver weak_inst drive_master drive_worst
+    set is_gate [regexp {^ICG} [[$weak_inst getMaster] getName]]
+    set drive_net [[$weak_inst findITerm [expr {$is_gate ? "GCLK" : "Y"}]] getNet]
+    set drive_input [sta::find_pin "[$weak_inst getName]/[expr {$is_gate ? "CLK" : "A"}]"]
+    set arrival_before [mean_load_arrival $drive_net]
     puts [format "  %s %s to %s, loads at %.1f ps" [$weak_inst getName] [[$weak_inst getMaster] getName] \
         $drive_master $drive_worst]
     $weak_inst swapMaster [[ord::get_db] findMaster $drive_master]
+    lassign [$weak_inst getLocation] drive_x drive_y
+    for {set added 0} {$added < 6} {incr added} {
+        set early [expr {$arrival_before - [mean_load_arrival $drive_net]}]
+        puts [format "    subtree %.1f ps early" $early]
+        if {$early < 10.0} break
+        insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects $drive_input] \
+            -load_pins $drive_input -location [list [expr {$drive_x / double([$block getDbUnitsPerMicron])}] [expr {$drive_y / double([$block getDbUnitsPerMicron])}]] \
+            -buffer_name eco_lagbuf_ -net_name eco_lagnet_
+        incr lag_buffers
+    }
 }
-puts "Tree drivers sized up for slew: [llength $weak_drivers]"
+puts "Tree drivers sized up for slew: [llength $weak_drivers], buffers ahead of them for latency: $lag_buffers"
 
 if {$fix_design} {
     repair_design -verbose
