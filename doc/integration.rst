@@ -13,13 +13,14 @@ slave and the test ports leave from the north edge. The function, ports and
 registers are specified in the Buttercup-PNC specification and the
 Buttercup-PNC interface specification.
 
-The block is not signed off. Every measured figure below comes from run |run|,
-the layout of the committed views, which ``make signoff`` built in a clean
-clone from a build folder that began empty and the whole sign-off then judged
-(its run record gives the details). Each figure stands once, in a table whose
-introduction names the run. Figures on paths through the SRAMs, and the power
-and drop of the SRAMs, rest on the macro's typical-only Liberty view and are
-estimates. The misses that still stand are listed in section 10.
+The block is not signed off, because sign-off's electrical check finds 12 pins
+of the clock tree above the cells' transition limit at SS. Every measured
+figure below comes from run |run|, the layout of the views committed at
+``5eb7efb``. The flow built it in a clean clone and the whole sign-off then
+judged it, and its run record gives the details. Each figure stands once, in
+a table whose introduction names the run. Figures on paths through the SRAMs,
+and the power and drop of the SRAMs, rest on the macro's typical-only Liberty
+view and are estimates. The misses that still stand are listed in section 10.
 
 2 Outline and layers
 ====================
@@ -132,7 +133,7 @@ as sign-off's routing check measured it.
 =====  =====  =====  =====  =====  =====  ======  ======  =========
 M2     M3     M4     M5     M6     M7     M8, M9  Total   Vias
 =====  =====  =====  =====  =====  =====  ======  ======  =========
-148.9  243.6  216.0  108.6  108.2  5.3    0       830.6   1,144,902
+147.5  243.4  227.1  116.7  116.2  8.3    0       859.2   1,211,960
 =====  =====  =====  =====  =====  =====  ======  ======  =========
 
 3 Pins
@@ -286,13 +287,13 @@ the following table, as sign-off's ir check measured them on the workload at
 ======  =====  ===================  ===================
 Rail    Limit  Block (worst cell)   Left for the SoC
 ======  =====  ===================  ===================
-VDD     3%     1.85% (13.0 mV)      1.15% (8.0 mV)
-VSS     3%     1.61% (11.2 mV)      1.39% (9.8 mV)
+VDD     3%     1.95% (13.6 mV)      1.05% (7.4 mV)
+VSS     3%     1.63% (11.4 mV)      1.37% (9.6 mV)
 ======  =====  ===================  ===================
 
-Both worst points lie in the pin channel of grid slot 0. On VDD it is the
-clock-tree buffer ``delaybuf_101_clk`` at (122.580, 142.830), and on VSS the
-hold buffer ``hold12798`` at (122.499, 142.560).
+Both worst points lie at the clock-tree buffer ``delaybuf_90_clk`` in the pin
+channel of grid slot 0, at (122.580, 148.770) on VDD and at (122.580,
+148.500) on VSS.
 
 4.4 Power
 ---------
@@ -303,7 +304,7 @@ power check with the final parasitics, is given in the following table, in mW.
 ======  ======  ==========  ==========  =============  =======
 Total   Macros  Clock tree  Registers   Combinational  Leakage
 ======  ======  ==========  ==========  =============  =======
-64.97   46.57   5.88        6.44        6.08           1.22
+66.48   46.56   6.65        6.72        6.54           1.22
 ======  ======  ==========  ==========  =============  =======
 
 The macros, clock tree, registers and combinational logic add up to the total,
@@ -367,43 +368,43 @@ in the following table, in ps.
 ======  ======  ===========  ======  =====  =====  =====  =====
 Corner  Clock   Sinks        Count   Min    Mean   Max    Skew
 ======  ======  ===========  ======  =====  =====  =====  =====
-SS      clk     registers    20,082  507.5  539.8  573.8  66.3
-SS      clk     macros       8       434.6  446.2  462.2  27.7
-SS      pclk    registers    209     205.0  225.8  234.1  29.2
-TT      clk     registers    20,082  382.0  404.6  435.5  53.4
-TT      clk     macros       8       332.0  340.6  354.0  22.0
-TT      pclk    registers    209     156.9  170.7  176.6  19.7
-FF      clk     registers    20,082  303.1  329.2  358.9  55.8
-FF      clk     macros       8       274.0  281.0  292.3  18.3
-FF      pclk    registers    209     130.6  141.1  146.0  15.3
+SS      clk     registers    20,631  530.8  562.4  625.1  94.2
+SS      clk     macros       8       449.6  458.9  473.3  23.7
+SS      pclk    registers    209     195.4  206.8  227.2  31.8
+TT      clk     registers    20,631  397.5  422.8  473.4  75.9
+TT      clk     macros       8       344.9  349.7  360.6  15.8
+TT      pclk    registers    209     148.3  155.8  172.7  24.4
+FF      clk     registers    20,631  315.1  344.9  387.9  72.8
+FF      clk     macros       8       283.6  288.3  297.9  14.3
+FF      pclk    registers    209     122.4  128.0  143.1  20.7
 ======  ======  ===========  ======  =====  =====  =====  =====
 
-The macros' clock pins are placed on the register tree about 90 ps early at
+The macros' clock pins are placed on the register tree about 100 ps early at
 SS, on purpose, so that their 50 ps input hold is met without rows of hold
 buffers. In ``shift`` the tree is the same. There the sessions time only the
-1,732 registers that no clock gate feeds, since OpenSTA passes no edge through
-a gate whose test pin is held at 1, and their arrivals lie inside the ``func``
-range.
+1,971 ``clk`` and 61 ``pclk`` registers that no clock gate feeds, since
+OpenSTA passes no edge through a gate whose test pin is held at 1, and their
+arrivals lie inside the ``func`` range.
 
 Sign-off's clocks check computes its own mean arrival at the registers, which
 is the reference of every port budget (section 7.3). Its means in run |run|
-are given in the following table, in ps. They are about 2% below the nominal
+are given in the following table, in ps. They are 2% to 3% below the nominal
 means of the table above, and the difference in method was not examined.
 
 ======  ======  ======
 Corner  clk     pclk
 ======  ======  ======
-SS      502.8   209.9
-TT      377.1   158.9
-FF      307.1   131.6
+SS      524.0   191.4
+TT      394.3   144.4
+FF      321.9   118.8
 ======  ======  ======
 
 5.3 Clock-pin slew
 ------------------
 
 The clock-pin slew must stay within 60 ps at TT. In run |run| sign-off's
-clocks check found every one of the 20,292 clock pins that it judges within
-it, the worst at 36.5 ps on ``u_out_reorder.store[0][486]``.
+clocks check found every one of the 20,841 clock pins that it judges within
+it, the worst at 26.6 ps on ``u_group_stage.grid_buffer[1][1069]``.
 
 6 Resets
 ========
@@ -450,9 +451,9 @@ in the following table.
 ==================  ===========
 Output              Slack (ps)
 ==================  ===========
-``s_grid_tready``   +51.5
-``s_chan_tready``   +64.3
-``m_sym_tvalid``    +75.7
+``s_grid_tready``   +34.5
+``s_chan_tready``   +43.2
+``m_sym_tvalid``    +57.4
 ==================  ===========
 
 6.2 One domain in reset
@@ -579,16 +580,16 @@ ps for ``pclk``).
 ======  ===========  ============
 Corner  ``clk``      ``pclk``
 ======  ===========  ============
-SS      21.5         18.2
-TT      14.4         12.1
-FF      17.8         9.3
+SS      36.1         9.4
+TT      24.4         6.2
+FF      29.5         4.6
 ======  ===========  ============
 
-Every one of the 969 ``clk`` port registers lies within the limit at every
-corner. At SS and TT the farthest is ``u_grid_writer.beat_data[31]``, clocked
-late (524.2 ps against the mean of 502.8 ps at SS), and at FF it is
-``u_refit.rebuilt_im[1][20]``, clocked early. The 43 ``pclk`` port registers
-are well within their limit.
+Every one of the 971 ``clk`` port registers lies within the limit at every
+corner. At SS the farthest is ``u_grid_writer.beat_data[16]``, clocked late
+(560.2 ps against the mean of 524.0 ps), and at TT and FF it is
+``u_grid_writer.beat_data[32]``, clocked early (370.0 ps against 394.3 ps at
+TT). The 43 ``pclk`` port registers are well within their limit.
 
 7.4 Slack
 ---------
@@ -600,12 +601,12 @@ the output paths against their output delay.
 =====  ======  ========  =======
 Mode   Corner  Setup     Hold
 =====  ======  ========  =======
-func   SS      +0.45     +7.4
-func   TT      +120.0    +7.9
-func   FF      +154.8    +1.6
-shift  SS      +1,746.6  +7.4
-shift  TT      +1,816.5  +7.9
-shift  FF      +1,852.0  +1.6
+func   SS      +12.8     +5.1
+func   TT      +107.9    +7.6
+func   FF      +144.3    +3.5
+shift  SS      +1,729.8  +5.1
+shift  TT      +1,804.6  +7.6
+shift  FF      +1,841.7  +3.5
 =====  ======  ========  =======
 
 Every setup and hold check of both modes passes at SS, TT and FF. The paths
@@ -621,35 +622,32 @@ same paths in both modes.
      - Worst path
    * - Setup, ``func``
      - SS
-     - ``u_tap_solver.accumulator_re[11]`` to ``u_tap_solver.jp_re[0]``
+     - ``u_tap_solver.stage2_base_im`` to ``u_tap_solver.accumulator_re[55]``
    * - Setup, ``func``
-     - TT
-     - ``rst_n`` to ``s_grid_tready``, the reset gating of section 6.1
-   * - Setup, ``func``
-     - FF
-     - ``rst_n`` to ``s_chan_tready``
+     - TT, FF
+     - ``rst_n`` to ``s_chan_tready``, the reset gating of section 6.1
    * - Setup, ``shift``
-     - SS, TT
+     - SS
      - ``rst_n`` to ``s_grid_tready``
    * - Setup, ``shift``
-     - FF
+     - TT, FF
      - ``rst_n`` to ``s_chan_tready``
    * - Hold
      - SS
-     - input ``s_chan_tdata[17]`` to ``u_table_writer.word_ring[305]``
+     - ``u_grid_writer.held_count[7]`` to
+       ``u_grid_writer.grid_write_address[4]``
    * - Hold
      - TT
-     - scan link from ``u_sram_table.wdata_q[124]`` to
-       ``refit_table_address[3]``
+     - scan link from ``fit_a0[5]`` to ``refit_b2[51]``
    * - Hold
      - FF
-     - scan link from ``u_out_reorder.beat_pick[0][5]`` to
-       ``u_out_reorder.store[1][536]``
+     - scan link from ``u_tap_solver.j0h_im[13]`` to
+       ``u_group_stage.grid_buffer[0][1125]``
 
 Apart from the output paths, the worst setup path at TT and FF runs from the
-input ``s_grid_tvalid`` to the enable of the clock gate ``_154345_``, with
-+170.9 ps at TT and +245.3 ps at FF. In ``shift`` it runs from
-``u_regs.response_data[30]`` to the lockup latch, with +4,919.5 ps at SS.
+input ``s_grid_tlast`` to the enable of the clock gate ``_161775_``, with
++172.2 ps at TT and +252.4 ps at FF. In ``shift`` it runs from
+``u_regs.response_data[23]`` to the lockup latch, with +4,919.8 ps at SS.
 
 8 Test
 ======
@@ -690,7 +688,7 @@ Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Its flops are
 inverts the chain and a chain of odd length inverts from input to output. Each
 chain is reordered after the clock tree so that the flops of one leaf net
 follow each other. Only the four flops of the two reset synchronizers stay
-outside the chains. One lockup latch (``DLLx1``) sits in chain 14, where it
+outside the chains. One lockup latch (``DLLx1``) sits in chain 12, where it
 passes from ``pclk`` flops to ``clk`` flops.
 
 The chains of run |run|, from the chain report that the reorder after the
@@ -698,20 +696,22 @@ clock tree writes (``reports/scan_chains.rpt`` in the build folder), are given
 in the following table. The chain report of the final build is the reference
 for pattern generation, because the chains follow placement.
 
-==========================  ======================  =========  ==========
-Chains                      Elements                Clocks     Inverting
-==========================  ======================  =========  ==========
-0 to 13, 15                 1,268 flops each        clk        no
-14                          207 ``pclk`` flops,     pclk, clk  yes
-                            the lockup latch and
-                            1,060 ``clk`` flops
-==========================  ======================  =========  ==========
+==================================  ====================  =========  =========
+Chains                              Elements              Clocks     Inverting
+==================================  ====================  =========  =========
+0 to 2, 5, 6, 8, 10, 11, 13 to 15   1,302 flops each      clk        no
+3, 4, 7, 9                          1,303 flops each      clk        yes
+12                                  207 ``pclk`` flops,   pclk, clk  no
+                                    the lockup latch and
+                                    1,095 ``clk`` flops
+==================================  ====================  =========  =========
 
-The chains hold 20,287 flops. A gate-level shift of 1,316 bits through each
+The chains hold 20,836 flops. A gate-level shift of 1,351 bits through each
 of the 16 chains, 48 beyond the longest, passed on the final netlist of run
-|run| (``scripts/scan_shift_sim.py``). After a functional reset
-``scan_out`` is known, because every chain ends on a flop that reset
-defines. The four-state reset simulation of the final netlist
+|run| (``scripts/scan_shift_sim.py``), and the same simulation found
+``ce_in`` and ``we_in`` at 0 on all eight macros in every shift cycle. After
+a functional reset ``scan_out`` is known, because every chain ends on a flop
+that reset defines. The four-state reset simulation of the final netlist
 (``scripts/reset_xsim.py``) passed in the same run.
 
 9 Hand-off views
@@ -777,8 +777,8 @@ the layout's, in ps.
 Corner  Setup arcs  Worst       Hold arcs   Worst       Clock-to-output
                     difference              difference  arcs, worst
 ======  ==========  ==========  ==========  ==========  =================
-SS      304         0.00        304         0.00        120, -1.76
-FF      304         0.00        304         0.00        120, -2.23
+SS      304         0.00        304         0.00        120, -2.46
+FF      304         0.00        304         0.00        120, -2.77
 ======  ==========  ==========  ==========  ==========  =================
 
 A Liberty model carries one clock-to-output for each arc, that of the latest
@@ -786,27 +786,28 @@ path, and a top level that reads the model takes it for the earliest path
 too. The check also shows the layout's earliest clock-to-output beside the
 model's figure, without judging it. At ``s_chan_tready`` the two differ
 widely, as given in the following table, in ps. The port is driven through
-shared logic from several registers of the table writer and the sequencer,
-which are clocked within 1 ps of each other. At SS its earliest path starts
-at ``u_table_writer.taken_end`` and takes 343.0 ps from the clock pin to the
-port, and its latest starts at ``u_sequencer.bank_table[0]`` and takes 493.8
-ps, one cell deeper and through slower cells (``sta`` on the views' netlist
-and SS SPEF of run |run|, with the 5% derates).
+shared logic from several registers of the table writer and the sequencer. At
+SS its earliest path starts at ``u_table_writer.ready`` and takes 282.0 ps
+from the clock pin to the port, and its latest starts at
+``u_sequencer.bank_table[0]`` and takes 497.4 ps, two cells deeper and
+through slower cells. The two registers are clocked within 2.3 ps of each
+other (``sta`` on the views' netlist and SS SPEF of run |run|, with the 5%
+derates).
 
 ======  ======  ================  =======  ==========
 Corner  Edge    Layout, earliest  Model    Difference
 ======  ======  ================  =======  ==========
-SS      rise    797.2             906.3    109.1
-SS      fall    796.5             917.1    120.7
-FF      rise    476.9             531.0    54.1
-FF      fall    479.8             540.6    60.8
+SS      rise    766.0             933.4    167.4
+SS      fall    759.9             946.2    186.3
+FF      rise    460.5             544.4    83.8
+FF      fall    463.7             555.0    91.3
 ======  ======  ================  =======  ==========
 
 A top level that times hold at ``s_chan_tready`` from the models is
-therefore optimistic by up to 121 ps at SS and 61 ps at FF. It must time hold
+therefore optimistic by up to 186 ps at SS and 91 ps at FF. It must time hold
 at that port from the layout's figures above. At every other output the
-layout's earliest clock-to-output lies 19.6 to 25.4 ps below the model's
-figure at SS and 11.4 to 14.3 ps below it at FF. That is within 5% of the
+layout's earliest clock-to-output lies 19.8 to 26.9 ps below the model's
+figure at SS and 11.3 to 14.8 ps below it at FF. That is within 5% of the
 figure, the margin that the check allows on the arcs it judges, but a hold
 check from the models is optimistic there by as much. This hazard is listed
 in section 10.
@@ -815,18 +816,11 @@ in section 10.
 ====================
 
 The block is not signed off. The whole sign-off of run |run| ended in
-``SIGNOFF FAIL pnc_top (not signed off): 27 passed; failed: rebuilt; open:
-mutants``. The rebuilt check failed only because the views committed at
-``1b4e0fd``, the commit that the run built, were still those of release 1.0
-(commit ``58891d7``), whose layout is that of run real_route_7. The views of
-run |run| have been committed since ``b348b46``. Every one of the project's
-own checks and the views check passed. A second build of the same commit
-from an empty build folder (run real_route_10) ended in ``SIGNOFF OPEN``
-with 28 checks passed, the rebuilt check among them, and only the mutants
-check open. This datasheet describes release 1.1 (commit ``fd5a242``),
-whose release run on that build failed on the mutants check alone, since
-a release allows no open item. What still stands for run |run| is given
-in the following table.
+``SIGNOFF FAIL pnc_top (not signed off): 28 passed; failed: electrical; not
+applicable: frozen, antenna, levels, faults, record``. Every other check of
+sign-off passed, and so did the project's own checks on the final layout and
+the views check. What still stands for run |run| is given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -834,32 +828,27 @@ in the following table.
 
    * - Item
      - State
-   * - SRAM enables in shift
-     - Open in the layout of release 1.1. Its netlist drives each macro's
-       ``ce_in`` and ``we_in`` from scan flops, so the macros are enabled
-       and written during shift. The RTL at the head holds them at 0 while
-       ``test_mode`` is 1, and that RTL has not been laid out yet (run
-       record real_route_11).
-   * - Pass-one side taps
-     - Open in the layout of release 1.1, whose side-tap fit leaves the
-       pilot's own term in its regression (Buttercup-PNC specification,
-       section 4.3, gives the mended fit of the RTL at the head).
+   * - Transition at SS
+     - Open. Sign-off's electrical check finds 12 pins of the clock tree
+       above the cells' 320 ps transition limit at SS, in both modes. They
+       are the inputs of eleven clock buffers and the output of the clock
+       gate ``_161774_``, and the worst are the inputs of
+       ``clkbuf_split_464`` and ``clkbuf_4_2__f__087206_`` at 431.5 ps. At
+       TT the worst transition is 307.9 ps, and at FF every pin is within
+       the limit.
    * - Earliest clock-to-output
      - The Liberty models give the latest clock-to-output only. At
-       ``s_chan_tready`` the layout's earliest is up to 121 ps (SS) and 61
+       ``s_chan_tready`` the layout's earliest is up to 186 ps (SS) and 91
        ps (FF) below it, so hold at that port must be timed from the
        layout's figures (section 9.2). At the other outputs the difference
-       is up to 25.4 ps (SS) and 14.3 ps (FF).
+       is up to 26.9 ps (SS) and 14.8 ps (FF).
    * - Views
-     - No longer open. The committed LEF and Liberty files come from run
-       |run|. A second build of the same commit in another clean clone,
-       from an empty build folder (run real_route_10), rebuilt every
-       database and view identically, apart from the SPEF's date line and
-       the GDS's time stamps (run record repeat_2, section 2). The
-       committed views therefore go with the GDS and netlist of either run,
-       and not with those of release 1.0.
+     - Closed. The committed LEF, pin list and Liberty files come from run
+       |run|, and sign-off's rebuilt check found them equal to the views
+       that this build wrote. They go with this run's GDS and netlist. No
+       second build of the same sources has been compared with them.
 
 Figures on paths through the SRAMs, and the SRAMs' power and drop, remain
 estimates, because the macro has a typical-only Liberty view.
 
-.. |run| replace:: real_route_9
+.. |run| replace:: real_route_12
