@@ -76,6 +76,8 @@ real_route_10          pnc_top      6_final (11)    +0.45     0          +1.6   
 release_3              pnc_top      6_final (12)    +0.45     0          +1.6       0         0        28,232
 mutants_7              pnc_top      mutants (13)    n/a       n/a        n/a        n/a       n/a      n/a
 real_route_11          pnc_top      4_2_cts_repair  -52.9     -129,412   -52.5      n/a       n/a      27,542
+real_route_12          pnc_top      6_final (14)    +12.8     0          +3.5       0         0        29,200
+real_route_13          pnc_top      6_final (15)    +12.8     0          +3.5       0         0        29,202
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -132,6 +134,15 @@ SIGNOFF FAIL, 29 checks passed, mutants failed, the record check finding the com
 (13) No layout was made: the mutants check on ``5353e1c`` with the
 ``round_ties`` case (26 of 30, 18 of 20), and an undecided proof of mutant 8
 (``runs/mutants_7.rst``).
+
+(14) GDS and the whole sign-off of the mended RTL (``runs/real_route_12.rst``):
+SIGNOFF FAIL, 28 checks passed, electrical failed on 12 clock pins below
+one fine clock gate. Overflow is the global route stage's, timing is
+sign-off's on the ECO round's result.
+
+(15) ``real_route_12``'s build with the routed ECO that sizes up tree
+drivers (``runs/real_route_13.rst``): SIGNOFF FAIL, 28 checks passed,
+clocks failed on the port registers' skew (67.1 ps at SS).
 
 2 Records
 =========
@@ -223,3 +234,9 @@ SIGNOFF FAIL, 29 checks passed, mutants failed, the record check finding the com
 * ``real_route_11.rst``: the first layout of the mended RTL. Global
   placement diverged and was mended by a slower density penalty; the run
   stopped in the tree repair on gating and hold misses and RSZ-3009.
+* ``real_route_12.rst``: the mended RTL to GDS, with global placement
+  stopped at overflow 0.15 and setup repair and useful skew at the global
+  route; sign-off failed on the slew below one fine clock gate.
+* ``real_route_13.rst``: the routed ECO sizes that gate up and the slew
+  passes, but its subtree then runs early and the port registers' skew
+  fails.
