@@ -90,3 +90,16 @@ Verdict                            failed: electrical  failed: clocks
 =================================  ==================  ==================
 
 runs/signoff.csv is the ``--record`` output of this sign-off.
+
+4 Final checks on their own
+===========================
+
+``FLOW_BUILD=build/flow FLOW_CORES=8 scripts/final_checks.sh`` was run
+again on this run's final database after the sign-off, with nothing else
+writing to build/checks. Every check passed (fanout, floorplan,
+utilization, SLVT share, stage use, clock report, reset paths, reset
+simulation and scan shift), and the scan shift simulation held every
+macro's ``ce_in`` and ``we_in`` at 0::
+
+   scan_shift_sim: PASS, 16 chains shift 1351 bits and 8 macros hold ce_in and we_in at 0
+   final_checks: every check passed
