@@ -1310,7 +1310,8 @@ macro pins while ``test_mode`` is 1 (section 8.5), behind the enable
 registers, which are scan flops and so carry pattern bits in shift.
 
 With both changes the RTL synthesizes to 96,941 cells in the frozen
-outline. Its layout is run ``real_route_13``, whose record gives its sign-off.
+outline. Its layout is run ``real_route_14``, which passes the whole
+sign-off (its run record gives the figures).
 
 14 Test plan
 ============

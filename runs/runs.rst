@@ -78,6 +78,7 @@ mutants_7              pnc_top      mutants (13)    n/a       n/a        n/a    
 real_route_11          pnc_top      4_2_cts_repair  -52.9     -129,412   -52.5      n/a       n/a      27,542
 real_route_12          pnc_top      6_final (14)    +12.8     0          +3.5       0         0        29,200
 real_route_13          pnc_top      6_final (15)    +12.8     0          +3.5       0         0        29,202
+real_route_14          pnc_top      6_final (16)    +12.8     0          +3.7       0         0        29,209
 =====================  ===========  ==============  ========  =========  =========  ========  =======  ======
 
 (1) Repaired, not routed: timing of the ECO session on sign-off's SPEFs of
@@ -143,6 +144,10 @@ sign-off's on the ECO round's result.
 (15) ``real_route_12``'s build with the routed ECO that sizes up tree
 drivers (``runs/real_route_13.rst``): SIGNOFF FAIL, 28 checks passed,
 clocks failed on the port registers' skew (67.1 ps at SS).
+
+(16) ``real_route_13``'s build with the routed ECO that restores an
+up-sized tree driver's latency (``runs/real_route_14.rst``): SIGNOFF PASS,
+29 checks passed.
 
 2 Records
 =========
@@ -240,3 +245,5 @@ clocks failed on the port registers' skew (67.1 ps at SS).
 * ``real_route_13.rst``: the routed ECO sizes that gate up and the slew
   passes, but its subtree then runs early and the port registers' skew
   fails.
+* ``real_route_14.rst``: buffers ahead of the up-sized gate restore its
+  subtree's latency, and the whole sign-off passes.
