@@ -13,16 +13,15 @@ slave and the test ports leave from the north edge. The function, ports and
 registers are specified in the Buttercup-PNC specification and the
 Buttercup-PNC interface specification.
 
-The block is not signed off, because sign-off's clocks check finds 25 of the
-``clk`` port registers at SS, and 5 at TT, farther from the mean clock arrival
-than the port-skew limit allows. Every measured figure below comes from run
-|run|, the layout of the committed views. That run took the detailed route of
-run real_route_12 through the routed ECO, finish and views again in a clean
-clone, and the whole sign-off then judged it (its run record gives the
-details). Each figure stands once, in a table whose introduction names the
-run. Figures on paths through the SRAMs, and the power and drop of the SRAMs,
-rest on the macro's typical-only Liberty view and are estimates. The misses
-that still stand are listed in section 10.
+The block is signed off. The whole sign-off of run |run| ended in
+``SIGNOFF PASS pnc_top: 29 passed; not applicable: frozen, antenna, levels,
+faults, record``. Every measured figure below comes from that run, the layout
+of the committed views. It took the detailed route of run real_route_12
+through the routed ECO, finish and views again, in the clone of run
+real_route_13 (its run record gives the details). Each figure stands once, in
+a table whose introduction names the run. Figures on paths through the SRAMs,
+and the power and drop of the SRAMs, rest on the macro's typical-only Liberty
+view and are estimates. The items that remain open are listed in section 10.
 
 2 Outline and layers
 ====================
@@ -135,7 +134,7 @@ as sign-off's routing check measured it.
 =====  =====  =====  =====  =====  =====  ======  ======  =========
 M2     M3     M4     M5     M6     M7     M8, M9  Total   Vias
 =====  =====  =====  =====  =====  =====  ======  ======  =========
-147.4  243.4  227.2  116.7  116.3  8.3    0       859.2   1,212,095
+147.6  243.4  227.1  116.7  116.2  8.3    0       859.3   1,212,498
 =====  =====  =====  =====  =====  =====  ======  ======  =========
 
 3 Pins
@@ -306,7 +305,7 @@ power check with the final parasitics, is given in the following table, in mW.
 ======  ======  ==========  ==========  =============  =======
 Total   Macros  Clock tree  Registers   Combinational  Leakage
 ======  ======  ==========  ==========  =============  =======
-66.48   46.56   6.65        6.72        6.54           1.22
+66.51   46.56   6.68        6.72        6.54           1.22
 ======  ======  ==========  ==========  =============  =======
 
 The macros, clock tree, registers and combinational logic add up to the total,
@@ -370,14 +369,14 @@ in the following table, in ps.
 ======  ======  ===========  ======  =====  =====  =====  =====
 Corner  Clock   Sinks        Count   Min    Mean   Max    Skew
 ======  ======  ===========  ======  =====  =====  =====  =====
-SS      clk     registers    20,631  487.1  561.8  624.9  137.9
-SS      clk     macros       8       449.5  458.8  473.1  23.6
+SS      clk     registers    20,631  530.8  562.5  625.1  94.2
+SS      clk     macros       8       449.6  458.9  473.3  23.6
 SS      pclk    registers    209     195.4  206.8  227.2  31.8
-TT      clk     registers    20,631  360.7  422.5  473.3  112.6
-TT      clk     macros       8       344.8  349.6  360.5  15.8
+TT      clk     registers    20,631  397.5  423.0  473.4  75.9
+TT      clk     macros       8       344.8  349.7  360.6  15.8
 TT      pclk    registers    209     148.3  155.8  172.7  24.4
-FF      clk     registers    20,631  292.9  344.7  387.8  94.9
-FF      clk     macros       8       283.5  288.2  297.8  14.2
+FF      clk     registers    20,631  316.9  345.0  387.9  70.9
+FF      clk     macros       8       283.6  288.3  297.8  14.2
 FF      pclk    registers    209     122.4  128.0  143.1  20.7
 ======  ======  ===========  ======  =====  =====  =====  =====
 
@@ -396,9 +395,9 @@ means of the table above, and the difference in method was not examined.
 ======  ======  ======
 Corner  clk     pclk
 ======  ======  ======
-SS      523.5   191.4
-TT      394.1   144.4
-FF      321.7   118.8
+SS      524.1   191.4
+TT      394.5   144.4
+FF      322.1   118.8
 ======  ======  ======
 
 5.3 Clock-pin slew
@@ -454,7 +453,7 @@ in the following table.
 Output              Slack (ps)
 ==================  ===========
 ``s_grid_tready``   +35.4
-``s_chan_tready``   +43.2
+``s_chan_tready``   +44.5
 ``m_sym_tvalid``    +58.4
 ==================  ===========
 
@@ -582,18 +581,17 @@ ps for ``pclk``).
 ======  ===========  ============
 Corner  ``clk``      ``pclk``
 ======  ===========  ============
-SS      67.1         9.4
-TT      58.8         6.2
-FF      49.4         4.6
+SS      47.3         9.4
+TT      26.1         6.2
+FF      17.2         4.6
 ======  ===========  ============
 
-Of the 971 ``clk`` port registers, 25 lie outside the limit at SS and 5 at
-TT, and every one lies within it at FF. Those outside are input registers of
-the grid writer below the clock gate ``_161774_``, and they are clocked early.
-The farthest at every corner is ``u_grid_writer.beat_data[32]`` (456.4 ps
-against the mean of 523.5 ps at SS, and 335.3 ps against 394.1 ps at TT). The
-43 ``pclk`` port registers are well within their limit. In ``shift`` the
-limit is 500 ps for both clocks, and every port register lies within it.
+Every one of the 971 ``clk`` port registers lies within the limit at every
+corner. The farthest at every corner is ``u_grid_writer.beat_data[16]``, an
+input register of the grid writer below the clock gate ``_161774_``. It is
+clocked late (571.4 ps against the mean of 524.1 ps at SS). The 43 ``pclk``
+port registers are well within their limit. In ``shift`` the limit is 500 ps
+for both clocks, and every port register lies within it.
 
 7.4 Slack
 ---------
@@ -606,11 +604,11 @@ the output paths against their output delay.
 Mode   Corner  Setup     Hold
 =====  ======  ========  =======
 func   SS      +12.8     +8.1
-func   TT      +107.9    +7.6
-func   FF      +144.3    +3.5
-shift  SS      +1,730.7  +8.1
-shift  TT      +1,804.6  +7.6
-shift  FF      +1,841.7  +3.5
+func   TT      +108.8    +7.6
+func   FF      +145.0    +3.7
+shift  SS      +1,730.6  +8.1
+shift  TT      +1,805.5  +7.6
+shift  FF      +1,842.4  +3.7
 =====  ======  ========  =======
 
 Every setup and hold check of both modes passes at SS, TT and FF. The paths
@@ -645,12 +643,12 @@ same paths in both modes.
      - scan link from ``fit_a0[5]`` to ``refit_b2[51]``
    * - Hold
      - FF
-     - scan link from ``u_tap_solver.j0h_im[13]`` to
-       ``u_group_stage.grid_buffer[0][1125]``
+     - ``u_grid_writer.held_count[9]`` to
+       ``u_grid_writer.grid_write_address[7]``
 
 Apart from the output paths, the worst setup path at TT and FF runs from the
 input ``s_grid_tlast`` to the enable of the clock gate ``_161775_``, with
-+169.6 ps at TT and +252.2 ps at FF. In ``shift`` it runs from
++174.6 ps at TT and +253.9 ps at FF. In ``shift`` it runs from
 ``u_regs.response_data[23]`` to the lockup latch, with +4,919.8 ps at SS.
 
 8 Test
@@ -801,10 +799,10 @@ derates).
 ======  ======  ================  =======  ==========
 Corner  Edge    Layout, earliest  Model    Difference
 ======  ======  ================  =======  ==========
-SS      rise    766.0             933.3    167.4
-SS      fall    759.8             946.1    186.3
-FF      rise    460.5             544.4    83.8
-FF      fall    463.6             554.9    91.3
+SS      rise    766.1             933.4    167.4
+SS      fall    759.9             946.2    186.3
+FF      rise    460.6             544.4    83.8
+FF      fall    463.7             555.0    91.3
 ======  ======  ================  =======  ==========
 
 A top level that times hold at ``s_chan_tready`` from the models is
@@ -816,14 +814,14 @@ figure, the margin that the check allows on the arcs it judges, but a hold
 check from the models is optimistic there by as much. This hazard is listed
 in section 10.
 
-10 Misses that stand
-====================
+10 Open items
+=============
 
-The block is not signed off. The whole sign-off of run |run| ended in
-``SIGNOFF FAIL pnc_top (not signed off): 28 passed; failed: clocks; not
-applicable: frozen, antenna, levels, faults, record``. Every other check of
-sign-off passed, the electrical check among them, and so did the views check.
-What still stands for run |run| is given in the following table.
+The block is signed off. The whole sign-off of run |run| ended in
+``SIGNOFF PASS pnc_top: 29 passed; not applicable: frozen, antenna, levels,
+faults, record``, and the project's own checks on the final layout and the
+views check passed in the same run. What still stands for run |run| is given
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -831,13 +829,6 @@ What still stands for run |run| is given in the following table.
 
    * - Item
      - State
-   * - Port-register skew
-     - Open. Sign-off's clocks check finds the ``clk`` port registers up to
-       67.1 ps from the mean arrival at SS (25 of 971 beyond the 50 ps
-       limit) and up to 58.8 ps at TT (5 beyond it), in ``func``. They are
-       input registers of the grid writer below the clock gate
-       ``_161774_``, clocked early (section 7.3). At FF the skew is 49.4 ps,
-       within the limit.
    * - Earliest clock-to-output
      - The Liberty models give the latest clock-to-output only. At
        ``s_chan_tready`` the layout's earliest is up to 186 ps (SS) and 91
@@ -845,12 +836,14 @@ What still stands for run |run| is given in the following table.
        layout's figures (section 9.2). At the other outputs the difference
        is up to 26.9 ps (SS) and 14.8 ps (FF).
    * - Views
-     - Closed. The committed LEF, pin list and Liberty files come from run
-       |run|, and sign-off's rebuilt check found them equal to the views
-       that this build wrote. They go with this run's GDS and netlist. No
-       second build of the same sources has been compared with them.
+     - Closed. ``make views-update`` on the views of run |run| changed the
+       committed LEF (its M5 obstructions) and both Liberty files, and left
+       the pin list as it was. Sign-off's rebuilt check found the four
+       committed files equal to the views that this build wrote. They go
+       with this run's GDS and netlist. No second build of the same sources
+       has been compared with them.
 
 Figures on paths through the SRAMs, and the SRAMs' power and drop, remain
 estimates, because the macro has a typical-only Liberty view.
 
-.. |run| replace:: real_route_13
+.. |run| replace:: real_route_14
